@@ -1,0 +1,56 @@
+Seward-XTE design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below comes with a case that fails in the plan as it stood, and the plan was fixed as the table shows. A second review of the fixed plan found S1 and S2. S2 replaces the fix of R4.
+
+==== ================================================ ======== ============================================== ==========================================
+Case Failing case                                     Severity Fix                                            Covered by
+==== ================================================ ======== ============================================== ==========================================
+R1   Pass 2, beat 0, tap 13 takes the stale decision  High     Each pass starts with LEAD_IN beats whose      test=workload, test=extremes
+     a[1023] of pass 1 with its live bit set, and              decisions are not live and whose residuals
+     every later snapshot does the same on taps 1 to           are zero. The first mark rides on the first
+     11 (up to 4,224 on tap 23).                               of them.
+R2   In continuous mode a SCALE write lands between   High     A pending copy sampled at capture start        test=backpressure, test=regs
+     the captures of snapshots N and N+1, so words             becomes active when the snapshot's first
+     96 to 191 of set N use the new SCALE.                     drain begins. A new capture waits until the
+                                                               pending copy is free.
+R3   An AXI reset during a read-back that waits       High     The AXI reset also clears the clk side's       test=axi_reset, test=core_reset,
+     behind the updater leaves the request alive on            request and response, the slave ignores a      test=reset_min
+     the clk side, so the next read hangs or gets              response with no read outstanding, and a read
+     the old word. A core reset in the mirror case             outstanding when the core reset is seen gets
+     leaves the slave waiting.                                 SLVERR.
+R4   rst_n falls mid-snapshot and snap_ready clears   Medium   Revised by S2. Both edges are synchronized,    test=core_reset, test=axi_reset (the
+     only at the third edge, so up to three beats              and the synchronized reset gates every         handshake assertions in every run)
+     are accepted and lost. bvalid and rvalid stay             handshake output. No handshake completes
+     up for 5.3 ns into an AXI reset.                          from the edge at which it is asserted, and
+                                                               every handshake output is 0 within three
+                                                               edges of the pin falling.
+R5   The SoC's divider adds 34 ps at FF to aclk,      Medium   aclk is 0 to 40 ps late against clk at the     sign-off timing at SS and FF, flat timing
+     against about 16 ps of hold slack on the                  pins, modelled as source latency in every      of the top with the tiles
+     handoff paths with ideal clocks.                          mode. The clock pins sit side by side.
+R6   A start written during a core reset gets OKAY,   Medium   Such a write gets SLVERR, and the clk side's   test=core_reset, test=handoff
+     and runs or not depending on where its pulse              start detector resets to the taken state.
+     meets the release.
+R7   Sign-off counts about 3.2 mW per clocked SRAM,   Medium   Each clocked SRAM is budgeted at 3.2 mW, and   sign-off power, sign-off ir (top)
+     not the 1.5 mW assumed, and the capture region            the 3% drop is shared as 0.5% in the tile
+     carries 16 to 18 mW in continuous mode.                   and 2.5% at the top.
+R8   Hold buffers on 518 SRAM inputs and port         Medium   The unit table lists the buffering. The        sign-off size, cell counts in runs/ after
+     buffers take the top to 13,700 to 15,200                  synthesized estimate stays 13,000 with the     synthesis and placement
+     placed cells, over its 13,000.                            limit at twice that.
+R9   Read with the stream, first beat to last         Medium   None to the design. A snapshot is complete at  test=workload (snapshot_cycles,
+     kernel word is about 1,080 cycles.                        the swap, because streaming a set before it    stream_cycles), sign-off goals
+                                                               is whole would give the filters a mixed
+                                                               kernel. The stream is reported apart.
+R10  c = 32767, h = -32768 and MU = 2 give            Low      The update uses an 18-bit intermediate, and    test=extremes, the model's own tests
+     c - h + 2 = 65537, which wraps in 17 bits.                MU = 0 gives c.
+R11  A mark copy with exactly 24 functional loads     Low      Every copy is sized for 23 functional loads,   scripts/check_fanout.tcl,
+     gets a 25th from scan, and each partial sum's             and the sign bits are copied too.              sign-off electrical
+     sign bit feeds 13 adder bits.
+R12  A core reset cuts a set without kern_last, and   Low      The subtraction filters take the same rst_n.   test=core_reset
+     the filters misplace the next set.
+S1   A dropped snapshot keeps its pending SCALE and   High     The drop releases the pending copy.            test=framing
+     MU copy, so the next capture waits forever.
+S2   A reset asserted asynchronously into a running   High     Both edges of each reset are synchronized in   test=core_reset, test=axi_reset,
+     domain can corrupt its state and change                   its own domain, and the synchronized reset     test=reset_min, test=handoff
+     handshakes within a cycle.                                gates the handshake outputs.
+==== ================================================ ======== ============================================== ==========================================

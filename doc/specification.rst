@@ -1,0 +1,319 @@
+Seward-XTE specification
+========================
+
+Seward-XTE estimates how much of each lane's signal leaks into its neighbors in an eight-lane 800G PAM4 receiver. It captures a snapshot of 1,024 symbols per lane from the equalizer, correlates each lane's decisions with the residuals of the lanes at distance one and two over 24 delay taps, and folds the result into a running kernel that it streams to the subtraction filters. It is an ASAP7 hard macro that runs at 1.125 GHz and contains eight lane tiles and seven SRAMs.
+
+The ports, registers and the bit-exact computation are given in Seward-XTE interface. Every constant named here is defined in the package ``xte_pkg`` and is quoted at TAPS = 12.
+
+Data flow
+---------
+
+You start a run over AXI4-Lite. The capture unit writes the next 256 accepted beats of the snapshot bus into five SRAMs, one beat per word and the beat index as the address. One SRAM holds the decisions of all lanes, and the other four hold the residuals of two lanes each.
+
+The feeders then replay the snapshot twice, one SRAM word per cycle. From each word they build one feed per tile, with the tile's own four decisions and the four residuals of each neighbor (lane -2, -1, +1, +2), and zeros where the neighbor lane does not exist. A pass starts with LEAD_IN = 3 lead-in beats, whose decisions are not live and whose residuals are zero, so that no symbol of the previous pass or snapshot reaches a product. In the second pass the feeders delay the decisions by TAPS symbols, so the same tile hardware computes taps 12 to 23. A delayed decision with a symbol index below 0 is not live. One flush beat without data follows the second pass.
+
+Each tile correlates its decisions with each neighbor over 12 taps into 48 accumulators of 24 bits (the largest sum is 1024 x 3 x 128 = 393,216, so 24 bits hold it exactly). The first mark, on the first lead-in beat of each pass, loads the accumulators with the beat's sum instead of adding it. The hold mark, on the first lead-in beat of pass 2 and on the flush beat, copies the finished accumulators into a hold bank. While the next pass runs, the drain unit reads the hold banks one tile at a time, four coefficients per cycle. The tile scales each coefficient by SCALE, shifts right by 16 with rounding half up, and saturates to 16 bits.
+
+The kernel updater reads the old word from the current kernel SRAM, computes h + ((q - h) >>> MU) with the same rounding for each of the four coefficients, and writes the result to the other kernel SRAM at the same address. When the last word of pass 2 has been written the two SRAMs swap roles, and the new set streams out on the kernel port.
+
+Units
+-----
+
+======== ======== ================================================================================ ==================
+Unit     Level    Contents                                                                         Estimate (cells)
+======== ======== ================================================================================ ==================
+tile     xte_tile input registers, decision window and select copies, 192 product terms summed     24,000
+                  into 48 partial sums, 48 accumulators, hold bank, four 24 x 16 scalers, drain
+                  port
+capture  xte_top  input register, framing check, writes to the five capture SRAMs                  1,200
+feeders  xte_top  pass sequencing, read register, second-pass delay, zero fill, marks              1,500
+hub      xte_top  one feed register bank per tile                                                  2,500
+drain    xte_top  tile select, drain sequencing, 8:1 drain multiplexer                             1,500
+kernel   xte_top  updater, kernel SRAM roles and swap, stream, read-back                           2,500
+register xte_top  AXI4-Lite slave and register file on aclk, handoff to clk                        1,800
+control  xte_top  snapshot sequencer, reset synchronizers, clock gates                             1,000
+buffers  xte_top  hold buffers on the 518 SRAM inputs and port buffers, added after synthesis       1,500 to 3,000
+======== ======== ================================================================================ ==================
+
+TAPS may later move within 8 to 16 after trial synthesis, to the value whose tile comes nearest 24,000 cells. It is changed only in the package, never by a parameter override. The kernel is always two passes long.
+
+Pipeline
+--------
+
+Edge R is the clk edge at which the capture SRAMs sample a read address. The requirement allows the accumulator update at R+8 at the latest, the same in every tile. The design uses six edges and keeps two spare for retiming or register duplication after placement.
+
+====== ===================================================================================== ============
+Edge   Register                                                                              Location
+====== ===================================================================================== ============
+R+1    feeder read register (SRAM data, zero fill, second-pass decision delay, live bits)    capture
+R+2    hub feed register, one copy per tile                                                  hub
+R+3    tile input register at the tile's pins                                                tile
+R+4    decision window as one-hot selects (copied), residuals and three times the residuals  tile
+R+5    48 partial sums of four products each                                                 tile
+R+6    accumulator update (24-bit add with clear on the first mark), hold bank load          tile
+====== ===================================================================================== ============
+
+The pipeline never stalls. Each beat carries a valid bit, an invalid beat changes nothing and does not shift the decision window, and the feeders hold beats back when a later step is not ready. The marks travel with the data, so every tile clears and loads its hold bank on the same edge. The stage from R+2 to R+3 holds no logic, because it carries the route from the hub to the farthest tile.
+
+The marks, the decision selects and the sign bits of the partial sums are copied in register trees so that no tile register drives more than 24 loads. Every copy is sized for 23 functional loads, because the scan connection adds the 24th. The first mark, for example, must reach 48 x 24 = 1,152 accumulator flops: one register at R+3 drives 3 copies at R+4, which drive 51 copies at R+5 (17 loads each), and 51 x 23 = 1,173 covers the accumulators. The hold mark has a tree of the same shape for the 1,152 hold flops.
+
+Flow control works backwards from the kernel port. A swap waits until the previous set has left the kernel port (its kern_last transferred). A drain waits for the previous set's swap. A hold mark is sent only when the hold banks it loads have been drained. A capture starts only when the feeders have finished reading the previous snapshot and the pending SCALE and MU copy is free. A slow kernel port therefore stalls the snapshot bus, and no data is lost or overwritten.
+
+Snapshot budget
+~~~~~~~~~~~~~~~
+
+A snapshot is complete when its set is current and its word 0 is offered on the kernel port. With the bus always valid and kern_ready always 1, the count from the first accepted beat is estimated below. The drain of pass 1 runs during pass 2 and adds nothing.
+
+============================================================ ==========
+Step                                                         Cycles
+============================================================ ==========
+capture, 256 beats                                           256
+last SRAM write to the first feeder read                     2
+pass 1, 3 lead-in and 256 data beats                         259
+pass 2, 3 lead-in and 256 data beats                         259
+flush beat                                                   1
+pipeline from R to the hold bank load at R+6                 6
+drain of pass 2, 8 tiles x 12 words                          96
+drain latency, drain register, updater read, compute, write  8
+swap and first kernel word                                   3
+total                                                        about 890
+============================================================ ==========
+
+The limit is 1,000 cycles, so about 110 cycles (11%) remain. The same sum gives about 856 cycles at TAPS = 8 and about 924 at TAPS = 16 (LEAD_IN = 4 and 128 drain words), so the whole TAPS range fits. The stream of 192 words follows the swap and is not part of the count. In continuous mode the next capture starts when pass 2 has read its last word, so a set is completed about every 776 cycles.
+
+Memories
+--------
+
+All seven memories are the kit's ``fakeram_256x64`` (16.72 um x 42.0 um, single port, every pin on the left edge on M4), each behind the wrapper ``xte_sram`` as ``u_ram``. Its Liberty is typical only, so it is timed with a 10% derate, and every figure that depends on it is an estimate. Read data arrives 218 ps after the clock and is valid only in the cycle after the read. The hold time is 50 ps. The kit's simulation model ORs a write into the old word, so the project has its own model in which a write replaces the word.
+
+============== ====================================== =================================
+Instance       Contents                               Clocked
+============== ====================================== =================================
+u_cap_dec      decisions of all lanes, 2 bits each    capture and both passes
+u_cap_res0..3  residuals of lanes 2m and 2m+1         capture and both passes
+u_kern_a       one kernel set                         updater, stream, read-back
+u_kern_b       the other kernel set                   updater, stream, read-back
+============== ====================================== =================================
+
+Each kernel SRAM has one read port. The updater has priority, then a waiting AXI read-back, then the stream, which pauses for one cycle. A read-back can therefore wait behind a whole drain of 96 words, about 100 clk cycles, but never longer. Before the first swap after a core reset no set exists, so the first update takes h = 0 and read-back returns 0.
+
+Clocks and modes
+----------------
+
+===== ========= ============ ==========================================================
+Clock Mode      Period       Use
+===== ========= ============ ==========================================================
+clk   func      888.9 ps     core, SRAMs, tiles
+aclk  func      1,777.8 ps   AXI4-Lite slave and register file
+clk   shift     5.0 ns       scan shift, in phase with aclk
+aclk  shift     5.0 ns       scan shift of chain 35
+===== ========= ============ ==========================================================
+
+aclk is clk divided by two in the SoC's clock generator and enters on its own port beside clk. Every rising aclk edge coincides with a rising clk edge, and the two are timed together as synchronous clocks, so the handoff has no synchronizer. A level that crosses from clk to aclk is held for at least two clk cycles, and a pulse from aclk, which lasts two clk cycles, is taken once by an edge detector on clk.
+
+The aclk edge may arrive at the pins from 0 to 40 ps later than the coinciding clk edge, in every mode and at every corner. The window is one divider flop's clock-to-output (about 34 ps at FF) plus 6 ps of margin. The constraints model it as a source latency of 0 ps (min) to 40 ps (max) on aclk, so the handoff paths are timed and repaired against both ends. At the slow corner the divider flop is slower, so the SoC's clock tree must keep the pins within the same window.
+
+In shift mode the tester drives clk and aclk in phase at 200 MHz, with scan_mode and scan_en at 1. The clock gates are held open through their test enable (scan_en), and the reset synchronizers pass their input straight through. Chains 0 to 31 belong to the tiles (chains 4t to 4t+3 in u_tile_t), chains 32 to 34 to the top's clk registers, and chain 35 to its aclk registers.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, rst_n for clk and aresetn for aclk, asynchronous to its clock at the pin. Each passes through a two-flop synchronizer of plain flip-flops in its own domain (wrapper ``xte_reset_sync``), so both edges are synchronized, and the synchronized reset then resets the logic synchronously. The synchronized reset also gates the handshake outputs (snap_ready, kern_valid, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and s_axi_rvalid), so the gates and the logic change on the same edge. A reset asserted at the pin takes effect at the second or third edge after it. Every reset indication to the other domain is taken from a synchronized, clocked signal. The tiles' rst_n is the synchronized core reset through one register in the top, one copy per tile.
+
+The behaviour of each reset at the ports is given in Seward-XTE interface, Resets. In short, a core reset alone stops the capture, the passes, the drain and the stream, clears the set-valid flag and abandons a set in flight without kern_last, while the register file stays up and reports it. An AXI reset alone returns the slave and the registers to their defaults and clears the clk side's read-back request and response, while the core finishes its snapshot with the SCALE and MU it sampled. Both together leave the block idle with no set and default registers. The two resets may be released in either order.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A synchronized reset lasts at least one cycle less than the pin's low time, because the first synchronizer flop can miss the first or the last low edge. The derivation assumes that the RTL resets only the first register of a pipeline and lets the rest empty behind it, which is the least the RTL may do.
+
+The core reset must outlast these paths, counted in edges of the synchronized reset:
+
+================================================================================ =======
+Path cleared by rst_n                                                            Edges
+================================================================================ =======
+drain request register (1), tile input register (2), tile output register        6
+DRAIN_LATENCY later (6), so the drain unit never takes a word requested before
+the reset
+hub feed register (1), tile reset copy and input register (2), R+4 to R+6 (5)     5
+updater read (1), compute (2), kernel SRAM write (3)                             3
+core_reset status register (1), sampled by the next aclk edge (3 at the latest)  3
+================================================================================ =======
+
+The longest path needs 6 edges, and the synchronizer can lose one, so 7 clk cycles at the pin are needed. The specification sets the minimum at 8 clk cycles of rst_n low with both clocks running, which leaves one cycle of margin.
+
+The AXI reset must outlast these paths, counted in aclk edges of the synchronized reset:
+
+================================================================================ =======
+Path cleared by aresetn                                                          Edges
+================================================================================ =======
+slave, register file and the handshake registers                                 1
+a read-back request issued on the last aclk edge before the reset reaches the    2
+clk side, which must then see the synchronized AXI reset to clear it
+a read-back response already sent by the clk side is cleared there, and the      3
+slave, already idle, ignores it
+================================================================================ =======
+
+With one edge lost in the synchronizer this gives 4, and the specification sets the minimum at 4 aclk cycles of aresetn low with both clocks running (8 clk cycles). When both resets are asserted together the same minimums apply to each.
+
+Floorplan
+---------
+
+The outline is an L with bounding box W x H. The equalizer and the subtraction filters fill the notch, which is the top-right quarter (W/2 x H/2). The L is a grid of four columns by four rows of slots with the notch's four slots removed. A slot holds one tile or one top region, and the gap between two tiles is a channel of at most 12 um.
+
+===== ============= ==================================== ====================================== =============
+Row   Column 0      Column 1                             Column 2                               Column 3
+===== ============= ==================================== ====================================== =============
+3     u_tile_1      u_tile_0                             notch                                  notch
+2     u_tile_2      capture SRAMs and feeders            notch                                  notch
+1     u_tile_3      hub and control                      kernel SRAMs and updater               u_tile_7
+0     u_tile_4      AXI4-Lite, scan, clock and reset     u_tile_5                               u_tile_6
+===== ============= ==================================== ====================================== =============
+
+The lanes are numbered along the L from the notch round to the notch. The capture region lies along the notch's vertical inner edge, where the snapshot bus enters. The kernel region lies along its horizontal inner edge, where the kernel stream leaves. The hub sits at the inner corner between them, next to both.
+
+Pins
+~~~~
+
+========================================== ====================================================================
+Ports                                      Edge
+========================================== ====================================================================
+snap_valid, snap_ready, snap_last,         notch's vertical inner edge, beside the capture region (row 2)
+snap_data
+kern_valid, kern_ready, kern_last,         notch's horizontal inner edge, above the kernel region (column 2)
+kern_data
+clk, aclk, rst_n, aresetn                  bottom edge, in the middle of column 1, below the hub, clk and aclk
+                                           side by side
+s_axi_*, scan_mode, scan_en, scan_in,      bottom edge, column 1
+scan_out
+========================================== ====================================================================
+
+Every tile's feed, drain, cfg, scan, clock and reset pins lie on one vertical edge, the left one when the tile is placed unmirrored (N). The tiles are never rotated, because their rows and preferred routing directions must match the top's. The tiles in column 0 and u_tile_0 are mirrored (FN), so their pins face right. The others are placed N and face left. With that, every tile's pin edge faces a top region or a channel that leads to one, and every route from the hub to a tile crosses at most one channel between tiles.
+
+=========== ====== ============ =============================================================
+Instance    Slot   Orientation  Pin edge faces
+=========== ====== ============ =============================================================
+u_tile_0    1, 3   FN           the strip between the tile and the notch, above the capture region
+u_tile_1    0, 3   FN           the channel to u_tile_0, entered from the capture region
+u_tile_2    0, 2   FN           the capture region
+u_tile_3    0, 1   FN           the hub
+u_tile_4    0, 0   FN           the AXI4-Lite region
+u_tile_5    2, 0   N            the AXI4-Lite region
+u_tile_6    3, 0   N            the channel to u_tile_5, entered from the kernel region
+u_tile_7    3, 1   N            the kernel region
+=========== ====== ============ =============================================================
+
+Sizes
+~~~~~
+
+The tile's cell area is estimated from 24,000 cells at about 0.13 um2 each. About 3,900 of the cells are flops of 0.29 um2 (accumulators and hold bank alone are 2,304), and the rest average about 0.10 um2 on 0.27 um rows. That gives 3,100 um2 of cells and, at 58% utilization, a tile of about 5,400 um2, or about 74 um x 74 um. The tile's 240 signal pins fit in 46 um of its 74 um edge on M4 alone at four tracks (0.192 um) per pin.
+
+Columns 0 and 3 and every row are one tile plus one channel, 74 + 12 = 86 um. The five capture SRAMs stand in one row in column 1, paired so that their pin edges face each other: 5 x 16.72 um plus three pin gaps of 4 um and two 1 um halos is about 98 um, so column 1 is 100 um wide. Column 2 takes the same width, so the notch stays exactly a quarter. u_tile_0 sits at the left of column 1, 12 um from u_tile_1, and u_tile_5 at the right of column 2, 12 um from u_tile_6. The strips this leaves beside them carry their routes. The extra channel of each outer row and column is the margin at the die edge.
+
+======================================== ============================================
+Size                                     Estimate
+======================================== ============================================
+tile                                     74 um x 74 um
+slot pitch (columns 0 and 3, all rows)   86 um
+columns 1 and 2                          100 um
+bounding box W x H                       372 um x 344 um
+notch                                    186 um x 172 um
+L area                                   about 96,000 um2
+farthest tile (u_tile_1, u_tile_6)       about 240 um from the hub's centre to the middle
+                                         of its pin edge, 275 um to its far end
+======================================== ============================================
+
+The top's 13,000 to 15,000 cells (about 2,000 um2) and its SRAMs (4,900 um2) use only a small part of the four top slots, so the outline follows from the tile grid and the top regions have ample room for buffering. The route from the hub to the farthest tile is taken in the logic-free stage from R+2 to R+3, so it has nearly the whole 862 ps after uncertainty.
+
+The final values below are fixed at RTL freeze from the synthesized tile area.
+
+======================================== ============================================
+Final size                               Value
+======================================== ============================================
+tile outline                             fixed at RTL freeze
+die area and bounding box                fixed at RTL freeze
+======================================== ============================================
+
+Power
+-----
+
+The tile has M1 and M2 rails and M5 and M6 straps, and its power pins are on M6. The top has rails and M5 and M6 straps in its own regions and a mesh on M8 and M9 over the whole L, joined to the tiles' M6 pins through via stacks. M8 and M9 carry power only.
+
+The static drop limit of 3% per rail is shared out because the drops of the two levels add: 0.5% inside the tile, which is fed along its own M6 pins, and 2.5% at the top, which carries the SRAMs (3.5 mV and 17.5 mV at the nominal 0.7 V).
+
+The requirements assume 1.5 mW per SRAM. Sign-off counts the Liberty's 1.345 pJ on both clock edges, which is 3.03 mW at 1.125 GHz, plus 0.13 mW of leakage, so every SRAM clocked each cycle is budgeted at 3.2 mW. The five capture SRAMs are clocked every cycle in continuous mode, so the capture region carries about 16 mW and the top's drop figure is pessimistic. If clock gating brings an SRAM below 1.5 mW, the power settings add the difference to every SRAM.
+
+Timing targets
+--------------
+
+==================================== ===========================================================
+Target                               Value
+==================================== ===========================================================
+setup corner                         SS, 0.63 V, 100 C, maximum RC
+hold corners                         FF (0.77 V, 0 C) with minimum RC, and SS
+clock uncertainty                    27 ps setup, 8 ps hold, every clock and mode
+on-chip variation                    5%
+aclk source latency                  0 ps to 40 ps, every mode
+snapshot ports (snap\_)              320 ps outside the block, in and out, BUFx2 driver, 5 fF
+kernel ports (kern\_)                400 ps outside the block, in and out, BUFx2 driver, 5 fF
+AXI4-Lite ports (s_axi\_)            900 ps of the aclk period, in and out, BUFx2 driver, 10 fF
+SRAM timing                          typical Liberty with 10% derate (estimate)
+fanout                               at most 24 loads per tile register, 23 functional
+SLVT cells                           at most 25% of the cells at each level
+utilization                          58% in the tile
+channels between tiles               at most 12 um
+routing layers                       tile M1 to M6, top M1 to M7, M8 and M9 for power
+static IR drop                       0.5% tile, 2.5% top
+cells                                tile 24,000 planned (limit 48,000), top 13,000 (limit 26,000)
+pipeline                             accumulator update at most at R+8, the same in every tile
+snapshot                             at most 1,000 clk cycles (snapshot_cycles)
+==================================== ===========================================================
+
+Every port that switches is registered next to its pin. Only kern_ready, s_axi_bready and s_axi_rready may also drive the enable of their channel's output register directly (one multiplexer level). Every timing exception has a written reason in the constraints.
+
+Verification
+------------
+
+The reference model in ``model/`` computes each kernel set from the captured beats, the SCALE and MU sampled at its capture start and the previous set, with the arithmetic of Seward-XTE interface, Computation. Its cases in ``tests/cases/`` hold snapshots and expected sets. The self-checking testbench drives the top level from Seward-XTE interface, compares every streamed word and every read-back with the model, and is written by someone other than the RTL's author.
+
+Every bench run checks, with assertions, that no handshake completes from the edge at which its synchronized reset is asserted until it is released, and that every handshake output is 0 within three edges of its reset pin falling.
+
+================== =====================================================================================
+Run                Covers
+================== =====================================================================================
+test=workload      continuous snapshots with the bus always valid and kern_ready at 1, live decisions at
+                   every pass end, back to back, checked on every tap. Prints snapshot_cycles and
+                   stream_cycles, writes the activity for power, and checks that the accumulator update
+                   follows the read address by six edges in every tile
+test=backpressure  long random spans of kern_ready at 0, with SCALE and MU written mid-snapshot in
+                   continuous mode. No beat is lost, and every set uses its own sampled values
+test=stalls        random gaps in snap_valid and random kern_ready
+test=framing       early and missing snap_last in both modes, each followed by a good snapshot
+test=extremes      saturating residuals and decisions, SCALE of 0 and 0xFFFF, every MU, rounding halves,
+                   updates between the limits of c and h
+test=regs          register map, wstrb, reset values, unmapped and read-only addresses, start while busy,
+                   read and write channels together, read-back against the updater, the stream and a swap
+test=core_reset    rst_n during capture, passes, drain and stream, during an outstanding read-back, start
+                   written in every cycle around the release, and an access in the first cycle after it
+test=axi_reset     aresetn during a write, a read and an outstanding read-back while the updater is busy,
+                   and an access in the first cycle after the release
+test=reset_min     each reset at its minimum length, alone and together, from a random start state
+test=handoff       each reset asserted in each clk cycle of every transfer between clk and aclk (start,
+                   read-back request and response, status)
+================== =====================================================================================
+
+Sign-off runs the bench on the RTL and on the synthesized and final netlists, and covers coverage, mutants, equivalence, clock-domain crossings, timing at both corners in both modes, the electrical rules, layout, power, IR drop, DRC and LVS. The project's own checks cover the rest:
+
+========================================= ===================================================================
+Target                                    Check
+========================================= ===================================================================
+fanout of tile registers                  scripts/check_fanout.tcl on the tile's scanned, placed netlist
+utilization, keep-outs, pin sides, macro  scripts/check_floorplan.py on the placed design and the flow's
+orientation, channels, scan chains,       settings
+routing layers
+SLVT share                                cell count by threshold voltage on each level's final netlist
+scan                                      shift simulation through every chain of the final netlist
+reset                                     short four-state simulation in which no control output is unknown
+                                          after reset
+timing across the hierarchy               flat timing of the top with the tiles' netlists and parasitics
+========================================= ===================================================================

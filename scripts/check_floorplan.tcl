@@ -1,0 +1,753 @@
+#!/usr/bin/env tclsh
+# Floorplan and scan check
+
+set script [file normalize [info script]]
+source [file join [file dirname $script] check_lib.tcl]
+check::relaunch $script
+
+check::parse_args check_floorplan {
+  level "" def "" floorplan_def "" verilog "" top "" lef {} settings "" limits ""
+  only "" utilization "" utilization_tolerance "" pin_edge "" pin_sides ""
+  halo "" scan_chains "" scan_max_length "" aclk_chain "" aclk_port aclk
+  scan_port_in scan_in scan_port_out scan_out scan_enable scan_en
+  orientation_exclude "scan_*" tile_master xte_tile channel_max ""
+}
+check::read_settings [check::option settings]
+set level [check::option level]
+if {$level ni {tile top}} {
+  check::abort "give -level tile or -level top"
+}
+
+# Choose the checks of the level
+if {$level eq "tile"} {
+  set checks {utilization pins scan layers}
+} else {
+  set checks {keepouts pins orientation scan layers channels}
+}
+if {[check::option only] ne ""} {
+  set checks [check::option only]
+}
+
+# Run the utilization on the floorplan layout
+#
+# The placed layout holds buffers that placement added, so utilization is
+# measured on the floorplan's own layout in a second openroad run.
+if {"utilization" in $checks && [check::option floorplan_def] ne ""} {
+  set path [check::option floorplan_def]
+  set arguments [list -level $level -def $path -only utilization \
+    -utilization [check::expect utilization {floorplan_utilization CORE_UTILIZATION}] \
+    -utilization_tolerance [check::option utilization_tolerance]]
+  foreach lef [check::option lef] {
+    lappend arguments -lef $lef
+  }
+  set ::env(XTE_CHECK_ARGV) $arguments
+  set status [catch {exec openroad -no_init -exit $script 2>@1} output]
+  set reported 0
+  foreach line [split $output \n] {
+    if {[regexp {^(ok|FAIL|note):} $line]} {
+      puts $line
+      incr reported
+    }
+  }
+  if {$status != 0} {
+    incr check::failures
+    if {$reported == 0} {
+      puts "FAIL: utilization run stopped: [lindex [split [string trim $output] \n] end]"
+    }
+  }
+  set checks [lsearch -all -inline -not $checks utilization]
+} elseif {"utilization" in $checks && [check::option only] eq ""} {
+  check::fail "utilization: no floorplan layout given (-floorplan_def)"
+  set checks [lsearch -all -inline -not $checks utilization]
+}
+
+set block [check::read_design]
+set die [$block getDieArea]
+puts "checking [$block getName] as the $level level: $checks"
+
+# Die edges
+#
+# Every edge of the outline gets a name. An L outline has two inner edges at
+# its notch (notch_vertical, notch_horizontal) besides the outer ones.
+proc die_edges {block} {
+  set die [$block getDieArea]
+  set points {}
+  set vertices [[$block getDieAreaPolygon] getPoints]
+  for {set i 0} {$i < [$vertices size]} {incr i} {
+    set point [$vertices get $i]
+    lappend points [list [$point getX] [$point getY]]
+  }
+  if {[llength $points] < 4} {
+    set points [list [list [$die xMin] [$die yMin]] [list [$die xMax] [$die yMin]] \
+      [list [$die xMax] [$die yMax]] [list [$die xMin] [$die yMax]]]
+  }
+  set edges {}
+  set count [llength $points]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] x1 y1
+    lassign [lindex $points [expr {($i + 1) % $count}]] x2 y2
+    if {$x1 == $x2 && $y1 == $y2} {
+      continue
+    }
+    if {$x1 == $x2} {
+      if {$x1 == [$die xMin]} {
+        set name left
+      } elseif {$x1 == [$die xMax]} {
+        set name right
+      } else {
+        set name notch_vertical
+      }
+    } else {
+      if {$y1 == [$die yMin]} {
+        set name bottom
+      } elseif {$y1 == [$die yMax]} {
+        set name top
+      } else {
+        set name notch_horizontal
+      }
+    }
+    lappend edges [list $name [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
+      [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+  }
+  return $edges
+}
+
+# Edge that a port's shape touches
+proc port_edge {edges bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      foreach edge $edges {
+        lassign $edge name x1 y1 x2 y2
+        if {$x1 == $x2} {
+          set touches [expr {([$box xMin] == $x1 || [$box xMax] == $x1) \
+            && [$box yMax] > $y1 && [$box yMin] < $y2}]
+        } else {
+          set touches [expr {([$box yMin] == $y1 || [$box yMax] == $y1) \
+            && [$box xMax] > $x1 && [$box xMin] < $x2}]
+        }
+        if {$touches} {
+          return [list $name [$box getTechLayer]]
+        }
+      }
+    }
+  }
+  return [list none ""]
+}
+
+proc is_signal {object} {
+  return [expr {[$object getSigType] ni {POWER GROUND}}]
+}
+
+# Utilization at the floorplan
+#
+# The floorplan rounds the core to whole sites and rows, which moves the
+# figure by at most one site in width and one row in height. That is the
+# default tolerance, about 0.25 points at the tile's size of some 80 um a
+# side. A flow that rounds the die further must pass its own tolerance.
+proc check_utilization {block} {
+  set expected [check::expect utilization {floorplan_utilization CORE_UTILIZATION}]
+  if {$expected <= 1.0} {
+    set expected [expr {100.0 * $expected}]
+  }
+  set tolerance [check::option utilization_tolerance]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![check::is_standard_cell $master] || [check::is_physical_only $master]} {
+      continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set core_area [expr {$core_area + double([$box dx]) * [$box dy]}]
+  }
+  if {$core_area == 0} {
+    check::fail "utilization: the layout has no rows"
+    return
+  }
+  set measured [expr {100.0 * $cell_area / $core_area}]
+  if {$tolerance eq ""} {
+    set core [$block getCoreArea]
+    set row [lindex [$block getRows] 0]
+    set site [$row getSite]
+    set tolerance [format %.2f [expr {$measured * (double([$site getWidth]) / [$core dx] \
+      + double([$site getHeight]) / [$core dy])}]]
+  }
+  set message [format "utilization %.2f%% (cell area %.1f um2 over core %.1f um2), expected %s%% +/- %s" \
+    $measured [expr {$cell_area / 1e6}] [expr {$core_area / 1e6}] $expected $tolerance]
+  if {abs($measured - $expected) > $tolerance} {
+    check::fail $message
+  } else {
+    check::pass $message
+  }
+}
+
+# Pin sides and pin layers
+#
+# A pin on a vertical edge must be on a horizontal layer and the other way
+# round, or the router cannot reach it along its track.
+proc check_pins {block level} {
+  set edges [die_edges $block]
+  if {$level eq "tile"} {
+    if {[check::option pin_edge] eq "" && [dict exists $check::settings pin_plan]} {
+      set rules [list * [lindex [dict get $check::settings pin_plan] 0 0]]
+    } else {
+      set rules [list * [check::expect pin_edge PIN_EDGE]]
+    }
+  } else {
+    set rules [check::expect pin_sides PIN_SIDES]
+  }
+  set checked 0
+  set wrong 0
+  foreach bterm [$block getBTerms] {
+    if {![is_signal $bterm]} {
+      continue
+    }
+    set name [$bterm getName]
+    lassign [port_edge $edges $bterm] edge layer
+    set expected ""
+    foreach {pattern side} $rules {
+      if {[string match $pattern $name]} {
+        set expected $side
+        break
+      }
+    }
+    if {$expected eq ""} {
+      continue
+    }
+    incr checked
+    if {$edge ne $expected} {
+      incr wrong
+      check::fail "pin $name is on edge '$edge', expected '$expected'"
+      continue
+    }
+    set vertical [expr {$edge in {left right notch_vertical}}]
+    set direction [$layer getDirection]
+    if {($vertical && $direction ne "HORIZONTAL") || (!$vertical && $direction ne "VERTICAL")} {
+      incr wrong
+      check::fail "pin $name is on [$layer getName] ($direction) at the $edge edge"
+    }
+  }
+  if {$checked == 0} {
+    check::fail "pins: no signal pin matched the expected sides"
+  } elseif {$wrong == 0} {
+    check::pass "pins: $checked signal pins on their expected edges"
+  }
+}
+
+# Keep-outs around macros
+proc check_keepouts {block} {
+  lassign [check::expect halo MACRO_PLACE_HALO] halo_x halo_y
+  if {$halo_y eq ""} {
+    set halo_y $halo_x
+  }
+  set dx [ord::microns_to_dbu $halo_x]
+  set dy [ord::microns_to_dbu $halo_y]
+  set macros {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    } elseif {[check::is_standard_cell [$inst getMaster]]} {
+      lappend cells $inst
+    }
+  }
+  if {[llength $macros] == 0} {
+    check::fail "keep-outs: no macros found"
+    return
+  }
+  set wrong 0
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set x1 [expr {[$box xMin] - $dx}]
+    set y1 [expr {[$box yMin] - $dy}]
+    set x2 [expr {[$box xMax] + $dx}]
+    set y2 [expr {[$box yMax] + $dy}]
+    set inside 0
+    foreach cell $cells {
+      set cell_box [$cell getBBox]
+      if {[$cell_box xMax] > $x1 && [$cell_box xMin] < $x2 && [$cell_box yMax] > $y1 && [$cell_box yMin] < $y2} {
+        if {$inside < 3} {
+          check::fail "cell [$cell getName] lies within $halo_x x $halo_y um of macro [$macro getName]"
+        }
+        incr inside
+      }
+    }
+    if {$inside > 0} {
+      incr wrong
+      check::fail "$inside cells in the keep-out of [$macro getName]"
+    }
+  }
+  if {$wrong == 0} {
+    check::pass "keep-outs: no cell within $halo_x x $halo_y um of [llength $macros] macros"
+  }
+}
+
+# Macro pin edges face their logic
+#
+# The pin edge of each macro is the side that most of its signal pins sit on.
+# Its outward normal must point towards the centre of the cells that those
+# pins connect to (the hub for a tile, the capture or kernel logic for an
+# SRAM).
+proc check_orientation {block} {
+  set exclude [check::option orientation_exclude]
+  set macros 0
+  set wrong 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr macros
+    set box [$inst getBBox]
+    set sides [dict create left 0 right 0 bottom 0 top 0]
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {![is_signal $mterm] || [string match $exclude [$mterm getName]]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set distances [dict create \
+        left [expr {[$pin xMin] - [$box xMin]}] right [expr {[$box xMax] - [$pin xMax]}] \
+        bottom [expr {[$pin yMin] - [$box yMin]}] top [expr {[$box yMax] - [$pin yMax]}]]
+      set nearest [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+      dict incr sides $nearest
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst || [[$cell getMaster] isBlock]} {
+          continue
+        }
+        set cell_box [$cell getBBox]
+        set sum_x [expr {$sum_x + ([$cell_box xMin] + [$cell_box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$cell_box yMin] + [$cell_box yMax]) / 2.0}]
+        incr loads
+      }
+    }
+    set name [$inst getName]
+    if {$loads == 0} {
+      incr wrong
+      check::fail "macro $name has no connected cells to face"
+      continue
+    }
+    set pin_side [lindex [lsort -stride 2 -index 1 -integer -decreasing $sides] 0]
+    set vector_x [expr {$sum_x / $loads - ([$box xMin] + [$box xMax]) / 2.0}]
+    set vector_y [expr {$sum_y / $loads - ([$box yMin] + [$box yMax]) / 2.0}]
+    set facing [dict get {left {-1 0} right {1 0} bottom {0 -1} top {0 1}} $pin_side]
+    set dot [expr {[lindex $facing 0] * $vector_x + [lindex $facing 1] * $vector_y}]
+    if {$dot <= 0} {
+      incr wrong
+      check::fail [format "macro %s (%s) has its pins on the %s side, away from its logic (offset %s, %s um)" \
+        $name [$inst getOrient] $pin_side [check::microns $vector_x] [check::microns $vector_y]]
+    }
+  }
+  if {$macros == 0} {
+    check::fail "orientation: no macros found"
+  } elseif {$wrong == 0} {
+    check::pass "orientation: $macros macros have their pin edge towards their logic"
+  }
+}
+
+# Walk a net through buffers and inverters to the next scan element
+#
+# An element is a scan flop (entered at SI), a partition entered at one of
+# its scan inputs, or a scan output port of this level.
+proc scan_successors {net visited} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[check::is_scan_flop $master] && $pin eq "SI"} {
+      lappend found [list flop $inst $pin]
+    } elseif {[$master isBlock] && [string match "[check::option scan_port_in]*" $pin]} {
+      lappend found [list block $inst $pin]
+    } elseif {[check::is_buffer $master]} {
+      if {[dict exists $visited $inst]} {
+        continue
+      }
+      dict set visited $inst 1
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend found {*}[scan_successors [$output getNet] $visited]
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match "[check::option scan_port_out]*" [$bterm getName]]} {
+      lappend found [list port $bterm [$bterm getName]]
+    }
+  }
+  return $found
+}
+
+# Port at the root of a pin's net, through buffers and clock gates
+proc root_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inputs {}
+    set clocks {}
+    foreach pin [[$driver getInst] getITerms] {
+      if {[$pin getIoType] eq "INPUT"} {
+        lappend inputs $pin
+        if {[[$pin getMTerm] getSigType] eq "CLOCK"} {
+          lappend clocks $pin
+        }
+      }
+    }
+    if {[llength $clocks] == 1} {
+      set iterm [lindex $clocks 0]
+    } elseif {[llength $inputs] == 1} {
+      set iterm [lindex $inputs 0]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc bus_index {name} {
+  if {[regexp {\[([0-9]+)\]$} $name -> index]} {
+    return $index
+  }
+  return 0
+}
+
+# Scan chains
+proc check_scan {block} {
+  set chains [check::expect scan_chains {scan_chains SCAN_CHAINS}]
+  set max_length [check::expect scan_max_length SCAN_MAX_LENGTH]
+  set aclk_chain [check::option aclk_chain]
+  if {$aclk_chain eq "" && [dict exists $check::settings SCAN_ACLK_CHAIN]} {
+    set aclk_chain [dict get $check::settings SCAN_ACLK_CHAIN]
+  }
+  set aclk_port [check::option aclk_port]
+  set enable_port [check::option scan_enable]
+  set before $check::failures
+
+  # Collect scan flops and their clock roots
+  set flops [dict create]
+  set plain 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[check::is_scan_flop $master]} {
+      dict set flops $inst ""
+      set enable [root_port [$inst findITerm SE]]
+      if {$enable ne $enable_port} {
+        check::fail "scan flop [$inst getName] has SE from '$enable', not $enable_port"
+      }
+    } elseif {[check::is_register $master]} {
+      incr plain
+    }
+  }
+  puts "scan flops [dict size $flops], registers without scan $plain"
+  if {[dict size $flops] == 0} {
+    check::fail "scan: no scan flops found"
+    return
+  }
+
+  # Trace every chain from its input port
+  set inputs {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [string match "[check::option scan_port_in]*" [$bterm getName]]} {
+      lappend inputs [list [bus_index [$bterm getName]] $bterm]
+    }
+  }
+  if {[llength $inputs] != $chains} {
+    check::fail "scan: [llength $inputs] scan input ports, expected $chains chains"
+  }
+  set longest 0
+  foreach entry [lsort -integer -index 0 $inputs] {
+    lassign $entry index bterm
+    set net [$bterm getNet]
+    set length 0
+    set segments 0
+    set broken ""
+    set steps 0
+    while {$broken eq ""} {
+      if {$net eq "NULL"} {
+        set broken "ends on an unconnected pin"
+        break
+      }
+      set next [scan_successors $net [dict create]]
+      if {[llength $next] != 1} {
+        set broken "forks or stops at net [$net getName] ([llength $next] successors)"
+        break
+      }
+      lassign [lindex $next 0] kind object pin
+      if {$kind eq "port"} {
+        if {[bus_index $pin] != $index} {
+          set broken "ends at $pin"
+        }
+        break
+      }
+      if {[incr steps] > 1000000} {
+        set broken "loops"
+        break
+      }
+      if {$kind eq "flop"} {
+        set owner [dict get $flops $object]
+        if {$owner ne ""} {
+          set broken "meets [$object getName] a second time (first on chain $owner)"
+          break
+        }
+        dict set flops $object $index
+        incr length
+        if {$aclk_chain ne "" && $index != $aclk_chain} {
+          if {[root_port [$object findITerm CLK]] eq $aclk_port} {
+            check::fail "$aclk_port flop [$object getName] is on chain $index, not on chain $aclk_chain"
+          }
+        }
+        set net [[$object findITerm QN] getNet]
+      } else {
+        incr segments
+        set output [string map [list [check::option scan_port_in] [check::option scan_port_out]] $pin]
+        set net [[$object findITerm $output] getNet]
+      }
+    }
+    if {$broken ne ""} {
+      check::fail "scan chain $index $broken after $length flops"
+      continue
+    }
+    if {$length == 0 && $segments == 0} {
+      check::fail "scan chain $index holds no flops"
+    }
+    if {$length > $max_length} {
+      check::fail "scan chain $index holds $length flops, more than $max_length"
+    }
+    set longest [expr {max($longest, $length)}]
+    puts "scan chain $index: $length flops, $segments partition segments"
+  }
+
+  set loose 0
+  dict for {inst owner} $flops {
+    if {$owner eq ""} {
+      if {$loose < 10} {
+        check::fail "scan flop [$inst getName] is on no chain"
+      }
+      incr loose
+    }
+  }
+  if {$loose > 0} {
+    check::fail "$loose scan flops are on no chain"
+  }
+  if {$check::failures == $before} {
+    check::pass "scan: longest chain $longest flops (planned maximum $max_length)"
+  }
+}
+
+# Routing layers
+#
+# Signal wires are read from the layout's NETS section as text, because odb
+# offers no wire decoder in Tcl. Power wires come from the special wires.
+proc check_layers {block} {
+  set limits [check::option limits]
+  set signal_layer [check::limits_value $limits routing top_layer]
+  set supply_layer [check::limits_value $limits routing top_supply_layer]
+  set tech [ord::get_db_tech]
+  set signal_level [[$tech findLayer $signal_layer] getRoutingLevel]
+  set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
+  set wrong 0
+
+  # Compare the flow's own layer setting
+  foreach setting {MAX_ROUTING_LAYER routing_layers} {
+    if {[dict exists $check::settings $setting]} {
+      set value [lindex [dict get $check::settings $setting] end]
+      set layer [$tech findLayer $value]
+      if {$layer eq "NULL" || [$layer getRoutingLevel] > $signal_level} {
+        incr wrong
+        check::fail "setting $setting = $value is above $signal_layer"
+      }
+    }
+  }
+
+  # Check signal pins
+  foreach bterm [$block getBTerms] {
+    if {![is_signal $bterm]} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $signal_level} {
+          incr wrong
+          check::fail "pin [$bterm getName] is on [$layer getName], above $signal_layer"
+        }
+      }
+    }
+  }
+
+  # Check power wires
+  foreach net [$block getNets] {
+    if {[is_signal $net]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $supply_level} {
+          incr wrong
+          check::fail "supply net [$net getName] uses [$layer getName], above $supply_layer"
+          break
+        }
+      }
+    }
+  }
+
+  # Check signal wires and vias
+  set channel [open [check::option def]]
+  set section ""
+  set net ""
+  set routed 0
+  set reported [dict create]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(NETS|SPECIALNETS)\s+[0-9]+} $line -> section]} {
+      continue
+    }
+    if {[regexp {^\s*END\s+(NETS|SPECIALNETS)} $line]} {
+      set section ""
+      continue
+    }
+    if {$section ne "NETS"} {
+      continue
+    }
+    if {[regexp {^\s*-\s+(\S+)} $line -> net]} {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    set layers {}
+    for {set i 0} {$i < [llength $words]} {incr i} {
+      set word [lindex $words $i]
+      if {$word in {ROUTED FIXED COVER NEW}} {
+        lappend layers [lindex $words [expr {$i + 1}]]
+      } elseif {[set via [$tech findVia $word]] ne "NULL"} {
+        lappend layers [[$via getTopLayer] getName]
+      } elseif {[set via [$block findVia $word]] ne "NULL"} {
+        lappend layers [[$via getTopLayer] getName]
+      }
+    }
+    foreach name $layers {
+      incr routed
+      set layer [$tech findLayer $name]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $signal_level && ![dict exists $reported $net]} {
+        dict set reported $net 1
+        incr wrong
+        check::fail "signal net $net is routed on $name, above $signal_layer"
+      }
+    }
+  }
+  close $channel
+  if {$routed == 0} {
+    puts "note: the layout has no signal routes, so only pins and supplies were checked"
+  }
+  if {$wrong == 0} {
+    check::pass "layers: signals up to $signal_layer, supplies up to $supply_layer"
+  }
+}
+
+# Channels between tiles
+#
+# Two tiles that face each other across a gap narrower than a tile have only
+# a routing channel between them, and that channel is held to the limit.
+# A wider gap holds another region of the floorplan and is not a channel.
+proc check_channels {block} {
+  set limit [ord::microns_to_dbu [check::expect channel_max TILE_CHANNEL_MAX]]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq [check::option tile_master]} {
+      lappend tiles $inst
+    }
+  }
+  if {[llength $tiles] < 2} {
+    check::fail "channels: [llength $tiles] instances of [check::option tile_master] found"
+    return
+  }
+  set wrong 0
+  set widest 0
+  foreach first $tiles {
+    set a [$first getBBox]
+    set nearest ""
+    foreach second $tiles {
+      if {$first eq $second} {
+        continue
+      }
+      set b [$second getBBox]
+      set gap_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+      set gap_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+      if {$gap_x < 0 && $gap_y < 0} {
+        incr wrong
+        check::fail "tiles [$first getName] and [$second getName] overlap"
+        continue
+      }
+      if {$gap_x >= 0 && $gap_y < 0} {
+        set gap $gap_x
+        set size [expr {min([$a getDX], [$b getDX])}]
+      } elseif {$gap_y >= 0 && $gap_x < 0} {
+        set gap $gap_y
+        set size [expr {min([$a getDY], [$b getDY])}]
+      } else {
+        continue
+      }
+      if {$gap >= $size} {
+        continue
+      }
+      if {$nearest eq "" || $gap < $nearest} {
+        set nearest $gap
+      }
+      if {$gap > $limit && [$first getName] < [$second getName]} {
+        incr wrong
+        check::fail "channel between [$first getName] and [$second getName] is [check::microns $gap] um"
+      }
+      set widest [expr {max($widest, $gap)}]
+    }
+    if {$nearest eq ""} {
+      incr wrong
+      check::fail "tile [$first getName] has no neighbouring tile across a channel"
+    }
+  }
+  if {$wrong == 0} {
+    check::pass "channels: widest [check::microns $widest] um between [llength $tiles] tiles (limit [check::microns $limit] um)"
+  }
+}
+
+foreach name $checks {
+  switch -- $name {
+    utilization { check_utilization $block }
+    pins { check_pins $block $level }
+    keepouts { check_keepouts $block }
+    orientation { check_orientation $block }
+    scan { check_scan $block }
+    layers { check_layers $block }
+    channels { check_channels $block }
+    default { check::abort "unknown check $name" }
+  }
+}
+check::finish "level $level"

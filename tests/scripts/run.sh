@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Layout check tests
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+scripts=$root/scripts
+export CHECKS_DIR=$root/build/checks
+limits=$root/signoff/xte_tile.limits.toml
+passed=0
+failed=0
+
+# Run a check and compare its exit status and message
+expect() {
+  local label=$1 want=$2 message=$3
+  shift 3
+  local log=$CHECKS_DIR/$label.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  if { [ "$want" = pass ] && [ $status -eq 0 ]; } || \
+     { [ "$want" = fail ] && [ $status -ne 0 ] && grep -qF -- "$message" "$log"; }; then
+    echo "ok: $label"
+    passed=$((passed + 1))
+  else
+    echo "FAILED: $label (exit $status, wanted $want '$message'), see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Build the inputs
+mkdir -p "$CHECKS_DIR"
+echo "building test layouts in $CHECKS_DIR"
+if ! openroad -no_init -exit "$root/tests/scripts/make_inputs.tcl" > "$CHECKS_DIR/make_inputs.log" 2>&1; then
+  echo "FAILED: test layouts not built, see $CHECKS_DIR/make_inputs.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+layout=$CHECKS_DIR/tile_placed.def
+floorplan=$CHECKS_DIR/tile_floorplan.def
+tile_expect="-limits $limits -pin_edge left -scan_chains 2 -scan_max_length 8"
+
+# Fanout
+expect fanout_good pass "" $scripts/check_fanout.tcl -def "$layout" -limit 24
+expect fanout_bad fail "c0_0/QN drives 25 loads" $scripts/check_fanout.tcl -def "$CHECKS_DIR/tile_bad_fanout.def" -limit 24
+expect fanout_missing fail "not found" $scripts/check_fanout.tcl -def "$CHECKS_DIR/missing.def" -limit 24
+
+# SLVT share
+expect slvt_good pass "" $scripts/check_slvt.tcl -def "$layout" -limit 25
+expect slvt_bad fail "SLVT share" $scripts/check_slvt.tcl -def "$layout" -limit 10
+
+# Floorplan and scan
+expect floorplan_good pass "" $scripts/check_floorplan.tcl -level tile -def "$layout" -floorplan_def "$floorplan" -utilization 58 $tile_expect
+expect utilization_bad fail "expected 65%" $scripts/check_floorplan.tcl -level tile -def "$layout" -floorplan_def "$floorplan" -utilization 65 $tile_expect
+expect utilization_missing fail "no floorplan layout" $scripts/check_floorplan.tcl -level tile -def "$layout" -utilization 58 $tile_expect
+expect pin_side_bad fail "pin drain_out[5] is on edge 'right'" $scripts/check_floorplan.tcl -level tile -def "$CHECKS_DIR/tile_bad_pin_side.def" -only pins $tile_expect
+expect layer_bad fail "is on M7, above M6" $scripts/check_floorplan.tcl -level tile -def "$CHECKS_DIR/tile_bad_layer.def" -only layers $tile_expect
+expect chain_bad fail "scan flop c1_0 is on no chain" $scripts/check_floorplan.tcl -level tile -def "$CHECKS_DIR/tile_bad_chain.def" -only scan $tile_expect
+expect chain_long fail "holds 8 flops, more than 7" $scripts/check_floorplan.tcl -level tile -def "$layout" -only scan -scan_chains 2 -scan_max_length 7
+# Top level on a small L outline
+if ! openroad -no_init -exit "$root/tests/scripts/make_top.tcl" > "$CHECKS_DIR/make_top.log" 2>&1; then
+  echo "FAILED: top test layouts not built, see $CHECKS_DIR/make_top.log"
+  failed=$((failed + 1))
+fi
+top_expect="-limits $root/signoff/xte_top.limits.toml -halo 2 -scan_chains 2 -scan_max_length 3 -aclk_chain 1 -tile_master fakeram_256x64 -channel_max 12"
+sides="snap_* notch_vertical kern_* notch_horizontal * bottom"
+expect top_good pass "" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_placed.def" -pin_sides "$sides" $top_expect
+expect top_keepout_bad fail "in the keep-out of u_ram0" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_placed.def" -only keepouts $top_expect -halo 5
+expect top_pin_bad fail "pin kern_data is on edge 'top'" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_bad.def" -only pins -pin_sides "$sides" $top_expect
+expect top_orientation_bad fail "macro u_ram1 (MY) has its pins on the right side" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_bad.def" -only orientation $top_expect
+expect top_aclk_bad fail "aclk flop f1 is on chain 0" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_bad.def" -only scan $top_expect
+expect top_channel_bad fail "channel between u_ram0 and u_ram1 is 15.280 um" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_bad.def" -only channels $top_expect
+expect top_missing fail "not found" $scripts/check_floorplan.tcl -level top -def "$root/build/xte_top/place/missing.def" -limits "$root/signoff/xte_top.limits.toml"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

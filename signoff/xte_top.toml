@@ -1,0 +1,100 @@
+# Seward-XTE top sign-off
+include = "signoff/xte_top.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/xte_top/synth/synth.v"
+def = "build/xte_top/final/final.def"
+gds = "build/xte_top/final/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/xte_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xte_top.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "xte_tile"
+lef = "build/xte_tile/views/xte_tile.lef"
+gds = "build/xte_tile/final/final.gds"
+lib = { slow = "build/xte_tile/views/xte_tile_ss.lib", typical = "build/xte_tile/views/xte_tile_tt.lib", fast = "build/xte_tile/views/xte_tile_ff.lib" }
+
+# Clock and reset ports
+[[timing.port]]
+name = ["clk", "aclk", "rst_n", "aresetn"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Scan ports, 20% of the period outside in functional mode and 40% in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "snap_*"
+modes = ["shift"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "kern_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and reaches only the two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the synchronizers, and the tester holds both resets steady through a shift"
+
+[power]
+workload = "test=workload"

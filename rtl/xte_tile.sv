@@ -165,10 +165,10 @@ module xte_tile
   assign scan_out = '0;
 
   // Check that a beat captured at R+3 opens the accumulator clock at R+6 and at no other edge
-  update_at_r6 : assert property (@(posedge clk) disable iff (!rst_n) accumulate_enable == $past(valid_in, 2));
+  update_at_r6 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accumulate_enable == $past(valid_in, 2));
 
-  drain_latency : assert property (@(posedge clk) disable iff (!rst_n) drain_valid == $past(request_in, DRAIN_LATENCY));
+  drain_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) drain_valid == $past(request_in, DRAIN_LATENCY));
 
-  drain_index_range : assert property (@(posedge clk) disable iff (!rst_n) request_in |-> int'(index_in) < TILE_WORDS);
+  drain_index_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request_in |-> int'(index_in) < TILE_WORDS);
 
 endmodule

@@ -1,0 +1,24 @@
+# Tool commands
+
+THREADS := 4
+
+# Synthesis: $(call synthesize,LEVEL,OUT_DIR,SDC,FILE_LIST)
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) 2>&1 | tee $(2)/synth.log
+
+# Layout stage: $(call layout,SCRIPT,LOG)
+layout = laypnr -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
+
+# Fail a stage whose constraints named something that is not there
+check_constraints = ! grep -E '\[WARNING STA-(0366|0471)\]|\[WARNING STA-[0-9]+\].* not found|\[SDC-002\]' $(1)
+
+# Equivalence reference without the scan outputs: $(call reference,TOP,LIBS,REMOVED_PORTS,OUT,FILES)
+reference = gatesyn ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --remove-port ,$(3)) \
+  --threads $(THREADS) -o $(4) --findings $(4).found $(5)
+
+# Equivalence job and run, in the real folder with the inputs one level below
+EQUIV_JOB = tools/equiv_job.tcl
+equivalence_job = tclsh $(EQUIV_JOB)
+equivalence = cd $(1) && eqcheck --config job.yaml 2>&1 | tee run.log
+
+# Layout picture
+picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl

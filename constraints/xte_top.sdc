@@ -2,7 +2,7 @@
 
 # Select mode
 # Sign-off sets SIGNOFF_MODE to func or shift. The flow runs without it, with the functional clocks and with
-# scan_en and scan_mode left free, so that shift and reset bypass paths are repaired with the functional ones.
+# scan_en left free, so that shift paths are repaired with the functional ones.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
@@ -55,9 +55,13 @@ set_max_transition 160 [current_design]
 
 # scan_mode is static for a whole test session, and scan_en stays low in functional operation and high through a
 # shift. Hold both at those values, so that each mode times only its own paths.
+# The flow holds scan_mode low too and leaves only scan_en free. The reset bypass is then out of the repaired
+# paths, which would otherwise time the asynchronous reset pins through the handshake gates to the AXI outputs.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "flow"} {
+  set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]

@@ -1,0 +1,135 @@
+# Seward-XTE implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+include tools/tools.mk
+
+BUILD := build
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# Design sources
+RTL_xte_tile = rtl/xte_pkg.sv rtl/xte_clock_gate.sv $(sort $(wildcard rtl/xte_tile*.sv))
+RTL_xte_top = rtl/xte_pkg.sv $(filter-out rtl/xte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_xte_tile = constraints/xte_tile.sdc
+SDC_xte_top = constraints/xte_top.sdc
+
+# Equivalence settings
+EQUIV_CLOCKS_xte_tile = clk
+EQUIV_CONSTANTS_xte_tile = scan_en 0
+EQUIV_REMOVED = scan_out
+
+# Slow-corner libraries of the threshold voltages that a level uses
+level_vts = $(shell sed -n 's/^set synth_vt {\(.*\)}/\1/p' flow/$(1)/settings.tcl)
+slow_libs = $(foreach vt,$(call level_vts,$(1)),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+  $(lastword $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))))
+
+# Rewrite a stamp only when the md5 of its inputs changes
+# Stages depend on these stamps, not on file dates, so a rebuild that gives
+# the same bytes does not start the stages after it.
+define stamp
+	@mkdir -p $(@D)
+	@sums=$$(mktemp $@.XXXXXX); \
+	  if ! md5sum $(1) > $$sums; then rm -f $$sums; exit 1; fi; \
+	  if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; echo "$@: inputs changed"; fi
+endef
+
+# Layout stage rules: $(call layout_stage,LEVEL,STAGE,SCRIPTS,INPUT)
+define layout_stage
+$(BUILD)/$(1)/$(2)/inputs.md5: $(4) FORCE
+	$$(call stamp,$(4) $(3) flow/load.tcl flow/$(1)/settings.tcl $$(SDC_$(1)))
+
+$(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.md5
+	@echo "== $(1) $(2)"
+	XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$(4) XTE_SDC=$$(SDC_$(1)) \
+	  $$(call layout,$(firstword $(3)),$$(@D)/$(2).log)
+	$$(call check_constraints,$$(@D)/$(2).log)
+endef
+
+# Level rules: $(call level_rules,LEVEL,SHORT_NAME)
+define level_rules
+$(BUILD)/$(1)/synth/inputs.md5: FORCE
+	$$(call stamp,$$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl flow/$(1)/settings.tcl)
+
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.md5
+	@echo "== $(1) synth"
+	printf '%s\n' $$(RTL_$(1)) > $$(@D)/files.f
+	$$(call synthesize,$(1),$$(@D),$$(SDC_$(1)),$$(@D)/files.f)
+	$$(call check_constraints,$$(@D)/synth.log)
+	cat $$(@D)/vt.rpt
+
+$(call layout_stage,$(1),floorplan,flow/floorplan.tcl,$(BUILD)/$(1)/synth/synth.v)
+$(call layout_stage,$(1),pdn,flow/pdn.tcl,$(BUILD)/$(1)/floorplan/floorplan.odb)
+$(call layout_stage,$(1),scan,flow/scan_swap.tcl,$(BUILD)/$(1)/pdn/pdn.odb)
+$(call layout_stage,$(1),place,flow/place.tcl flow/scan_stitch.tcl,$(BUILD)/$(1)/scan/scan.odb)
+
+$(BUILD)/$(1)/views/inputs.md5: $(BUILD)/$(1)/place/place.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/place/place.odb flow/views.tcl flow/load.tcl flow/$(1)/settings.tcl $$(SDC_$(1)))
+
+$(BUILD)/$(1)/views/$(1)_ss.lib: $(BUILD)/$(1)/views/inputs.md5
+	@echo "== $(1) views"
+	for corner in SS TT FF; do \
+	  XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$(BUILD)/$(1)/place/place.odb XTE_SDC=$$(SDC_$(1)) XTE_CORNER=$$$$corner \
+	    $$(call layout,flow/views.tcl,$$(@D)/views_$$$$corner.log); \
+	done
+	test -s $$(@D)/$(1).lef && test -s $$(@D)/$(1)_tt.lib && test -s $$(@D)/$(1)_ff.lib
+
+runs/$(1)_place.png: $(BUILD)/$(1)/place/place.odb flow/image.tcl
+	XTE_IMAGE_DEF=$(BUILD)/$(1)/place/place.def XTE_IMAGE=$$@ XTE_IMAGE_WIDTH=380 $$(picture)
+	@echo "$$@: $$$$(stat -c %s $$@) bytes"
+
+$(BUILD)/$(1)/equiv/inputs.md5: $(BUILD)/$(1)/place/place.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/place/place.v $$(RTL_$(1)) $(EQUIV_JOB))
+
+$(BUILD)/$(1)/equiv/report.json: $(BUILD)/$(1)/equiv/inputs.md5
+	@echo "== $(1) equivalence of the placed netlist"
+	rm -rf $$(@D)/in && mkdir -p $$(@D)/in
+	work=$$$$(readlink -f $$(@D)) && \
+	$$(call reference,$(1),$$(call slow_libs,$(1)),$$(EQUIV_REMOVED),$$$$work/in/ref.v,$$(RTL_$(1))) && \
+	$$(equivalence_job) $$$$work $(1) $(BUILD)/$(1)/place/place.v $(BUILD)/$(1)/synth/stages \
+	  "$$(EQUIV_CLOCKS_$(1))" "$$(EQUIV_CONSTANTS_$(1))" "$$(EQUIV_REMOVED)" $$(call slow_libs,$(1)) && \
+	$$(call equivalence,$$$$work)
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-scan $(2)-place $(2)-views $(2)-picture $(2)-equiv
+$(2)-synth: $(BUILD)/$(1)/synth/synth.v
+$(2)-floorplan: $(BUILD)/$(1)/floorplan/floorplan.odb
+$(2)-pdn: $(BUILD)/$(1)/pdn/pdn.odb
+$(2)-scan: $(BUILD)/$(1)/scan/scan.odb
+$(2)-place: $(BUILD)/$(1)/place/place.odb
+$(2)-views: $(BUILD)/$(1)/views/$(1)_ss.lib
+$(2)-picture: runs/$(1)_place.png
+$(2)-equiv: $(BUILD)/$(1)/equiv/report.json
+endef
+
+$(eval $(call level_rules,xte_tile,tile))
+
+# The top places eight tiles and seven SRAMs on an L outline, so its stages
+# have scripts of their own.
+include flow/xte_top/top.mk
+
+# Continuous integration: the tile through placement, then equivalence
+.PHONY: ci-flow
+ci-flow: tile-place tile-equiv
+
+# Trial synthesis of the tile at other TAPS values
+# Each value gets a copy of the RTL with the package changed, under build/.
+TAPS_VALUES ?= 8 9 10 11 12 13 14 15 16
+.PHONY: tile-taps
+tile-taps: $(foreach taps,$(TAPS_VALUES),$(BUILD)/xte_tile/taps/$(taps)/synth/synth.v)
+	@for taps in $(TAPS_VALUES); do \
+	  printf 'TAPS %2s: ' $$taps; tail -1 $(BUILD)/xte_tile/taps/$$taps/synth/vt.rpt; \
+	done
+
+$(BUILD)/xte_tile/taps/%/synth/synth.v: $(RTL_xte_tile) $(SDC_xte_tile) tools/synth.tcl flow/xte_tile/settings.tcl
+	rm -rf $(BUILD)/xte_tile/taps/$* && mkdir -p $(BUILD)/xte_tile/taps/$*/rtl $(@D)
+	cp $(RTL_xte_tile) $(BUILD)/xte_tile/taps/$*/rtl/
+	sed -i 's/\(localparam int TAPS = \)[0-9]*;/\1$*;/' $(BUILD)/xte_tile/taps/$*/rtl/xte_pkg.sv
+	grep -q 'localparam int TAPS = $*;' $(BUILD)/xte_tile/taps/$*/rtl/xte_pkg.sv
+	printf '%s\n' $(addprefix $(BUILD)/xte_tile/taps/$*/rtl/,$(notdir $(RTL_xte_tile))) > $(@D)/files.f
+	$(call synthesize,xte_tile,$(@D),$(SDC_xte_tile),$(@D)/files.f)
+
+.PHONY: clean-flow FORCE
+clean-flow:
+	rm -rf $(BUILD)/xte_tile $(BUILD)/xte_top
+
+FORCE:

@@ -1,0 +1,120 @@
+# Floorplan
+
+source flow/load.tcl
+set block [ord::get_db_block]
+
+# Sum cell area with every flop counted as its scan twin
+set cell_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> edge drive vt]} {
+    set twin [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+    set area [expr {[ord::dbu_to_microns [$twin getWidth]] * [ord::dbu_to_microns [$twin getHeight]]}]
+    incr flop_count
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# Size the core from the utilization target
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} break
+}
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set core_area [expr {$cell_area / $floorplan_utilization}]
+set rows [expr {int(ceil(sqrt($core_area / $floorplan_aspect) / $row_height))}]
+set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+puts [format "floorplan: %d cells, %d flops, %.1f um2 with scan twins" [llength [$block getInsts]] $flop_count $cell_area]
+puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites) for %.0f%% utilization" \
+  $core_width $core_height $rows $sites [expr {100 * $floorplan_utilization}]]
+initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site_name
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal [join $routing_layers -]
+
+# Place taps and row end caps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# Expand a pin list into port names
+proc expand_ports {tokens} {
+  set names {}
+  foreach token $tokens {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $token -> bus high low]} {
+      for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend names "$bus\[$bit\]"
+      }
+    } elseif {[llength [get_ports -quiet $token]] == 1} {
+      lappend names $token
+    } else {
+      set bits {}
+      foreach port [get_ports -quiet "$token\[*\]"] {
+        set name [get_full_name $port]
+        regexp {\[(\d+)\]$} $name -> bit
+        lappend bits [list $bit $name]
+      }
+      if {$bits eq {}} {
+        error "floorplan: no port matches $token"
+      }
+      foreach pair [lsort -integer -index 0 $bits] {
+        lappend names [lindex $pair 1]
+      }
+    }
+  }
+  return $names
+}
+
+# Place pins in plan order along their edges
+set die [$block getDieArea]
+set die_left [ord::dbu_to_microns [$die xMin]]
+set die_right [ord::dbu_to_microns [$die xMax]]
+set die_bottom [ord::dbu_to_microns [$die yMin]]
+set die_top [ord::dbu_to_microns [$die yMax]]
+set placed {}
+foreach segment $pin_plan {
+  lassign $segment edge layer tokens
+  set names [expand_ports $tokens]
+  set count [llength $names]
+  if {$edge in {left right}} {
+    set start [expr {$die_bottom + $pin_margin}]
+    set length [expr {$die_top - $die_bottom - 2 * $pin_margin}]
+  } else {
+    set start [expr {$die_left + $pin_margin}]
+    set length [expr {$die_right - $die_left - 2 * $pin_margin}]
+  }
+  set step [expr {$length / $count}]
+  set index 0
+  foreach name $names {
+    set along [expr {$start + ($index + 0.5) * $step}]
+    switch $edge {
+      left   {set location [list $die_left $along]}
+      right  {set location [list $die_right $along]}
+      bottom {set location [list $along $die_bottom]}
+      top    {set location [list $along $die_top]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $pin_size -force_to_die_boundary
+    lappend placed $name
+    incr index
+  }
+  puts [format "floorplan: %d pins on the %s edge (%s), %.3f um apart" $count $edge $layer $step]
+}
+
+# Check that every signal port has a place
+set missing {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name ni $placed} {
+    lappend missing $name
+  }
+}
+if {$missing ne {}} {
+  error "floorplan: ports without a place in the pin plan: $missing"
+}
+
+# Save checkpoint
+report_design_area
+write_db $out_dir/floorplan.odb
+write_def $out_dir/floorplan.def

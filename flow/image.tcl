@@ -1,0 +1,19 @@
+# Layout picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
+  if {![string match *SRAM* $lef]} {
+    read_lef $lef
+  }
+}
+foreach lef [split [expr {[info exists ::env(XTE_IMAGE_LEFS)] ? $::env(XTE_IMAGE_LEFS) : ""}]] {
+  if {$lef ne ""} {
+    read_lef $lef
+  }
+}
+read_def $::env(XTE_IMAGE_DEF)
+
+# Draw placed cells without wires
+save_image -width $::env(XTE_IMAGE_WIDTH) -display_option {Nets/Signal false} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(XTE_IMAGE)

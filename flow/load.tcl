@@ -1,0 +1,42 @@
+# Stage start-up
+
+# Read settings
+set level $::env(XTE_LEVEL)
+set out_dir $::env(XTE_OUT)
+set corner [expr {[info exists ::env(XTE_CORNER)] ? $::env(XTE_CORNER) : "SS"}]
+source flow/$level/settings.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $out_dir
+
+# Read technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+set vt_tags [dict create RVT R LVT L SLVT SL]
+foreach vt $synth_vt {
+  read_lef $platform/lef/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
+}
+foreach lef [expr {[info exists macro_lefs] ? $macro_lefs : {}}] {
+  read_lef $lef
+}
+
+# Read libraries of one corner
+# Where the kit ships two releases of a library (SIMPLE RVT FF), the newest is read.
+foreach vt $synth_vt {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] end]
+  }
+}
+foreach lib [expr {[info exists macro_libs] ? $macro_libs : {}}] {
+  read_liberty $lib
+}
+
+# Read design
+if {[string match *.odb $::env(XTE_INPUT)]} {
+  read_db $::env(XTE_INPUT)
+} else {
+  read_verilog $::env(XTE_INPUT)
+  link_design $synth_top
+}
+read_sdc $::env(XTE_SDC)
+source $platform/setRC.tcl
+set_dont_use $synth_dont_use
+puts "stage: $level from $::env(XTE_INPUT) at $corner"

@@ -1,0 +1,78 @@
+# Placement
+
+source flow/load.tcl
+set_max_fanout $place_max_fanout [current_design]
+
+# Spread cells for the scan stitch
+global_placement -density $place_density
+
+# Stitch scan chains by location
+source flow/scan_stitch.tcl
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+puts "place: after global placement"
+report_worst_slack -max
+report_tns
+
+# Repair slew, capacitance and fanout
+# The fanout limit also holds scan_en, which reaches every scan flop, to a buffer tree.
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing at the slow corner
+set report_dir $out_dir/reports
+file mkdir $report_dir
+puts "place: after repair and detailed placement"
+report_worst_slack -max
+report_tns
+report_worst_slack -max > $report_dir/wns.rpt
+report_tns > $report_dir/tns.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew input_pins} -digits 1 > $report_dir/setup_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $report_dir/setup_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/design_rules.rpt
+report_design_area > $report_dir/area.rpt
+report_cell_usage > $report_dir/cells.rpt
+
+# Check constraints and supplies
+# A placed database with an unconstrained endpoint or an open supply pin must
+# not reach the later stages, so both stop the run here.
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops]} {
+  error "place: the constraints leave endpoints or registers untimed"
+}
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "place: $open_supplies supply pins are not connected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Save checkpoint
+write_db $out_dir/place.odb
+write_def $out_dir/place.def
+write_verilog $out_dir/place.v
+
+# Report functional paths with scan held off
+# The flow constraints leave scan_en free, so its tree tops the setup report.
+# Holding it at 0 here, after the checkpoint is written, shows the worst paths
+# of functional operation.
+set_case_analysis 0 [get_ports $scan_enable_port]
+puts "place: functional paths (scan_en held at 0)"
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew input_pins} -digits 1 > $report_dir/func_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $report_dir/func_ends.rpt
+

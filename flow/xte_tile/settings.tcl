@@ -1,0 +1,68 @@
+# xte_tile flow settings
+
+# Synthesis
+set synth_top xte_tile
+set synth_vt {RVT LVT}
+set synth_effort medium
+# Bar flops without a scan twin (Q output, set and reset) and latches, so
+# that every register can become an SDFH or SDFL after the floorplan.
+set synth_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+
+# Floorplan
+set floorplan_utilization 0.58
+set floorplan_aspect 1.0
+set core_margin 1.08
+set site_name asap7sc7p5t
+set routing_layers {M1 M6}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pin plan
+# All pins sit on the left edge, which the top turns towards the hub. Each
+# neighbor band holds its 32 residual inputs beside one 16-bit drain field, and
+# the marks, decisions, clock and drain control sit in the middle of the edge.
+set pin_margin 2.0
+set pin_size {0.024 0.2}
+set pin_plan {
+  {left M4 {
+    scan_in[0] scan_out[0] scan_in[1] scan_out[1]
+    feed_res[31:0] drain_coef[15:0]
+    feed_res[63:32] drain_coef[31:16]
+    cfg_scale[7:0]
+    feed_live feed_dec feed_first feed_hold feed_valid
+    rst_n clk scan_en
+    drain_req drain_index drain_valid
+    cfg_scale[15:8]
+    drain_coef[47:32] feed_res[95:64]
+    drain_coef[63:48] feed_res[127:96]
+    scan_out[2] scan_in[2] scan_out[3] scan_in[3]
+  }}
+}
+
+# Power grid
+# The M1 and M2 rails carry most of the drop, so the M5 straps that feed them
+# stand at 1.35 um, a quarter of the kit's usual 5.4 um. At placement this
+# held the vectorless worst drop to 1.0% (2.7 um gave 1.7%) and left global
+# routing at 30% of its tracks.
+set pdn_pin_layer M6
+set pdn_m5_width 0.12
+set pdn_m5_spacing 0.072
+set pdn_m5_pitch 1.35
+set pdn_m5_offset 0.3
+set pdn_m6_width 0.288
+set pdn_m6_spacing 0.096
+set pdn_m6_pitch 5.4
+set pdn_m6_offset 0.513
+
+# Scan
+set scan_chains 4
+set scan_first_bit 0
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_exclude {}
+set scan_bin_width 4.0
+
+# Placement
+set place_density 0.70
+set place_max_fanout 24

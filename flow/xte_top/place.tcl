@@ -1,0 +1,82 @@
+# Top placement
+
+source flow/load.tcl
+set_max_fanout $place_max_fanout [current_design]
+
+# Spread cells for the scan stitch
+global_placement -skip_io -density $place_density
+
+# Stitch scan chains by location
+source flow/xte_top/scan_stitch.tcl
+
+# Place for timing
+global_placement -skip_io -timing_driven -density $place_density
+estimate_parasitics -placement
+puts "place: after global placement"
+report_worst_slack -max
+report_tns
+
+# Repair slew, capacitance and fanout
+# This also builds the buffer tree on scan_en, which reaches every scan flop.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+puts "place: after repair_design"
+report_worst_slack -max
+report_tns
+
+# Repair setup
+repair_timing -setup
+
+# Repair slew again
+# Setup repair downsizes drivers that have slack, and some then miss the slew limit. The
+# feeder margin lets repair grow a driver ahead of the buffers that it adds, which the
+# minimum-size inverters after the feeder's registers need.
+repair_design -feeder_margin 20
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing at the slow corner
+set report_dir $out_dir/reports
+file mkdir $report_dir
+puts "place: after repair_timing and detailed placement"
+report_worst_slack -max
+report_tns
+report_worst_slack -max > $report_dir/wns.rpt
+report_tns > $report_dir/tns.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew input_pins} -digits 1 > $report_dir/setup_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $report_dir/setup_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/design_rules.rpt
+report_design_area > $report_dir/area.rpt
+report_cell_usage > $report_dir/cells.rpt
+
+# Save checkpoint
+write_db $out_dir/place.odb
+write_def $out_dir/place.def
+write_verilog $out_dir/place.v
+
+# Report the functional mode
+# The flow's constraints leave scan_mode and scan_en free, which times the reset bypass and the
+# scan enable at the core clock's period. The func mode holds both at 0, as sign-off does.
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(XTE_SDC)
+puts "place: func mode"
+report_worst_slack -max
+report_tns
+report_worst_slack -max > $report_dir/func_wns.rpt
+report_tns > $report_dir/func_tns.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew input_pins} -digits 1 > $report_dir/func_setup_paths.rpt
+
+# Estimate static drop
+# The platform leaves M8 and M9 without resistance, which stops the analysis. The tiles' timing
+# views carry no power, so this covers the top's own cells and the SRAMs only.
+set_layer_rc -layer M8 -resistance $pdn_m8_resistance
+set_layer_rc -layer M9 -resistance $pdn_m9_resistance
+puts "place: static drop of the top's cells and SRAMs, without the tiles' current"
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -voltage_file $report_dir/ir_$net.csv
+}
+

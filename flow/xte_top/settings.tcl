@@ -1,0 +1,185 @@
+# xte_top flow settings
+
+# Hardened tile views
+# The tile's LEF and Liberty come from its own run. XTE_TILE_VIEWS points elsewhere to try the
+# floorplan against another abstract.
+if {![info exists corner]} {
+  set corner SS
+}
+if {[info exists ::env(XTE_TILE_VIEWS)]} {
+  set tile_views $::env(XTE_TILE_VIEWS)
+} else {
+  set tile_views build/xte_tile/views
+}
+set sram_master fakeram_256x64
+set macro_lefs [list \
+  $::env(FLOW_HOME)/platforms/asap7/lef/$sram_master.lef \
+  $tile_views/xte_tile.lef]
+set macro_libs [list \
+  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$sram_master.lib \
+  $tile_views/xte_tile_[string tolower $corner].lib]
+
+# Synthesis
+# The tile and the SRAMs stay cells of their Liberty views.
+set synth_top xte_top
+set synth_vt {RVT LVT}
+set synth_effort medium
+set synth_threads 4
+set synth_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+set synth_macro_libs $macro_libs
+
+# Floorplan
+# The L is a grid of four by four slots of one tile and one channel, less the notch's four
+# slots at the top right. Each slot is the tile plus slot_channel, so no channel between two
+# tiles is wider than channel_max once the tiles are snapped to the routing tracks.
+set site_name asap7sc7p5t
+set routing_layers {M1 M7}
+set channel_max 12.0
+set slot_channel 11.5
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tile_halo 1.0
+set sram_halo 1.0
+set sram_column_gap 14.0
+
+# Tile slots by lane, as {column row}
+# Lanes follow the L from the right leg round to the top of the left leg, so that lanes one
+# apart sit in neighboring slots except lanes 2 and 3, which lie either side of slot (1,0).
+set tile_slots {
+  0 {3 1}
+  1 {3 0}
+  2 {2 0}
+  3 {0 0}
+  4 {0 1}
+  5 {0 2}
+  6 {0 3}
+  7 {1 3}
+}
+
+# Side that each tile's pin edge faces
+# Column-0 tiles face column 1 and the tiles of the right leg face the channel between
+# columns 2 and 3, except u_tile_2, which faces slot (1,0) beside the hub. u_tile_7 faces the
+# capture logic at the notch corner. Both choices put each tile's pins towards the cells that
+# drive them.
+set tile_facing {
+  0 left
+  1 left
+  2 left
+  3 right
+  4 right
+  5 right
+  6 right
+  7 right
+}
+
+# Capture SRAMs in columns from the notch edge inwards, bottom first
+# The SRAMs face east, where the snapshot enters and where most of the cells that they connect
+# to are placed.
+set capture_pin_side east
+set capture_columns {
+  {u_cap_res0}
+  {u_cap_dec u_cap_res1}
+  {u_cap_res2 u_cap_res3}
+}
+
+# Kernel SRAMs along the notch's horizontal edge, from the hub side outwards
+set kernel_row {u_kern_a u_kern_b}
+
+# Pin plan
+# Each segment is {region layer ports}. Regions name a slot edge of the grid: notch_vertical is
+# the east edge of slot (1,2), notch_horizontal the north edge of slot (2,1), and bottom the
+# south edge of slot (1,0). Ports are spread evenly in the listed order, from bottom to top or
+# from left to right.
+set pin_margin 3.0
+set pin_length 0.1
+set pin_plan {
+  {notch_vertical M6 {
+    snap_data[79:0]
+    snap_valid snap_ready snap_last
+    snap_data[159:80]
+    snap_data[239:160]
+    snap_data[319:240]
+  }}
+  {notch_horizontal M5 {
+    kern_ready kern_valid kern_last
+    kern_data[63:0]
+  }}
+  {bottom M5 {
+    scan_in[31:28] scan_out[31:28]
+    scan_in[27:24] scan_out[27:24]
+    scan_in[23:20] scan_out[23:20]
+    scan_in[19:16] scan_out[19:16]
+    scan_in[15:12] scan_out[15:12]
+    s_axi_awaddr s_axi_awvalid s_axi_awready
+    s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_wready
+    s_axi_bresp s_axi_bvalid s_axi_bready
+    aresetn aclk clk rst_n
+    s_axi_araddr s_axi_arvalid s_axi_arready
+    s_axi_rdata s_axi_rresp s_axi_rvalid s_axi_rready
+    scan_mode scan_en
+    scan_in[35:32] scan_out[35:32]
+    scan_in[11:8] scan_out[11:8]
+    scan_in[7:4] scan_out[7:4]
+    scan_in[3:0] scan_out[3:0]
+  }}
+}
+set pin_sides {
+  snap_* notch_vertical
+  kern_* notch_horizontal
+  s_axi_* bottom
+  scan_* bottom
+  clk bottom
+  aclk bottom
+  rst_n bottom
+  aresetn bottom
+}
+
+# Power grid
+# Rails follow the rows, and M5 and M6 straps stop at the tiles. M7 to M9 run over the whole
+# L, and the tiles' M6 pins and the SRAMs' M4 pins join them through via stacks. The M7 to M9
+# pitches are rounded to fit the slot pitch.
+set pdn_pin_layer M9
+set pdn_m5_width 0.12
+set pdn_m5_spacing 0.072
+set pdn_m5_pitch 2.7
+set pdn_m5_offset 0.3
+set pdn_m6_width 0.288
+set pdn_m6_spacing 0.096
+set pdn_m6_pitch 5.4
+set pdn_m6_offset 0.513
+set pdn_m7_width 0.544
+set pdn_m7_spacing 0.48
+set pdn_m7_pitch 21.6
+set pdn_m7_offset 2.0
+set pdn_m8_width 1.6
+set pdn_m8_spacing 1.6
+set pdn_m8_pitch 10.8
+set pdn_m8_offset 2.0
+set pdn_m9_width 1.6
+set pdn_m9_spacing 1.6
+set pdn_m9_pitch 10.8
+set pdn_m9_offset 2.0
+# The kit's default via arrays break V6 spacing above the tile grid and the wire rules
+# between M8 and M9, so these connections get a fixed cut pitch.
+set pdn_v6_cut_pitch 0.078
+set pdn_v8_cut_pitch 0.114
+# Resistance of M8 and M9 from the extraction rules, which the platform leaves at zero
+set pdn_m8_resistance 8.4e-3
+set pdn_m9_resistance 8.9e-3
+
+# Scan
+# The tiles' chains 0 to 31 are wired in the RTL. The top's own clk flops fill chains 32 to 34
+# and its aclk flops chain 35. The reset synchronizers' flops stay plain and out of every chain.
+set scan_chains 36
+set scan_clk_chains {32 33 34}
+set scan_aclk_chain 35
+set scan_aclk_port aclk
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_exclude {*stage_first* *stage_second*}
+set scan_bin_width 6.0
+
+# Placement
+set place_density 0.55
+set place_max_fanout 24

@@ -30,6 +30,7 @@ module xte_capture
   logic              input_valid;
   logic              input_last;
   logic              input_ready;
+  logic              input_continuous;
   logic [SNAP_W-1:0] input_data;
   logic              input_clk;
 
@@ -37,6 +38,7 @@ module xte_capture
     input_valid <= snap_valid;
     input_last <= snap_last;
     input_ready <= snap_ready;
+    input_continuous <= continuous;
   end
 
   xte_clock_gate u_input_gate (
@@ -62,7 +64,6 @@ module xte_capture
   logic                   missing;
   logic                   resync;
 
-  // A beat accepted in the cycle after an early snap_last finds a one-shot capture stopped and is discarded.
   assign beat = input_valid & input_ready & active;
   assign last_index = count == LAST_BEAT;
   assign complete = beat & ~discard & input_last & last_index;
@@ -87,14 +88,14 @@ module xte_capture
       active_next = 1'b0;
       count_next = '0;
     end else if (early) begin
-      active_next = continuous;
+      active_next = input_continuous;
       count_next = '0;
     end else if (missing) begin
-      active_next = continuous;
-      discard_next = continuous;
+      active_next = input_continuous;
+      discard_next = input_continuous;
       count_next = '0;
     end else if (resync) begin
-      active_next = continuous;
+      active_next = input_continuous;
       discard_next = 1'b0;
       count_next = '0;
     end else if (beat && !discard) begin
@@ -102,8 +103,17 @@ module xte_capture
     end
   end
 
-  // Ready falls ahead of a possible beat 255 because the pin is seen only one edge later.
-  // While beat 255 is outstanding and the bus is idle, ready therefore toggles.
+  // Check the transfer at the pins
+  // The capture state follows the input register one edge late, so ready also looks at the beat taken
+  // at this edge. It falls after the beat that ends the capture, and the next beat is never accepted.
+  logic pin_beat;
+  logic pin_last_index;
+  logic pin_end;
+
+  assign pin_beat = snap_valid & snap_ready;
+  assign pin_last_index = ~discard_next & count_next == LAST_BEAT;
+  assign pin_end = pin_beat & ((pin_last_index & snap_last) | (~continuous & (snap_last | pin_last_index)));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -114,7 +124,7 @@ module xte_capture
       active <= active_next;
       discard <= discard_next;
       count <= count_next;
-      ready <= active_next & (discard_next | count_next != LAST_BEAT | ~ready);
+      ready <= active_next & ~pin_end;
     end
   end
 
@@ -135,7 +145,7 @@ module xte_capture
   assign capture_active = port_owner;
   assign capture_done = complete;
   assign capture_drop = early | missing;
-  assign capture_restart = continuous & (early | resync);
+  assign capture_restart = input_continuous & (early | resync);
 
   // Capture SRAM words
   assign write_enable = beat & ~discard;

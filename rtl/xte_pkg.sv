@@ -3,7 +3,7 @@
 package xte_pkg;
 
   // Kernel shape
-  localparam int TAPS = 12;
+  localparam int TAPS = 11;
   localparam int PASSES = 2;
   localparam int LANES = 8;
   localparam int NEIGHBORS = 4;

@@ -17,6 +17,13 @@ module xte_reset_sync (
   end
 
   // Bypass for scan shift
-  assign rst_out_n = scan_mode ? rst_in_n : stage_second;
+  // Keep both arms as nets of their own, so that synthesis cannot add the consensus term (rst_in_n and
+  // stage_second) that the case analysis on scan_mode does not cut. That term times the reset pin in functional mode.
+  (* keep *) logic pin_arm_n;
+  (* keep *) logic sync_arm_n;
+
+  assign pin_arm_n = scan_mode & rst_in_n;
+  assign sync_arm_n = ~scan_mode & stage_second;
+  assign rst_out_n = pin_arm_n | sync_arm_n;
 
 endmodule

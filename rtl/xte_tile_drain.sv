@@ -43,8 +43,13 @@ module xte_tile_drain
   logic [FIELDS-1:0][SCALE_W-1:0] scale_low_copy;
   logic [FIELDS-1:0][SCALE_W-1:0] scale_high_copy;
 
+  // Read zeros for an index past the last word, so that every index has a defined result.
   always_ff @(posedge clk) begin
-    word <= hold_word[index];
+    if (int'(index) < TILE_WORDS) begin
+      word <= hold_word[index];
+    end else begin
+      word <= '0;
+    end
     scale_low_copy <= {FIELDS{scale}};
     scale_high_copy <= {FIELDS{scale}};
   end

@@ -1,16 +1,16 @@
 Seward-XTE design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below comes with a case that fails in the plan as it stood, and the plan was fixed as the table shows. A second review of the fixed plan found S1 and S2. S2 replaces the fix of R4.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below comes with a case that fails in the plan as it stood, worked at the planned TAPS = 12, and the plan was fixed as the table shows. A second review of the fixed plan found S1 and S2. The fix of S2 revises that of R4.
 
 ==== ================================================ ======== ============================================== ==========================================
 Case Failing case                                     Severity Fix                                            Covered by
 ==== ================================================ ======== ============================================== ==========================================
-R1   Pass 2, beat 0, tap 13 takes the stale decision  High     Each pass starts with LEAD_IN beats whose      test=workload, test=extremes
+R1   Pass 2, beat 0, tap 13 takes the stale decision  High     Each pass starts with LEAD_IN beats whose      test=workload, test=cases (back_to_back)
      a[1023] of pass 1 with its live bit set, and              decisions are not live and whose residuals
      every later snapshot does the same on taps 1 to           are zero. The first mark rides on the first
      11 (up to 4,224 on tap 23).                               of them.
-R2   In continuous mode a SCALE write lands between   High     A pending copy sampled at capture start        test=backpressure, test=regs
+R2   In continuous mode a SCALE write lands between   High     A pending copy sampled at capture start        test=regs, test=cases (scale_mu_change)
      the captures of snapshots N and N+1, so words             becomes active when the snapshot's first
      96 to 191 of set N use the new SCALE.                     drain begins. A new capture waits until the
                                                                pending copy is free.
@@ -19,8 +19,8 @@ R3   An AXI reset during a read-back that waits       High     The AXI reset als
      the clk side, so the next read hangs or gets              response with no read outstanding, and a read
      the old word. A core reset in the mirror case             outstanding when the core reset is seen gets
      leaves the slave waiting.                                 SLVERR.
-R4   rst_n falls mid-snapshot and snap_ready clears   Medium   Revised by S2. Both edges are synchronized,    test=core_reset, test=axi_reset (the
-     only at the third edge, so up to three beats              and the synchronized reset gates every         handshake assertions in every run)
+R4   rst_n falls mid-snapshot and snap_ready clears   Medium   Revised by S2. Both edges are synchronized,    test=core_reset, test=axi_reset, the
+     only at the third edge, so up to three beats              and the synchronized reset gates every         handshake assertions in every run
      are accepted and lost. bvalid and rvalid stay             handshake output. No handshake completes
      up for 5.3 ns into an AXI reset.                          from the edge at which it is asserted, and
                                                                every handshake output is 0 within three
@@ -28,7 +28,7 @@ R4   rst_n falls mid-snapshot and snap_ready clears   Medium   Revised by S2. Bo
 R5   The SoC's divider adds 34 ps at FF to aclk,      Medium   aclk is 0 to 40 ps late against clk at the     sign-off timing at SS and FF, flat timing
      against about 16 ps of hold slack on the                  pins, modelled as source latency in every      of the top with the tiles
      handoff paths with ideal clocks.                          mode. The clock pins sit side by side.
-R6   A start written during a core reset gets OKAY,   Medium   Such a write gets SLVERR, and the clk side's   test=core_reset, test=handoff
+R6   A start written during a core reset gets OKAY,   Medium   Such a write gets SLVERR, and the clk side's   test=core_reset, test=reset_min
      and runs or not depending on where its pulse              start detector resets to the taken state.
      meets the release.
 R7   Sign-off counts about 3.2 mW per clocked SRAM,   Medium   Each clocked SRAM is budgeted at 3.2 mW, and   sign-off power, sign-off ir (top)
@@ -48,9 +48,15 @@ R11  A mark copy with exactly 24 functional loads     Low      Every copy is siz
      sign bit feeds 13 adder bits.
 R12  A core reset cuts a set without kern_last, and   Low      The subtraction filters take the same rst_n.   test=core_reset
      the filters misplace the next set.
-S1   A dropped snapshot keeps its pending SCALE and   High     The drop releases the pending copy.            test=framing
-     MU copy, so the next capture waits forever.
-S2   A reset asserted asynchronously into a running   High     Both edges of each reset are synchronized in   test=core_reset, test=axi_reset,
-     domain can corrupt its state and change                   its own domain, and the synchronized reset     test=reset_min, test=handoff
-     handshakes within a cycle.                                gates the handshake outputs.
+S1   An early or missing snap_last drops the          High     A drop releases the pending copy, so the next  test=framing, in one-shot and continuous
+     snapshot, but its pending SCALE and MU copy               capture can sample SCALE and MU again.         mode
+     stays occupied. The next capture waits for the
+     copy to become free, which never happens, so
+     capture hangs.
+S2   A reset asserted asynchronously into a running   High     Both edges of each reset are synchronized by   test=reset_min, test=core_reset,
+     domain can corrupt its state, and the                     two plain flip-flops, and the handshake        test=axi_reset, the bench's handshake
+     handshake gates can change in the middle of a             outputs are gated by the clocked result. The   assertions
+     cycle.                                                    logic and the gates change on the same edge.
+                                                               This revises the fix of R4, which cleared the
+                                                               synchronizer asynchronously.
 ==== ================================================ ======== ============================================== ==========================================

@@ -18,7 +18,7 @@ The subtraction filters must take the same rst_n as the block. A core reset aban
 Neighbors at the notch
 ----------------------
 
-The equalizer abuts the notch's vertical inner edge, where the snapshot pins lie beside the capture region. It must present beat 0 of a snapshot as the first beat after snap_ready rises, and hold a beat until it is accepted. snap_ready is low for about 520 cycles between captures, while the feeders read the capture SRAMs.
+The equalizer abuts the notch's vertical inner edge, where the snapshot pins lie beside the capture region. It must present beat 0 of a snapshot as the first beat after snap_ready rises, and hold a beat until it is accepted. In continuous mode snap_ready stays 1 after an early snap_last and after the discard that follows a missing one, and the next beat accepted is taken as beat 0. snap_ready is low for about 520 cycles between good captures, while the feeders read the capture SRAMs.
 
 The subtraction filters abut the notch's horizontal inner edge, where the kernel pins lie. They can hold kern_ready low for as long as they need, which stalls the block without loss.
 

@@ -1,7 +1,7 @@
 Seward-XTE interface
 ====================
 
-Seward-XTE takes snapshots from the equalizer on a 320-bit valid/ready bus, turns each one into a kernel set of 768 coefficients, and streams the set to the subtraction filters on a 64-bit valid/ready port. You control it and read the current set over AXI4-Lite. This document gives what you see at every port and register of xte_top and at the ports of the hardened tile xte_tile, at TAPS = 12 unless a formula is given.
+Seward-XTE takes snapshots from the equalizer on a 320-bit valid/ready bus, turns each one into a kernel set of 704 coefficients, and streams the set to the subtraction filters on a 64-bit valid/ready port. You control it and read the current set over AXI4-Lite. This document gives what you see at every port and register of xte_top and at the ports of the hardened tile xte_tile, at TAPS = 11 unless a formula is given.
 
 Top-level ports
 ---------------
@@ -60,7 +60,7 @@ Bits                                Field
 
 Decision codes 0, 1, 2 and 3 stand for the levels -3, -1, +1 and +3.
 
-A beat is transferred at a clk edge where snap_valid and snap_ready are both 1. The source may raise and drop snap_valid at any edge, and snap_ready never depends on snap_valid in the same cycle. snap_ready is 1 only while a capture is running, which is from a start (or, in continuous mode, from the start of the next capture) until the capture ends.
+A beat is transferred at a clk edge where snap_valid and snap_ready are both 1. The source may raise and drop snap_valid at any edge, and snap_ready never depends on snap_valid in the same cycle.
 
 A snapshot is 256 accepted beats. The beat index b counts the accepted beats of a capture from 0, symbol k = 4b + s of a lane is symbol s of beat b, and beat 255 carries snap_last. The first beat accepted in a capture is always taken as beat 0, so the equalizer should present beat 0 of a snapshot as the first beat after snap_ready rises. A capture that starts in the middle of a snapshot sees an early snap_last and is dropped.
 
@@ -79,10 +79,24 @@ no snap_last on beat 255         accepted beats are discarded up to and includin
 
 A drop counts once, however many beats are discarded after it. A one-shot run that ends in a drop clears STATUS.busy, and you must start again.
 
+Flow control
+~~~~~~~~~~~~
+
+snap_ready rises when a capture starts. The first capture of a run starts after an accepted CTRL.start. In continuous mode each later capture starts when the second pass of the previous snapshot has read its last word and the pending SCALE and MU copy is free. During a capture it stays 1 through all 256 beats, with or without gaps in snap_valid. It is 0 in the cycle after the transfer of a beat that ends the capture:
+
+* a good beat 255 (with snap_last), in either mode
+* beat 255 without snap_last, in one-shot mode
+* a beat with an early snap_last, in one-shot mode
+* a beat with snap_last while discarding, once CTRL.continuous has been cleared
+
+After a good beat 255 in continuous mode snap_ready rises again when the next capture starts. No beat is accepted after an early snap_last only to be discarded. In continuous mode snap_ready stays 1 across an early snap_last and across a discard up to the next snap_last, because the next capture may start at once.
+
+CTRL.continuous is sampled at the edge of each transfer, so a change takes effect at a transfer edge. The value at that edge decides how the beat transferred there is handled.
+
 Kernel stream
 -------------
 
-A set is KERNEL_WORDS = 16 x TAPS = 192 words, streamed as words 0 to 191 in order, with kern_last on word 191. Field f of word w, ``kern_data[16f+15:16f]``, holds coefficient 4w+f as a 16-bit two's complement value.
+A set is KERNEL_WORDS = 16 x TAPS = 176 words, streamed as words 0 to 175 in order, with kern_last on word 175. Field f of word w, ``kern_data[16f+15:16f]``, holds coefficient 4w+f as a 16-bit two's complement value.
 
 A word is transferred at a clk edge where kern_valid and kern_ready are both 1. Once kern_valid is 1, it stays 1 and kern_data and kern_last stay unchanged until the word is transferred, unless a core reset intervenes. The block may leave gaps between words (kern_valid at 0), for example for one cycle when an AXI read-back takes the kernel SRAM's read port. Word 0 of a set is offered only after that set's swap, and the next set's swap waits until this set's kern_last has been transferred, so a slow kern_ready stalls the block and nothing is lost.
 
@@ -100,7 +114,7 @@ For pass p = 0, 1 and tap t = 0..TAPS-1, with d = p x TAPS + t::
 
 saturate16 limits its argument to -32768..32767. h is the same coefficient of the current set, or 0 when no set has been completed since the last core reset. new always lies between h and q, so it needs no saturation, and MU = 0 gives q. SCALE and MU are the active copies described under Runs.
 
-The coefficient index is ``i = ((p*8 + l)*4 + j)*TAPS + t``. Coefficient i lies in kernel word i / 4 at bits ``[16(i%4)+15 : 16(i%4)]``. A set holds 16 x TAPS words of four coefficients (768 coefficients at TAPS = 12).
+The coefficient index is ``i = ((p*8 + l)*4 + j)*TAPS + t``. Coefficient i lies in kernel word i / 4 at bits ``[16(i%4)+15 : 16(i%4)]``. A set holds 16 x TAPS words of four coefficients (704 coefficients at TAPS = 11).
 
 Registers
 ---------
@@ -145,9 +159,9 @@ Write channel: the slave waits for both s_axi_awvalid and s_axi_wvalid, raises s
 Read-back
 ~~~~~~~~~
 
-Word x of the window (address 0x800 + 4x) is half x % 2 of kernel word x / 2, that is bits ``[32(x%2)+31 : 32(x%2)]``. The set covers x = 0 to 32 x TAPS - 1 (0x800 to 0xDFC at TAPS = 12), and x beyond it reads 0. A read-back before any set exists since core reset returns 0 with OKAY.
+Word x of the window (address 0x800 + 4x) is half x % 2 of kernel word x / 2, that is bits ``[32(x%2)+31 : 32(x%2)]``. The set covers x = 0 to 32 x TAPS - 1, which is 352 words at 0x800 to 0xD7C at TAPS = 11, and x >= 352 reads 0. A read-back before any set exists since core reset returns 0 with OKAY.
 
-A read-back waits for the current kernel SRAM's read port. The updater goes first, so a read-back can wait up to about 100 clk cycles during a drain, and the stream pauses one cycle for it.
+A read-back waits for the current kernel SRAM's read port. The updater goes first, so a read-back can wait up to about 91 clk cycles during a drain, and the stream pauses one cycle for it.
 
 While the core is in reset (STATUS.core_reset = 1) every read of the window gets SLVERR with rdata 0, and a read-back that is outstanding when the core reset is seen also gets SLVERR with rdata 0.
 
@@ -161,7 +175,9 @@ SCALE and MU are sampled into a pending copy when a capture starts. The pending 
 Resets
 ------
 
-Each reset is synchronized on both edges in its own domain and takes effect at the second or third edge after the pin falls. From that edge until it is released no handshake on its ports completes, and every handshake output of its domain (snap_ready and kern_valid for rst_n, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and s_axi_rvalid for aresetn) is 0 by the third edge after the pin falls. Beats or words transferred at the one or two edges before that belong to the interrupted transfer.
+Each reset is synchronized on both edges by two plain flip-flops in its own domain. A reset takes effect at the second or third edge after the pin falls. From that edge until it is released no handshake on its ports completes, and every handshake output of its domain (snap_ready and kern_valid for rst_n, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and s_axi_rvalid for aresetn) is 0 by the third edge after the pin falls. Beats or words transferred at the one or two edges before that belong to the interrupted transfer.
+
+In scan mode (scan_mode = 1) a bypass passes each reset pin straight through to the logic. The bypass is two kept arms joined by an OR, so that in functional mode each reset pin reaches only its synchronizer.
 
 The minimum lengths are 8 clk cycles of rst_n low and 4 aclk cycles of aresetn low, with both clocks running. They are derived in Seward-XTE specification, Resets.
 
@@ -229,9 +245,9 @@ Figure                                Definition
 ===================================== =============================================================================
 ``FIGURE snapshot_cycles N``          the largest, over the run, of the edge at which kern_valid is first 1 with
                                       word 0 of a set, minus the edge at which its snapshot's first beat was
-                                      accepted. The limit is 1,000 and about 890 is expected
+                                      accepted. The limit is 1,000
 ``FIGURE stream_cycles N``            the edge at which that set's kern_last is transferred, minus the edge of its
-                                      first kern_valid, plus 1, so a stream without pauses gives 192
+                                      first kern_valid, plus 1, so a stream without pauses gives 176
 ===================================== =============================================================================
 
 Tile ports
@@ -252,7 +268,7 @@ feed_dec      in    8              own decisions, symbol s in [2s+1:2s]
 feed_live     in    4              live bit of each own decision
 feed_res      in    128            neighbor j, symbol s in [32j+8s+7 : 32j+8s]
 drain_req     in    1              read one hold-bank word
-drain_index   in    TILE_INDEX_W   word index 0 to TAPS-1 (4 bits)
+drain_index   in    TILE_INDEX_W   word index 0 to TAPS-1 (0 to 10, 4 bits)
 cfg_scale     in    16             active SCALE, stable while the tile is drained
 drain_valid   out   1              drain_req delayed by DRAIN_LATENCY = 4 edges
 drain_coef    out   64             four scaled coefficients, field f in [16f+15:16f]
@@ -261,7 +277,7 @@ scan_in       in    4              chain inputs
 scan_out      out   4              chain outputs, tied to 0 in the RTL
 ============= ===== ============== ==================================================================
 
-Tile word w holds the tile-local coefficients 4w to 4w+3, where the tile-local index is j x TAPS + t. For pass p it becomes kernel word (p x 8 + l) x TAPS + w.
+The tile has TILE_WORDS = TAPS = 11 hold words. Tile word w holds the tile-local coefficients 4w to 4w+3, where the tile-local index is j x TAPS + t. For pass p it becomes kernel word (p x 8 + l) x TAPS + w.
 
 A feed beat is captured by the tile's input register at R+3. The accumulators update at R+6, with the beat's sum loaded when feed_first is set and added otherwise. A hold mark loads the hold bank at R+6 with the accumulator values from before that edge's update. Invalid beats change nothing and do not shift the decision window.
 

@@ -36,22 +36,31 @@ it is the four accumulators and four hold words of 24 bits that each tap adds
 (192 flops), with their partial sums and select copies. No value needed SLVT
 cells.
 
-The line of the synthesis log at TAPS = 11 reads::
+At TAPS = 11 synthesis reported 24,061 cells, 4,469 of them registers, and an
+area of 3,068.0 um2, with the 889 ps clock met by 1 ps.
 
-    [FLOW-040] 24061 cells, 4469 of them registers, area 3068.0; the clock of
-    889 ps is met with 1 ps to spare
-
-Recommendation
---------------
+Decision
+--------
 
 TAPS = 11 comes nearest 24,000 cells (61 cells over). TAPS = 12, the planned
 value, is 2,355 cells over. At 11 every tile drains 11 words a pass and the
 kernel set has 176 words, so the snapshot budget only gains from the change.
 
+TAPS = 11 was taken in the package at commit 182ce1b, with the reference
+model's cases generated again at that value. The testbench passed all 11 runs
+on the RTL at that commit (workload, backpressure, stalls, framing, extremes,
+regs, core_reset, axi_reset, reset_min, handoff and cases). The workload run
+printed::
+
+    FIGURE snapshot_cycles 884
+    FIGURE stream_cycles 176
+
 Not checked
 -----------
 
-The trial covers synthesis only. No value other than 12 was placed, and the
-bench, the reference model and the constraints were not run at TAPS = 11. The
-counts belong to the tile RTL as it stood at the trial, and they move when
-the RTL changes. Run ``make tile-taps`` again before the value is frozen.
+The trial covers synthesis only, and no value other than 12 was placed in it.
+The figures of the first placement in Seward-XTE specification, Floorplan
+(tile 81.432 x 81.540 um), belong to TAPS = 12 and change with the smaller
+tile. The counts belong to the tile RTL as it stood at the trial, and they
+move when the RTL changes. Run ``make tile-taps`` again before the value is
+frozen.

@@ -21,7 +21,13 @@ foreach vt $synth_vt {
     read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*]] end]
   }
 }
-foreach lib [expr {[info exists macro_libs] ? $macro_libs : {}}] {
+
+# Read macro views last, because the first library read sets the time unit
+foreach lib [expr {[info exists synth_macro_libs] ? $synth_macro_libs : {}}] {
+  if {![file exists $lib]} {
+    puts stderr "synth.tcl: no macro library $lib"
+    exit 2
+  }
   read_liberty $lib
 }
 set_dont_use $synth_dont_use

@@ -19,6 +19,11 @@ EQUIV_CLOCKS_xte_tile = clk
 EQUIV_CONSTANTS_xte_tile = scan_en 0
 EQUIV_REMOVED = scan_out
 
+# GDS merge: $(call merge_gds,DEF,GDS,TOP)
+# The standard cells stay instances of their own GDS, as the platform streams them.
+merge_gds = klayout -zz -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd top=$(3) \
+  -rd vts="$(call level_vts,$(3))" 2>&1 | tee $(dir $(2))gds.log
+
 # Slow-corner libraries of the threshold voltages that a level uses
 level_vts = $(shell sed -n 's/^set synth_vt {\(.*\)}/\1/p' flow/$(1)/settings.tcl)
 slow_libs = $(foreach vt,$(call level_vts,$(1)),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
@@ -34,14 +39,17 @@ define stamp
 	  if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; echo "$@: inputs changed"; fi
 endef
 
-# Layout stage rules: $(call layout_stage,LEVEL,STAGE,SCRIPTS,INPUT)
+# Corners that the stages from the clock tree on load together: slow for setup, fast for hold
+TIMING_CORNERS := SS FF
+
+# Layout stage rules: $(call layout_stage,LEVEL,STAGE,SCRIPTS,INPUT[,CORNERS])
 define layout_stage
 $(BUILD)/$(1)/$(2)/inputs.md5: $(4) FORCE
 	$$(call stamp,$(4) $(3) flow/load.tcl flow/$(1)/settings.tcl $$(SDC_$(1)))
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.md5
 	@echo "== $(1) $(2)"
-	XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$(4) XTE_SDC=$$(SDC_$(1)) \
+	XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$(4) XTE_SDC=$$(SDC_$(1)) $(if $(5),XTE_CORNERS="$(5)") \
 	  $$(call layout,$(firstword $(3)),$$(@D)/$(2).log)
 	$$(call check_constraints,$$(@D)/$(2).log)
 endef
@@ -62,20 +70,38 @@ $(call layout_stage,$(1),floorplan,flow/floorplan.tcl,$(BUILD)/$(1)/synth/synth.
 $(call layout_stage,$(1),pdn,flow/pdn.tcl,$(BUILD)/$(1)/floorplan/floorplan.odb)
 $(call layout_stage,$(1),scan,flow/scan_swap.tcl,$(BUILD)/$(1)/pdn/pdn.odb)
 $(call layout_stage,$(1),place,flow/place.tcl flow/scan_stitch.tcl,$(BUILD)/$(1)/scan/scan.odb)
+$(call layout_stage,$(1),cts,flow/cts.tcl flow/report.tcl,$(BUILD)/$(1)/place/place.odb,$(TIMING_CORNERS))
+$(call layout_stage,$(1),route,flow/route.tcl flow/report.tcl,$(BUILD)/$(1)/cts/cts.odb,$(TIMING_CORNERS))
+$(call layout_stage,$(1),final,flow/final.tcl flow/report.tcl,$(BUILD)/$(1)/route/route.odb,$(TIMING_CORNERS))
 
-$(BUILD)/$(1)/views/inputs.md5: $(BUILD)/$(1)/place/place.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/place/place.odb flow/views.tcl flow/load.tcl flow/$(1)/settings.tcl $$(SDC_$(1)))
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.odb flow/gds.py
+	@echo "== $(1) gds"
+	$$(call merge_gds,$(BUILD)/$(1)/final/final.def,$$@,$(1))
+
+# Views of the routed level, one session a corner
+# With several corners loaded, every view would get the slow corner's clock to output.
+$(BUILD)/$(1)/views/inputs.md5: $(BUILD)/$(1)/final/final.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/final/final.odb flow/views.tcl flow/load.tcl flow/$(1)/settings.tcl $$(SDC_$(1)))
 
 $(BUILD)/$(1)/views/$(1)_ss.lib: $(BUILD)/$(1)/views/inputs.md5
 	@echo "== $(1) views"
 	for corner in SS TT FF; do \
-	  XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$(BUILD)/$(1)/place/place.odb XTE_SDC=$$(SDC_$(1)) XTE_CORNER=$$$$corner \
+	  XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$(BUILD)/$(1)/final/final.odb XTE_SDC=$$(SDC_$(1)) XTE_CORNER=$$$$corner \
 	    $$(call layout,flow/views.tcl,$$(@D)/views_$$$$corner.log); \
 	done
 	test -s $$(@D)/$(1).lef && test -s $$(@D)/$(1)_tt.lib && test -s $$(@D)/$(1)_ff.lib
 
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/views/$(1)_ss.lib
+	test -s $$@
+
 runs/$(1)_place.png: $(BUILD)/$(1)/place/place.odb flow/image.tcl
 	XTE_IMAGE_DEF=$(BUILD)/$(1)/place/place.def XTE_IMAGE=$$@ XTE_IMAGE_WIDTH=380 $$(picture)
+	@echo "$$@: $$$$(stat -c %s $$@) bytes"
+
+runs/$(1).png: $(BUILD)/$(1)/final/final.odb flow/image.tcl
+	XTE_IMAGE_DEF=$(BUILD)/$(1)/final/final.def XTE_IMAGE=$(BUILD)/$(1)/final/final_full.png XTE_IMAGE_WIDTH=1200 \
+	  XTE_IMAGE_WIRES=1 $$(picture)
+	convert $(BUILD)/$(1)/final/final_full.png -resize 400x400 -colors 64 PNG8:$$@
 	@echo "$$@: $$$$(stat -c %s $$@) bytes"
 
 $(BUILD)/$(1)/equiv/inputs.md5: $(BUILD)/$(1)/place/place.odb FORCE
@@ -90,14 +116,20 @@ $(BUILD)/$(1)/equiv/report.json: $(BUILD)/$(1)/equiv/inputs.md5
 	  "$$(EQUIV_CLOCKS_$(1))" "$$(EQUIV_CONSTANTS_$(1))" "$$(EQUIV_REMOVED)" $$(call slow_libs,$(1)) && \
 	$$(call equivalence,$$$$work)
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-scan $(2)-place $(2)-views $(2)-picture $(2)-equiv
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-scan $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-gds
+.PHONY: $(2)-views $(2)-picture $(2)-equiv $(2)
 $(2)-synth: $(BUILD)/$(1)/synth/synth.v
 $(2)-floorplan: $(BUILD)/$(1)/floorplan/floorplan.odb
 $(2)-pdn: $(BUILD)/$(1)/pdn/pdn.odb
 $(2)-scan: $(BUILD)/$(1)/scan/scan.odb
 $(2)-place: $(BUILD)/$(1)/place/place.odb
+$(2)-cts: $(BUILD)/$(1)/cts/cts.odb
+$(2)-route: $(BUILD)/$(1)/route/route.odb
+$(2)-final: $(BUILD)/$(1)/final/final.odb
+$(2)-gds: $(BUILD)/$(1)/final/final.gds
 $(2)-views: $(BUILD)/$(1)/views/$(1)_ss.lib
-$(2)-picture: runs/$(1)_place.png
+$(2)-picture: runs/$(1)_place.png runs/$(1).png
+$(2): $(2)-gds $(2)-views runs/$(1).png
 $(2)-equiv: $(BUILD)/$(1)/equiv/report.json
 endef
 
@@ -108,8 +140,34 @@ $(eval $(call level_rules,xte_tile,tile))
 include flow/xte_top/top.mk
 
 # Continuous integration: the tile through placement, then equivalence
-.PHONY: ci-flow
+.PHONY: ci ci-flow ci-early ci-checks
+ci:
+	bash scripts/ci.sh
+
 ci-flow: tile-place tile-equiv
+
+# Early sign-off: $(call early_signoff,LEVEL,LAYOUT,NAME)
+# An early run can at best give SIGNOFF PARTIAL, so any other verdict fails the target.
+CI_DIR := $(BUILD)/ci
+define early_signoff
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(1).toml --early $(2) --out $(CI_DIR)/$(3) -j 4 2>&1 | tee $(CI_DIR)/$(3).log
+	grep '^SIGNOFF ' $(CI_DIR)/$(3).log | tail -1 | grep -q '^SIGNOFF PARTIAL '
+endef
+
+ci-early: $(BUILD)/xte_tile/place/place.odb $(TOP_DIR)/synth/synth.v
+	$(call early_signoff,xte_tile,$(BUILD)/xte_tile/place/place.def,tile_early)
+	$(call early_signoff,xte_top,$(TOP_DIR)/synth/synth.v,top_early)
+
+# Floorplan, scan, fanout and SLVT targets on the placed tile
+# Utilization is measured after the scan swap, because the floorplan sizes the core for the scan flops
+# that replace the plain ones.
+TILE_CHECK_ARGS = -def $(BUILD)/xte_tile/place/place.def -settings flow/xte_tile/settings.tcl
+ci-checks: $(BUILD)/xte_tile/place/place.odb
+	scripts/check_floorplan.tcl -level tile $(TILE_CHECK_ARGS) \
+	  -floorplan_def $(BUILD)/xte_tile/scan/scan.def -limits signoff/xte_tile.limits.toml
+	scripts/check_fanout.tcl $(TILE_CHECK_ARGS)
+	scripts/check_slvt.tcl $(TILE_CHECK_ARGS)
 
 # Trial synthesis of the tile at other TAPS values
 # Each value gets a copy of the RTL with the package changed, under build/.

@@ -98,3 +98,16 @@ set_input_delay {*}$core_reference -max $top_budget $scan_inputs
 set_input_delay {*}$core_reference -min 0 $scan_inputs
 set_output_delay {*}$core_reference -max $top_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
+
+# Scan enable in the flow
+# scan_en changes only between shift and capture, under the 5 ns shift clock, but the flow runs the functional clock.
+# Its paths therefore get the top's 60% of the shift period as input delay and five functional cycles (4444 ps, the
+# most that fit in one shift period), so that placement buffers it for the fanout limit instead of for 355 ps.
+# Hold keeps the launch edge. scan_in and the chain paths stay at the functional period, so shift hold is repaired.
+if {$mode eq "flow"} {
+  set shift_period 5000.0
+  set shift_cycles [expr {int(floor($shift_period / $clk_period))}]
+  set_input_delay {*}$core_reference -max [expr {0.6 * $shift_period}] [get_ports scan_en]
+  set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
+  set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
+}

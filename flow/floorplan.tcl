@@ -86,6 +86,8 @@ foreach segment $pin_plan {
     set length [expr {$die_right - $die_left - 2 * $pin_margin}]
   }
   set step [expr {$length / $count}]
+  lassign $pin_size pin_width pin_length
+  set size [expr {$edge in {left right} ? [list $pin_length $pin_width] : [list $pin_width $pin_length]}]
   set index 0
   foreach name $names {
     set along [expr {$start + ($index + 0.5) * $step}]
@@ -95,7 +97,7 @@ foreach segment $pin_plan {
       bottom {set location [list $along $die_bottom]}
       top    {set location [list $along $die_top]}
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $pin_size -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     lappend placed $name
     incr index
   }

@@ -14,6 +14,8 @@ foreach lef [split [expr {[info exists ::env(XTE_IMAGE_LEFS)] ? $::env(XTE_IMAGE
 }
 read_def $::env(XTE_IMAGE_DEF)
 
-# Draw placed cells without wires
-save_image -width $::env(XTE_IMAGE_WIDTH) -display_option {Nets/Signal false} \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(XTE_IMAGE)
+# Draw cells, with the signal wires where XTE_IMAGE_WIRES is set
+set wires [expr {[info exists ::env(XTE_IMAGE_WIRES)] ? "true" : "false"}]
+save_image -width $::env(XTE_IMAGE_WIDTH) -display_option [list Nets/Signal $wires] \
+  -display_option [list Nets/Clock $wires] -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(XTE_IMAGE)

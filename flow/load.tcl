@@ -18,16 +18,29 @@ foreach lef [expr {[info exists macro_lefs] ? $macro_lefs : {}}] {
   read_lef $lef
 }
 
-# Read libraries of one corner
-# Where the kit ships two releases of a library (SIMPLE RVT FF), the newest is read.
-foreach vt $synth_vt {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] end]
+# Read libraries of each corner
+# XTE_CORNERS (for example "SS FF") loads several corners into one session. The settings are read again for each,
+# because a level's macro views follow the corner. Where the kit ships two releases of a library (SIMPLE RVT FF),
+# the newest is read.
+set corners [expr {[info exists ::env(XTE_CORNERS)] ? $::env(XTE_CORNERS) : [list $corner]}]
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
+}
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+  source flow/$level/settings.tcl
+  foreach vt $synth_vt {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty {*}$corner_option \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] end]
+    }
+  }
+  foreach lib [expr {[info exists macro_libs] ? $macro_libs : {}}] {
+    read_liberty {*}$corner_option $lib
   }
 }
-foreach lib [expr {[info exists macro_libs] ? $macro_libs : {}}] {
-  read_liberty $lib
-}
+set corner [lindex $corners 0]
+source flow/$level/settings.tcl
 
 # Read design
 if {[string match *.odb $::env(XTE_INPUT)]} {
@@ -39,4 +52,4 @@ if {[string match *.odb $::env(XTE_INPUT)]} {
 read_sdc $::env(XTE_SDC)
 source $platform/setRC.tcl
 set_dont_use $synth_dont_use
-puts "stage: $level from $::env(XTE_INPUT) at $corner"
+puts "stage: $level from $::env(XTE_INPUT) at [join $corners {, }]"

@@ -9,6 +9,11 @@ global_placement -density $place_density
 # Stitch scan chains by location
 source flow/scan_stitch.tcl
 
+# Buffer the ports
+# Every switching port needs a cell of its own between it and the logic, which repair adds only where a port
+# has many loads.
+buffer_ports -inputs -outputs
+
 # Place for timing
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
@@ -39,6 +44,31 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 report_design_area > $report_dir/area.rpt
 report_cell_usage > $report_dir/cells.rpt
 
+# Count the scan enable tree
+set tree_nets [list [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]]
+set tree_cells 0
+set tree_sinks 0
+while {[llength $tree_nets]} {
+  set tree_nets [lassign $tree_nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      incr tree_sinks
+      continue
+    }
+    incr tree_cells
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend tree_nets [$output getNet]
+      }
+    }
+  }
+}
+puts "place: $scan_enable_port tree of $tree_cells buffers and inverters to $tree_sinks pins"
+
 # Check constraints and supplies
 # A placed database with an unconstrained endpoint or an open supply pin must
 # not reach the later stages, so both stop the run here.
@@ -65,9 +95,9 @@ write_def $out_dir/place.def
 write_verilog $out_dir/place.v
 
 # Report functional paths with scan held off
-# The flow constraints leave scan_en free, so its tree tops the setup report.
-# Holding it at 0 here, after the checkpoint is written, shows the worst paths
-# of functional operation.
+# The flow constraints time the shift paths too. Holding scan_en at 0 here,
+# after the checkpoint is written, shows the worst paths of functional
+# operation alone.
 set_case_analysis 0 [get_ports $scan_enable_port]
 puts "place: functional paths (scan_en held at 0)"
 report_worst_slack -max

@@ -20,8 +20,15 @@ puts $view_channel [join $kept "\n"]
 close $view_channel
 set ::env(XTE_SDC) $view_sdc
 
+# Load the routed level with its tree
+set ::clock_tree_built 1
 source flow/load.tcl
-estimate_parasitics -placement
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $out_dir/views_[string tolower $corner].spef
+write_spef $spef
+read_spef $spef
 
 # Write timing model of this corner
 set view_name ${synth_top}_[string tolower $corner]

@@ -13,7 +13,7 @@ set floorplan_utilization 0.58
 set floorplan_aspect 1.0
 set core_margin 1.08
 set site_name asap7sc7p5t
-set routing_layers {M1 M6}
+set routing_layers {M2 M6}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -21,6 +21,7 @@ set tap_distance 25
 # All pins sit on the left edge, which the top turns towards the hub. Each
 # neighbor band holds its 32 residual inputs beside one 16-bit drain field, and
 # the marks, decisions, clock and drain control sit in the middle of the edge.
+# Pin shapes are given as {width length}, the layer's wire width across the track and the length into the die.
 set pin_margin 2.0
 set pin_size {0.024 0.2}
 set pin_plan {
@@ -66,3 +67,34 @@ set scan_bin_width 4.0
 # Placement
 set place_density 0.70
 set place_max_fanout 24
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree is routed, instead of the platform's mean clock wire, which
+# has nearly three times the resistance. The skew bound keeps the port registers near the mean arrival that the
+# port budgets count from.
+set cts_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_max_skew 25
+set cts_max_sink_slew 50
+
+# Timing repair
+# Hold is repaired with 20 ps in hand. With 10 ps the routed tile kept 5 ps by the flow's extraction and under
+# 1 ps at sign-off (feed_res into its input register at FF), and hold inside a block reads 4 to 6 ps worse
+# again in flat timing at the top.
+set setup_margin 10
+set hold_margin 20
+
+# Routing
+# With the platform's 0.25 derating, global routing ended 2 tracks over the derated capacity on M4, and 0.20 left
+# none. Detailed routing finished clean at either value.
+set route_clock_layers {M4 M6}
+set route_layer_adjustment 0.20
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+
+# Layout checks
+# The four chains share the tile's flops evenly (1,118 each at TAPS = 11, 1,190 at 12), so a longer chain means
+# a lost or misplaced flop.
+set MAX_REGISTER_FANOUT 24
+set MAX_SLVT_PERCENT 25
+set SCAN_MAX_LENGTH 1200

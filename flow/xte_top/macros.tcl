@@ -148,11 +148,12 @@ if {$x + $sram_column_gap + $sram_width < [slot_x 1]} {
 }
 
 # Place the kernel SRAMs along the notch's horizontal edge
-# place_macro rounds an SRAM onto the M4 tracks, which can lift it past the notch, so the
-# row is set down onto the nearest track below.
+# They stand kernel_row_gap below the edge, so that the wires to the kern_* pins above them
+# have a channel of their own. place_macro rounds an SRAM onto the M4 tracks, which can lift
+# it, so the row is set down onto the nearest track below.
 set m4_step [ord::dbu_to_microns [lindex [[$block findTrackGrid [[$db getTech] findLayer M4]] getGridPatternY 0] 2]]
 set x [expr {[slot_x 2] + $sram_column_gap}]
-set y [expr {floor(($notch_y - $sram_height) / $m4_step) * $m4_step}]
+set y [expr {floor(($notch_y - $kernel_row_gap - $sram_height) / $m4_step) * $m4_step}]
 foreach wrapper $kernel_row {
   place_sram $wrapper $x $y west
   set x [expr {$x + $sram_width + $sram_column_gap}]

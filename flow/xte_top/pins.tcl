@@ -59,10 +59,14 @@ proc pin_blocked {boxes x1 y1 x2 y2 clearance} {
 # Map pin regions to slot edges
 # Each region is an edge and the side on which the die lies. place_pin, told to force a pin
 # onto the die boundary, moves it out to the bounding box, which misses the notch, so every pin
-# is set just inside its edge here.
+# is set just inside its edge here. The router treats the notch as an obstruction, and a pin
+# that touches it breaks the short and end-of-line rules, so the notch pins stand
+# pin_notch_inset back from its edges.
+set notch_pin_x [expr {$notch_x - $pin_notch_inset}]
+set notch_pin_y [expr {$notch_y - $pin_notch_inset}]
 set pin_regions [dict create \
-  notch_vertical [list $notch_x [slot_y 2] $notch_x [slot_y 3] -1] \
-  notch_horizontal [list [slot_x 2] $notch_y [slot_x 3] $notch_y -1] \
+  notch_vertical [list $notch_pin_x [slot_y 2] $notch_pin_x [slot_y 3] -1] \
+  notch_horizontal [list [slot_x 2] $notch_pin_y [slot_x 3] $notch_pin_y -1] \
   bottom [list [slot_x 1] 0 [slot_x 2] 0 1]]
 
 # Place pins in plan order along their regions

@@ -16,6 +16,16 @@ puts "place: after global placement"
 report_worst_slack -max
 report_tns
 
+# Buffer the inputs
+# Sign-off wants a buffer between every switching input and its logic, also where the
+# interface lets the ready inputs drive an enable directly and where scan_in goes straight
+# into a tile. buffer_ports passes over scan_mode, which the constraints hold constant, so
+# that port gets its buffer by hand. Left to itself, buffer_ports picks a delay cell.
+buffer_ports -inputs -buffer_cell $port_buffer_cell
+set scan_mode_buffer [insert_buffer -buffer_cell $port_buffer_cell -net scan_mode \
+  -buffer_name scan_mode_buffer -net_name scan_mode_buffered]
+set_dont_touch $scan_mode_buffer
+
 # Repair slew, capacitance and fanout
 # This also builds the buffer tree on scan_en, which reaches every scan flop.
 repair_design

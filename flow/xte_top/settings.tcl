@@ -1,8 +1,8 @@
 # xte_top flow settings
 
 # Hardened tile views
-# The tile's LEF and Liberty come from its own run. XTE_TILE_VIEWS points elsewhere to try the
-# floorplan against another abstract.
+# The tile's LEF and Liberty come from its own run. make sets XTE_TILE_VIEWS to the views of its
+# build tree, and a script run by hand can point it at another abstract.
 if {![info exists corner]} {
   set corner SS
 }
@@ -39,8 +39,11 @@ set slot_channel 11.5
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tile_halo 1.0
-set sram_halo 1.0
-set sram_column_gap 14.0
+# At 1 um of halo, global routing overflowed by one track at the pin edge of u_cap_res1.
+set sram_halo 2.0
+# Three capture SRAM columns, each 16.72 um wide with its gap, must fit the 90.18 um slot of the
+# TAPS = 11 tile. The gap holds the cells and hold buffers in front of the SRAM pins.
+set sram_column_gap 13.0
 
 # Tile slots by lane, as {column row}
 # Lanes follow the L from the right leg round to the top of the left leg, so that lanes one
@@ -84,6 +87,7 @@ set capture_columns {
 
 # Kernel SRAMs along the notch's horizontal edge, from the hub side outwards
 set kernel_row {u_kern_a u_kern_b}
+set kernel_row_gap 5.4
 
 # Pin plan
 # Each segment is {region layer ports}. Regions name a slot edge of the grid: notch_vertical is
@@ -92,6 +96,7 @@ set kernel_row {u_kern_a u_kern_b}
 # from left to right.
 set pin_margin 3.0
 set pin_length 0.1
+set pin_notch_inset 0.08
 set pin_plan {
   {notch_vertical M6 {
     snap_data[79:0]
@@ -183,3 +188,28 @@ set scan_bin_width 6.0
 # Placement
 set place_density 0.55
 set place_max_fanout 24
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
+# Clock tree
+# The SRAMs and the aclk delay chain are handled in flow/xte_top/cts.tcl. sram_clock_lead sets
+# how far ahead of the clk registers' mean each SRAM is clocked, within sram_clock_reach of its
+# clock pin.
+set cts_wire_layer M5
+set cts_max_skew 30
+set aclk_delay_cell BUFx4_ASAP7_75t_R
+set aclk_delay_max 40
+set sram_clock_cell BUFx6f_ASAP7_75t_L
+set sram_clock_lead 30
+set sram_clock_reach 60
+
+# Timing repair
+set setup_margin 10
+set hold_margin 10
+set routed_hold_margin 5
+
+# Routing
+# Signals may use M1 to M7, and over the tiles only M7, which their abstracts leave free. The top's
+# rows hold far fewer cells than the tile's, so global routing holds back less of each layer.
+set route_clock_layers {M4 M7}
+set route_layer_adjustment 0.15
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

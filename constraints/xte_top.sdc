@@ -135,6 +135,19 @@ set_input_delay {*}$axi_reference -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$axi_reference -max $axi_scan_budget [get_ports {scan_out[35]}]
 set_output_delay {*}$axi_reference -min 0 [get_ports {scan_out[35]}]
 
+# Scan enable in the flow
+# scan_en changes only between shift and capture, under the 5 ns shift clock, while the flow runs the functional
+# clocks. Its paths get the tester's 40% of the shift period and five functional cycles (4444 ps), so that the tree
+# into the tiles is sized for its loads instead of for one functional cycle. Hold keeps the launch edge. The shift
+# mode of sign-off times the same paths at the real 5 ns period without this exception, which bounds them.
+if {$mode eq "flow"} {
+  set shift_period 5000.0
+  set shift_cycles [expr {int(floor($shift_period / $clk_period))}]
+  set_input_delay {*}$core_reference -max [expr {0.4 * $shift_period}] [get_ports scan_en]
+  set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
+  set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
+}
+
 # Asynchronous resets
 # rst_n and aresetn have no phase relation to the clocks at the pins and are taken by the reset synchronizers.
 # Bound each to one clk period from its pin, and drop the hold check, which has no meaning for an asynchronous edge.

@@ -568,14 +568,14 @@ module xte_top
   assign scan_out[SCAN_CHAINS-1 -: TOP_SCAN_CHAINS] = '0;
 
   // Check the feed latency, identical in every tile
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     $past(cap_res_ce && !cap_res_we, 3) |-> feed_valid == '1);
 
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     (feed_valid == '0 || feed_valid == '1) && (feed_first == '0 || feed_first == '1) && (feed_hold == '0 || feed_hold == '1));
 
   // Check capture SRAM ownership
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     !(capture_active && (decision_read || residual_read)));
 
 endmodule

@@ -98,3 +98,19 @@ reason = "scan_mode bypasses the synchronizers, and the tester holds both resets
 
 [power]
 workload = "test=workload"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "xte_drain"
+text = ["default: begin"]
+reason = "the drain state has three codes, set only by reset and by the case arms, so no input reaches the recovery arm for the fourth code"
+
+[[coverage.exclude]]
+module = "xte_regs"
+text = ["default: begin"]
+reason = "the write state has three codes, set only by reset and by the case arms, so no input reaches the recovery arm for the fourth code"
+
+[[coverage.exclude]]
+module = "xte_tile_drain"
+text = ["if (int'(index) < TILE_WORDS) begin"]
+reason = "the top's drain counter keeps drain_index within 0 to TILE_WORDS-1, so the zero read for a larger index is reached only at the tile's own pins"

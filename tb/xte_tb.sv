@@ -116,6 +116,16 @@ module xte_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // Hold assertions until both resets have acted
+  // The design starts from an arbitrary state in gate-level and random-start runs, and its own checks mean nothing
+  // before the synchronizers have cleared the logic.
+  initial begin
+    $assertoff;
+    @(posedge clk);
+    wait (rst_n === 1'b1 && aresetn === 1'b1);
+    $asserton;
+  end
+
   // Error reporting
   int errors = 0;
   string test_name = "workload";
@@ -269,6 +279,7 @@ module xte_tb;
     case (kern_mode)
       0: kern_ready = 1'b1;
       1: kern_ready = ($urandom_range(99) < 70);
+      3: kern_ready = 1'b0;
       default: begin
         if (kern_stall > 0) begin
           kern_stall--;
@@ -903,7 +914,7 @@ module xte_tb;
   endtask
 
   task automatic test_backpressure();
-    watchdog_limit = 14000;
+    watchdog_limit = 20000;
     reset_both();
     set_params($urandom_range(16'hFFFF, 16'h1000), $urandom_range(7));
     snap_refill = 1;
@@ -914,7 +925,75 @@ module xte_tb;
     check_status_idle(0);
     if (sets_received != 4)
       fail($sformatf("%0d sets, expected 4", sets_received));
+    beat_queue.delete();
+    last_queue.delete();
+    held_swap_continuous();
     $display("backpressure: %0d sets checked", sets_received);
+  endtask
+
+  // Poll STATUS until busy is 0
+  task automatic wait_not_busy(int limit);
+    logic [31:0] status;
+    longint deadline;
+    deadline = cycle + limit;
+    forever begin
+      read_register(STATUS_ADDR, status);
+      if (!status[0])
+        break;
+      if (cycle > deadline) begin
+        fail($sformatf("STATUS.busy still 1 after %0d cycles", limit));
+        break;
+      end
+    end
+  endtask
+
+  // One-shot run held at its swap, then CTRL.continuous set without a start
+  // The run's only pass 2 ended before the write, so nothing may start a capture.
+  task automatic held_swap_continuous();
+    logic [31:0] status;
+    int captures;
+    int sets;
+    bit ready_seen;
+    sets = sets_received;
+
+    $display("backpressure: one-shot set held on the kernel port, next one-shot run held at its swap");
+    kern_mode = 3;
+    push_good();
+    start_run(0);
+    wait_captures(captures_started + 1, 2000);
+    wait_not_busy(3000);
+    push_good();
+    start_run(0);
+    wait_captures(captures_started + 1, 2000);
+    wait_cycles(BEATS + 2 * (BEATS + LEAD_IN) + 400);
+    read_register(STATUS_ADDR, status);
+    if (!status[0])
+      fail("run ended although its swap waits for the previous set's kern_last");
+
+    $display("backpressure: CTRL.continuous written 1 without a start while the run waits");
+    captures = captures_started;
+    push_good();
+    write_register(CTRL_ADDR, 32'h0000_0002, 4'b0001);
+    ready_seen = 0;
+    repeat (300) begin
+      @(negedge clk);
+      ready_seen |= snap_ready;
+    end
+    if (ready_seen || captures_started != captures)
+      fail("capture started after CTRL.continuous was set with no pass ending in continuous mode");
+
+    $display("backpressure: kernel port released, the run ends after its own set");
+    kern_mode = 0;
+    wait_sets(sets + 2, 2000);
+    wait_not_busy(1000);
+    wait_cycles(300);
+    if (captures_started != captures || sets_received != sets + 2)
+      fail($sformatf("%0d captures and %0d sets after the held run, expected 0 and 2",
+                     captures_started - captures, sets_received - sets));
+    write_register(CTRL_ADDR, 32'h0, 4'b0001);
+    check_status_idle(0);
+    beat_queue.delete();
+    last_queue.delete();
   endtask
 
   task automatic test_stalls();

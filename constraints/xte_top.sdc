@@ -137,15 +137,19 @@ set_output_delay {*}$axi_reference -min 0 [get_ports {scan_out[35]}]
 
 # Scan enable in the flow
 # scan_en changes only between shift and capture, under the 5 ns shift clock, while the flow runs the functional
-# clocks. Its paths get the tester's 40% of the shift period and five functional cycles (4444 ps), so that the tree
-# into the tiles is sized for its loads instead of for one functional cycle. Hold keeps the launch edge. The shift
-# mode of sign-off times the same paths at the real 5 ns period without this exception, which bounds them.
+# clocks. Its paths get the tester's 40% of the shift period and the whole cycles of the capturing clock that fit in
+# 5 ns (4444 ps on clk, 3556 ps on aclk), so that the tree into the tiles is sized for its loads instead of for one
+# functional cycle. Both multicycles count capture cycles, because the aclk flops of chain 35 take scan_en too, and
+# hold stays on the launch edge. The shift mode of sign-off times the same paths at the real 5 ns period without
+# this exception, which bounds them.
 if {$mode eq "flow"} {
   set shift_period 5000.0
-  set shift_cycles [expr {int(floor($shift_period / $clk_period))}]
   set_input_delay {*}$core_reference -max [expr {0.4 * $shift_period}] [get_ports scan_en]
-  set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
-  set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
+  foreach {capture period} [list clk $clk_period aclk $aclk_period] {
+    set shift_cycles [expr {int(floor($shift_period / $period))}]
+    set_multicycle_path -setup $shift_cycles -from [get_ports scan_en] -to [get_clocks $capture]
+    set_multicycle_path -hold -end [expr {$shift_cycles - 1}] -from [get_ports scan_en] -to [get_clocks $capture]
+  }
 }
 
 # Asynchronous resets

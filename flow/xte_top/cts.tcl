@@ -146,10 +146,17 @@ proc nearest_arrival {candidates x y reach time} {
       set best_miss $miss
     }
   }
-  if {$best eq ""} {
-    error "cts: no clk tree net within reach of ([ord::dbu_to_microns $x] [ord::dbu_to_microns $y])"
+  if {$best ne ""} {
+    return $best
   }
-  return $best
+
+  # Widen the reach where the tree left no net near the SRAM, up to the die's size
+  if {$reach > [ord::microns_to_dbu 800]} {
+    error "cts: no clk tree net near ([ord::dbu_to_microns $x] [ord::dbu_to_microns $y])"
+  }
+  puts [format "cts: no clk tree net within %.0f um of (%.1f %.1f), widening" [ord::dbu_to_microns $reach] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  return [nearest_arrival $candidates $x $y [expr {2 * $reach}] $time]
 }
 
 set reach [ord::microns_to_dbu $sram_clock_reach]

@@ -22,3 +22,6 @@ equivalence = cd $(1) && eqcheck --config job.yaml 2>&1 | tee run.log
 
 # Layout picture
 picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl
+
+# Four-state netlist simulation from X: $(call netlist_sim,FILE_LIST,TOP,LOG)
+netlist_sim = poppy sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(THREADS) 2>&1 | tee $(3)

@@ -191,3 +191,111 @@ clean-flow:
 	rm -rf $(BUILD)/xte_tile $(BUILD)/xte_top
 
 FORCE:
+
+# Flat timing of the top, with every tile's netlist and parasitics
+# It times the layouts that are built and rebuilds none of them. FLAT_ARGS go to each session, for
+# example -top_parasitics build/signoff/xte_top_timing/parasitics.
+.PHONY: flat-timing
+flat-timing:
+	bash scripts/flat_timing.sh $(FLAT_ARGS)
+
+# Scan shift and reset X checks on the routed netlists
+# They read the netlists that the layout left and rebuild no layout, so run make tile-final and
+# make top-final first.
+SCAN_DIR := $(BUILD)/scan
+XCHECK_DIR := $(BUILD)/xcheck
+CELL_MODELS := $(SCAN_DIR)/cells/asap7.v
+SRAM_MODEL := rtl/macros/fakeram_256x64.sv
+SCAN_NETLIST_xte_tile := $(SCAN_DIR)/xte_tile/netlist.v
+SCAN_NETLIST_xte_top := $(SCAN_DIR)/xte_top/netlist.v
+SIM_SOURCES_xte_tile = $(abspath $(CELL_MODELS) $(SCAN_NETLIST_xte_tile))
+SIM_SOURCES_xte_top = +define+XTE_TOP $(abspath $(CELL_MODELS) $(SCAN_NETLIST_xte_tile) $(SCAN_NETLIST_xte_top) \
+  $(SRAM_MODEL))
+
+# Drop fill, tap and decap cells, which hold no logic
+strip_physical = grep -vE '^ *(FILLER|FILLERxp5|TAPCELL|DECAPx[0-9]+)_ASAP7_75t_[RL] +[^ ]+ +\(\);$$' $(1) > $(2)
+
+$(CELL_MODELS): tests/scan/cell_models.sh
+	tests/scan/cell_models.sh $@
+
+$(SCAN_NETLIST_xte_tile): $(BUILD)/xte_tile/final/final.v
+	@mkdir -p $(@D)
+	$(call strip_physical,$<,$@)
+
+$(SCAN_NETLIST_xte_top): $(TOP_DIR)/final/final.v
+	@mkdir -p $(@D)
+	$(call strip_physical,$<,$@)
+
+$(SCAN_DIR)/xte_tile/chains.txt: $(SCAN_NETLIST_xte_tile) tests/scan/scan_chains.py
+	python3 tests/scan/scan_chains.py $< --chains 4 --output $@
+
+$(SCAN_DIR)/xte_top/chains.txt: $(SCAN_NETLIST_xte_top) $(SCAN_DIR)/xte_tile/chains.txt tests/scan/scan_chains.py
+	python3 tests/scan/scan_chains.py $< --chains 36 --macro-cell xte_tile \
+	  --macro-table $(SCAN_DIR)/xte_tile/chains.txt --output $@
+
+# Simulate a bench on a netlist: $(call netlist_run,RUN_DIR,SOURCES_AND_PLUSARGS,BENCH_TOP)
+define netlist_run
+	@mkdir -p $(1)
+	printf '%s\n' $(2) > $(1)/files.f
+	$(call netlist_sim,$(1)/files.f,$(3),$(1)/run.log)
+endef
+
+# Shift a random pattern through every chain of a level: $(call scan_shift,LEVEL)
+define scan_shift
+	@echo "== $(1) scan shift"
+	$(call netlist_run,$(SCAN_DIR)/$(1)/shift,+chains=$(abspath $(SCAN_DIR)/$(1)/chains.txt) +seed=1 \
+	  $(SIM_SOURCES_$(1)) $(abspath tests/scan/scan_shift_tb.sv),scan_shift_tb)
+endef
+
+.PHONY: tile-scan-shift top-scan-shift scan-shift-selftest tile-xcheck top-xcheck xcheck-selftest
+tile-scan-shift: $(CELL_MODELS) $(SCAN_DIR)/xte_tile/chains.txt
+	$(call scan_shift,xte_tile)
+
+top-scan-shift: $(CELL_MODELS) $(SCAN_DIR)/xte_top/chains.txt
+	$(call scan_shift,xte_top)
+
+# Cut one tile chain in a copy of the netlist and expect both the trace and the shift to fail
+SCAN_SELFTEST := $(SCAN_DIR)/selftest
+scan-shift-selftest: $(CELL_MODELS) $(SCAN_NETLIST_xte_tile)
+	@echo "== scan shift self-test on a cut chain"
+	@mkdir -p $(SCAN_SELFTEST)
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST_xte_tile) --chains 4 --output $(SCAN_SELFTEST)/chains.txt \
+	  --cut-chain 2 --cut-output $(SCAN_SELFTEST)/netlist.v
+	if python3 tests/scan/scan_chains.py $(SCAN_SELFTEST)/netlist.v --chains 4 \
+	    --output $(SCAN_SELFTEST)/cut_chains.txt > $(SCAN_SELFTEST)/trace.log 2>&1; then \
+	  echo "scan-shift-selftest: FAIL the trace passed a cut chain"; exit 1; fi
+	grep -F 'FAIL chain 2 is open' $(SCAN_SELFTEST)/trace.log
+	@mkdir -p $(SCAN_SELFTEST)/shift
+	printf '%s\n' +chains=$(abspath $(SCAN_SELFTEST)/chains.txt) +seed=1 \
+	  $(abspath $(CELL_MODELS) $(SCAN_SELFTEST)/netlist.v tests/scan/scan_shift_tb.sv) > $(SCAN_SELFTEST)/shift/files.f
+	if $(call netlist_sim,$(SCAN_SELFTEST)/shift/files.f,scan_shift_tb,$(SCAN_SELFTEST)/shift/run.log) > /dev/null; then \
+	  echo "scan-shift-selftest: FAIL the shift passed a cut chain"; exit 1; fi
+	grep -E 'chain 2 (FAILED|shifts|matches)' $(SCAN_SELFTEST)/shift/run.log
+	grep -qx '3 passed, 1 failed' $(SCAN_SELFTEST)/shift/run.log
+	@echo "scan-shift-selftest: PASS, the trace and the shift both caught the cut in chain 2"
+
+# Start a level from X, reset it and check its control outputs: $(call xcheck,LEVEL)
+define xcheck
+	@echo "== $(1) reset X check"
+	$(call netlist_run,$(XCHECK_DIR)/$(1),$(SIM_SOURCES_$(1)) $(abspath tests/xcheck/xcheck_tb.sv),xcheck_tb)
+endef
+
+tile-xcheck: $(CELL_MODELS) $(SCAN_NETLIST_xte_tile)
+	$(call xcheck,xte_tile)
+
+top-xcheck: $(CELL_MODELS) $(SCAN_NETLIST_xte_tile) $(SCAN_NETLIST_xte_top)
+	$(call xcheck,xte_top)
+
+# Cut the AXI reset synchronizer in a copy of the top and expect the AXI outputs to stay unknown
+XCHECK_SELFTEST := $(XCHECK_DIR)/selftest
+xcheck-selftest: $(CELL_MODELS) $(SCAN_NETLIST_xte_tile) $(SCAN_NETLIST_xte_top)
+	@echo "== reset X check self-test on a cut reset"
+	@mkdir -p $(XCHECK_SELFTEST)
+	python3 tests/xcheck/cut_reset.py $(SCAN_NETLIST_xte_top) u_axi_reset_sync.stage_first $(XCHECK_SELFTEST)/netlist.v
+	printf '%s\n' +define+XTE_TOP $(abspath $(CELL_MODELS) $(SCAN_NETLIST_xte_tile) $(XCHECK_SELFTEST)/netlist.v \
+	  $(SRAM_MODEL) tests/xcheck/xcheck_tb.sv) > $(XCHECK_SELFTEST)/files.f
+	if $(call netlist_sim,$(XCHECK_SELFTEST)/files.f,xcheck_tb,$(XCHECK_SELFTEST)/run.log) > /dev/null; then \
+	  echo "xcheck-selftest: FAIL the check passed a cut reset"; exit 1; fi
+	grep -E '^xcheck: s_axi_(awready|arready) +UNKNOWN' $(XCHECK_SELFTEST)/run.log
+	grep -E '^xcheck: snap_ready +known' $(XCHECK_SELFTEST)/run.log
+	@echo "xcheck-selftest: PASS, the cut AXI reset left the AXI outputs unknown and the core outputs known"

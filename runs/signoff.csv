@@ -1,0 +1,15 @@
+name,figure,value
+xte_tile,bench_snapshot_cycles,884
+xte_tile,bench_stream_cycles,176
+xte_tile,cell_area_um2,3994.96
+xte_tile,core_area_um2,5871.54
+xte_tile,die_area_um2,6207.23
+xte_tile,excepted_endpoints,0
+xte_tile,exceptions,2
+xte_tile,hold_slack_ns,0.017323
+xte_tile,period_ns,0.8889
+xte_tile,power_mw,9.42983
+xte_tile,setup_slack_ns,0.049662
+xte_tile,synth_cells,24133
+xte_tile,timed_endpoints,18032
+xte_tile,wire_length_um,130109

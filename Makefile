@@ -194,7 +194,7 @@ FORCE:
 
 # Flat timing of the top, with every tile's netlist and parasitics
 # It times the layouts that are built and rebuilds none of them. FLAT_ARGS go to each session, for
-# example -top_parasitics build/signoff/xte_top_timing/parasitics.
+# example -tile_parasitics build/signoff/xte_tile/parasitics.
 .PHONY: flat-timing
 flat-timing:
 	bash scripts/flat_timing.sh $(FLAT_ARGS)

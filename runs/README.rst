@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is a run that decided something. Setup WNS is read at SS and hold at FF, in functional
+mode, in ps. Overflow is the global router's, and DRC counts the router's markers and, for a
+sign-off run, the deck's markers beyond those that stock blocks also break. Area is the standard
+cell area without fill, in um2. The records beside this table give the paths, causes and fixes.
+
+=== ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
+Run Level    Commit    Stage reached    Setup WNS  TNS   Hold WNS Overflow DRC   Area    Record
+=== ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
+1   xte_tile b451b92   placement        +32.3      0     n/a      n/a      n/a   4,091   taps.rst
+2   xte_top  b451b92   placement        +28.1      0     n/a      n/a      n/a   2,241   xte_top_first_pass.rst
+3   xte_tile 2d8a7f6   sign-off (FAIL)  +49.7      0     +17.3    0        0     3,995   xte_tile_first_pass.rst
+4   xte_top  049cde7   GDS              +4.1       0     +12.3    0        0     n/a     xte_top_first_pass.rst
+5   xte_top  831334d   GDS              +24.9      0     +11.4    0        0     n/a     xte_top_first_pass.rst
+6   xte_top  e7ddd8f   GDS              +4.3       0     +11.9    0        0     n/a     xte_top_first_pass.rst
+7   xte_tile 831334d   sign-off (PASS)  +49.7      0     +17.3    0        0     3,995   xte_tile_signoff_pass.txt
+=== ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
+
+Run 1 was at TAPS = 12, every later run at TAPS = 11. Run 3 failed only its gate-level runs, which
+stopped on a top-level assertion at time zero, and its run record; run 7 is the same layout
+with the bench that holds assertions until both resets have acted. In run 5 the flow-mode hold
+showed -3,496 ps from a scan_en multicycle that applied to both clocks at once, which run 6
+corrected. ``signoff.csv`` holds the figures that the sign-off command recorded for run 7.

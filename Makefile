@@ -299,3 +299,22 @@ xcheck-selftest: $(CELL_MODELS) $(SCAN_NETLIST_xte_tile) $(SCAN_NETLIST_xte_top)
 	grep -E '^xcheck: s_axi_(awready|arready) +UNKNOWN' $(XCHECK_SELFTEST)/run.log
 	grep -E '^xcheck: snap_ready +known' $(XCHECK_SELFTEST)/run.log
 	@echo "xcheck-selftest: PASS, the cut AXI reset left the AXI outputs unknown and the core outputs known"
+
+# Project checks on the routed layouts
+# The top reads the tile's LEF view for its eight instances.
+TOP_CHECK_ARGS = -def $(TOP_DIR)/final/final.def -lef $(BUILD)/xte_tile/views/xte_tile.lef
+.PHONY: checks
+checks: tile top
+	scripts/check_fanout.tcl -def $(BUILD)/xte_tile/final/final.def -settings flow/xte_tile/settings.tcl
+	scripts/check_slvt.tcl -def $(BUILD)/xte_tile/final/final.def -settings flow/xte_tile/settings.tcl
+	scripts/check_slvt.tcl $(TOP_CHECK_ARGS) -limit 25
+	scripts/check_floorplan.tcl -level top $(TOP_CHECK_ARGS) -settings flow/xte_top/settings.tcl \
+	  -limits signoff/xte_top.limits.toml -pin_sides "snap_* notch_vertical kern_* notch_horizontal * bottom" \
+	  -halo 1 -scan_chains 36 -scan_max_length 1200 -aclk_chain 35 -channel_max 12
+
+# Sign-off of every level, with the project's own checks first
+# The tile's run must pass before the top's, whose levels check reads it.
+.PHONY: signoff
+signoff: checks tile-scan-shift top-scan-shift tile-xcheck top-xcheck flat-timing
+	signoff run signoff/xte_tile.toml -j 4 --out $(BUILD)/signoff/xte_tile
+	signoff run signoff/xte_top.toml -j 4 --out $(BUILD)/signoff/xte_top

@@ -113,16 +113,19 @@ proc die_edges {block} {
 }
 
 # Edge that a port's shape touches
+# A pin counts within 0.1 um of its edge, because pins on the notch's inner edges are drawn
+# 0.08 um inside the outline to keep the end-of-line rules against the notch.
 proc port_edge {edges bterm} {
+  set reach [expr {[[$bterm getBlock] getDbUnitsPerMicron] / 10}]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       foreach edge $edges {
         lassign $edge name x1 y1 x2 y2
         if {$x1 == $x2} {
-          set touches [expr {([$box xMin] == $x1 || [$box xMax] == $x1) \
+          set touches [expr {(abs([$box xMin] - $x1) <= $reach || abs([$box xMax] - $x1) <= $reach) \
             && [$box yMax] > $y1 && [$box yMin] < $y2}]
         } else {
-          set touches [expr {([$box yMin] == $y1 || [$box yMax] == $y1) \
+          set touches [expr {(abs([$box yMin] - $y1) <= $reach || abs([$box yMax] - $y1) <= $reach) \
             && [$box xMax] > $x1 && [$box xMin] < $x2}]
         }
         if {$touches} {

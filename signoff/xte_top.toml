@@ -114,3 +114,9 @@ reason = "the write state has three codes, set only by reset and by the case arm
 module = "xte_tile_drain"
 text = ["if (int'(index) < TILE_WORDS) begin"]
 reason = "the top's drain counter keeps drain_index within 0 to TILE_WORDS-1, so the zero read for a larger index is reached only at the tile's own pins"
+
+# Inputs that the register map never reads
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the registers are word-aligned, so address bits 1:0 are ignored, and no register has a writable bit above bit 15, so write data bits 31:16 and the strobes of bytes 2 and 3 are never read"

@@ -98,3 +98,27 @@ top-timing: $(TOP_DIR)/timing/timing.spef
 top-gds: $(TOP_DIR)/final/final.gds
 top-picture: runs/xte_top_place.png runs/xte_top.png
 top: top-gds top-timing runs/xte_top.png
+
+# Views of the routed top, one session a corner
+# The stamp takes every corner of the tile's Liberty, because each session reads the tile at its own corner.
+TOP_VIEW_TILE_FILES = $(TOP_TILE_VIEWS)/xte_tile.lef $(foreach corner,ss tt ff,$(TOP_TILE_VIEWS)/xte_tile_$(corner).lib)
+
+$(TOP_DIR)/views/inputs.md5: $(TOP_DIR)/final/final.odb $(TOP_VIEW_TILE_FILES) FORCE
+	$(call stamp,$(TOP_DIR)/final/final.odb flow/views.tcl flow/xte_top/notch.tcl flow/load.tcl \
+	  flow/xte_top/settings.tcl $(SDC_xte_top) $(TOP_VIEW_TILE_FILES))
+
+$(TOP_DIR)/views/xte_top_ss.lib: $(TOP_DIR)/views/inputs.md5
+	@echo "== xte_top views"
+	for corner in SS TT FF; do \
+	  XTE_LEVEL=xte_top XTE_OUT=$(@D) XTE_INPUT=$(TOP_DIR)/final/final.odb XTE_SDC=$(SDC_xte_top) XTE_CORNER=$$corner \
+	    $(call layout,flow/views.tcl,$(@D)/views_$$corner.log); \
+	done
+	$(call check_constraints,$(@D)/views_SS.log $(@D)/views_TT.log $(@D)/views_FF.log)
+	test -s $(@D)/xte_top.lef && test -s $(@D)/xte_top_tt.lib && test -s $(@D)/xte_top_ff.lib
+	tclsh flow/xte_top/notch.tcl $(TOP_DIR)/final/final.def $(@D)/xte_top.lef | tee $(@D)/notch.rpt
+
+$(TOP_DIR)/views/xte_top.lef $(TOP_DIR)/views/xte_top_tt.lib $(TOP_DIR)/views/xte_top_ff.lib: $(TOP_DIR)/views/xte_top_ss.lib
+	test -s $@
+
+.PHONY: top-views
+top-views: $(TOP_DIR)/views/xte_top_ss.lib

@@ -16,10 +16,14 @@ Run Level    Commit    Stage reached    Setup WNS  TNS   Hold WNS Overflow DRC  
 5   xte_top  831334d   GDS              +24.9      0     +11.4    0        0     n/a     xte_top_first_pass.rst
 6   xte_top  e7ddd8f   GDS              +4.3       0     +11.9    0        0     n/a     xte_top_first_pass.rst
 7   xte_tile 831334d   sign-off (PASS)  +49.7      0     +17.3    0        0     3,995   xte_tile_signoff_pass.txt
+8   xte_top  afd785c   sign-off (FAIL)  +15.6      0     +11.3    0        0     2,525   xte_top_signoff_run1.txt
 === ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
 
 Run 1 was at TAPS = 12, every later run at TAPS = 11. Run 3 failed only its gate-level runs, which
 stopped on a top-level assertion at time zero, and its run record; run 7 is the same layout
 with the bench that holds assertions until both resets have acted. In run 5 the flow-mode hold
 showed -3,496 ps from a scan_en multicycle that applied to both clocks at once, which run 6
-corrected. ``signoff.csv`` holds the figures that the sign-off command recorded for run 7.
+corrected. Run 8 is the top's first whole sign-off, on the layout of run 6: 28 checks passed, among them
+DRC, LVS, IR drop (0.64% against 2.5%), gate-level runs and the levels check on run 7, and only
+the structure check failed, on 22 AXI4-Lite input bits that the register map never reads.
+``signoff.csv`` holds the figures that the sign-off command recorded for runs 7 and 8.

@@ -40,9 +40,9 @@ signoff_partial() {
 
 # Start the function checks of both levels in the background
 # Each holds four cores; the flow steps below take four more.
-signoff_partial "$out/top_function" signoff/xte_top.toml --only lock,design,bench,mutants -j 4 --out "$out/top_function" &
+signoff_partial "$out/top_function" signoff/xte_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/top_function" &
 top_function=$!
-signoff_partial "$out/tile_function" signoff/xte_tile.toml --only lock,design,bench,mutants -j 4 --out "$out/tile_function" &
+signoff_partial "$out/tile_function" signoff/xte_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/tile_function" &
 tile_function=$!
 
 # Check the model and the project's own check scripts

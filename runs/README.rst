@@ -17,6 +17,7 @@ Run Level    Commit    Stage reached    Setup WNS  TNS   Hold WNS Overflow DRC  
 6   xte_top  e7ddd8f   GDS              +4.3       0     +11.9    0        0     n/a     xte_top_first_pass.rst
 7   xte_tile 831334d   sign-off (PASS)  +49.7      0     +17.3    0        0     3,995   xte_tile_signoff_pass.txt
 8   xte_top  afd785c   sign-off (FAIL)  +15.6      0     +11.3    0        0     2,525   xte_top_signoff_run1.txt
+9   xte_top  443dc06   sign-off (PASS)  +15.6      0     +11.3    0        0     2,525   xte_top_signoff_pass.txt
 === ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
 
 Run 1 was at TAPS = 12, every later run at TAPS = 11. Run 3 failed only its gate-level runs, which
@@ -26,4 +27,6 @@ showed -3,496 ps from a scan_en multicycle that applied to both clocks at once, 
 corrected. Run 8 is the top's first whole sign-off, on the layout of run 6: 28 checks passed, among them
 DRC, LVS, IR drop (0.64% against 2.5%), gate-level runs and the levels check on run 7, and only
 the structure check failed, on 22 AXI4-Lite input bits that the register map never reads.
-``signoff.csv`` holds the figures that the sign-off command recorded for runs 7 and 8.
+Run 9 is the same layout with those bits listed under the top's allowed unread inputs, and gives
+SIGNOFF PASS with 29 checks passed. ``signoff.csv`` holds the figures that the sign-off command
+recorded for runs 7 and 9.

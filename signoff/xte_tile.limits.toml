@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline fixed at RTL freeze: 58% utilization at the floorplan, 78.732 x 78.840 um
+[[goal]]
+figure = "die_area_um2"
+max = 6208

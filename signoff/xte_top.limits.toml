@@ -62,3 +62,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_snapshot_cycles"
 max = 1000
+
+# outline fixed at RTL freeze: an L in a 360.72 x 360.72 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 130119

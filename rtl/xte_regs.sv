@@ -72,10 +72,30 @@ module xte_regs
 
   assign unused_pins = ^{s_axi_awaddr[1:0], s_axi_wdata[31:16], s_axi_wstrb[3:2], s_axi_araddr[1:0]};
 
-  // Core reset as seen from the register file
-  logic core_reset;
+  // Register the core's signals into aclk
+  // Every signal from the clk domain is taken by one aclk register before any logic, so that no crossing path
+  // carries logic, and the read-back response, its data and the core reset stay aligned.
+  logic        core_reset;
+  logic        status_busy;
+  logic        status_set_valid;
+  logic [7:0]  status_ignored;
+  logic [7:0]  status_dropped;
+  logic [7:0]  status_completed;
+  logic        response_toggle;
+  logic [31:0] response_data;
+  logic        core_response_toggle;
+  logic [31:0] core_response_data;
 
-  assign core_reset = ~core_rst_n;
+  always_ff @(posedge aclk) begin
+    core_reset <= ~core_rst_n;
+    status_busy <= busy;
+    status_set_valid <= set_valid;
+    status_ignored <= ignored_starts;
+    status_dropped <= dropped_snapshots;
+    status_completed <= sets_completed;
+    response_toggle <= core_response_toggle;
+    response_data <= core_response_data;
+  end
 
   // Write channel
   typedef enum logic [1:0] {
@@ -91,6 +111,9 @@ module xte_regs
   logic         start_pulse;
   logic         start_write;
   logic         start_refused;
+  logic                 continuous_write;
+  logic [SCALE_W-1:0]   scale_write;
+  logic [MU_W-1:0]      mu_write;
 
   assign start_write = aw_addr_in[11:2] == CTRL_WORD & w_strb_in[0] & w_data_in[0];
   assign start_refused = start_write & core_reset;
@@ -102,9 +125,9 @@ module xte_regs
       w_ready <= 1'b0;
       s_axi_bresp <= OKAY;
       start_pulse <= 1'b0;
-      continuous <= 1'b0;
-      scale <= '0;
-      mu <= '0;
+      continuous_write <= 1'b0;
+      scale_write <= '0;
+      mu_write <= '0;
     end else begin
       start_pulse <= 1'b0;
       case (write_state)
@@ -121,17 +144,17 @@ module xte_regs
           s_axi_bresp <= start_refused ? SLVERR : OKAY;
           write_state <= WRITE_RESPONSE;
           if (aw_addr_in[11:2] == CTRL_WORD && w_strb_in[0] && !start_refused) begin
-            continuous <= w_data_in[1];
+            continuous_write <= w_data_in[1];
             start_pulse <= w_data_in[0];
           end
           if (aw_addr_in[11:2] == SCALE_WORD && w_strb_in[0]) begin
-            scale[7:0] <= w_data_in[7:0];
+            scale_write[7:0] <= w_data_in[7:0];
           end
           if (aw_addr_in[11:2] == SCALE_WORD && w_strb_in[1]) begin
-            scale[15:8] <= w_data_in[15:8];
+            scale_write[15:8] <= w_data_in[15:8];
           end
           if (aw_addr_in[11:2] == MU_WORD && w_strb_in[0]) begin
-            mu <= w_data_in[MU_W-1:0];
+            mu_write <= w_data_in[MU_W-1:0];
           end
         end
         WRITE_RESPONSE: begin
@@ -174,8 +197,6 @@ module xte_regs
   logic        r_valid;
   logic        request_toggle;
   logic        response_seen;
-  logic        response_toggle;
-  logic [31:0] response_data;
   logic [8:0]  readback_index;
   logic        readback_access;
   logic        respond;
@@ -187,10 +208,11 @@ module xte_regs
 
   always_comb begin
     case (ar_addr_in[11:2])
-      CTRL_WORD: register_data = {30'b0, continuous, 1'b0};
-      STATUS_WORD: register_data = {sets_completed, dropped_snapshots, ignored_starts, 5'b0, core_reset, set_valid, busy};
-      SCALE_WORD: register_data = {16'b0, scale};
-      MU_WORD: register_data = {29'b0, mu};
+      CTRL_WORD: register_data = {30'b0, continuous_write, 1'b0};
+      STATUS_WORD: register_data = {status_completed, status_dropped, status_ignored, 5'b0, core_reset, status_set_valid,
+                                     status_busy};
+      SCALE_WORD: register_data = {16'b0, scale_write};
+      MU_WORD: register_data = {29'b0, mu_write};
       default: register_data = '0;
     endcase
   end
@@ -285,6 +307,24 @@ module xte_regs
   assign s_axi_arready = ar_ready & axi_rst_n;
   assign s_axi_rvalid = r_valid & axi_rst_n;
 
+  // Register the register file's outputs into clk
+  // Every signal from the aclk domain is taken by one clk register before any logic, for the same reason as
+  // the aclk registers above. The synchronized AXI reset crosses with the request toggle, so the two stay aligned.
+  logic                   start_request;
+  logic                   request_toggle_core;
+  logic [8:0]             readback_index_core;
+  logic                   axi_reset_core;
+
+  always_ff @(posedge clk) begin
+    start_request <= start_pulse;
+    continuous <= continuous_write;
+    scale <= scale_write;
+    mu <= mu_write;
+    request_toggle_core <= request_toggle;
+    readback_index_core <= readback_index;
+    axi_reset_core <= ~axi_rst_n;
+  end
+
   // Start handoff, reset to taken so that a pulse straddling the core reset is lost
   logic start_seen;
 
@@ -292,33 +332,33 @@ module xte_regs
     if (!core_rst_n) begin
       start_seen <= 1'b1;
     end else begin
-      start_seen <= start_pulse;
+      start_seen <= start_request;
     end
   end
 
-  assign start_taken = start_pulse & ~start_seen;
+  assign start_taken = start_request & ~start_seen;
 
   // Read-back handoff, cleared by either reset
   logic request_seen;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n || !axi_rst_n) begin
+    if (!core_rst_n || axi_reset_core) begin
       request_seen <= 1'b0;
-      response_toggle <= 1'b0;
+      core_response_toggle <= 1'b0;
     end else if (readback_valid) begin
       request_seen <= ~request_seen;
-      response_toggle <= ~response_toggle;
+      core_response_toggle <= ~core_response_toggle;
     end
   end
 
   always_ff @(posedge clk) begin
     if (readback_valid) begin
-      response_data <= readback_data;
+      core_response_data <= readback_data;
     end
   end
 
-  assign readback_pending = request_toggle ^ request_seen;
-  assign readback_word = readback_index[8:1];
-  assign readback_high = readback_index[0];
+  assign readback_pending = request_toggle_core ^ request_seen;
+  assign readback_word = readback_index_core[8:1];
+  assign readback_high = readback_index_core[0];
 
 endmodule

@@ -17,22 +17,29 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core from the utilization target
+# Take the frozen die and report utilization against the target
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} break
 }
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set site_width [ord::dbu_to_microns [$site getWidth]]
-set core_area [expr {$cell_area / $floorplan_utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $floorplan_aspect) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set sites [expr {round($core_width / $site_width)}]
+set rows [expr {round($core_height / $row_height)}]
+if {abs($sites * $site_width - $core_width) > 1e-6 || abs($rows * $row_height - $core_height) > 1e-6} {
+  error "floorplan: the core of the frozen die is not a whole number of sites and rows"
+}
 puts [format "floorplan: %d cells, %d flops, %.1f um2 with scan twins" [llength [$block getInsts]] $flop_count $cell_area]
-puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites) for %.0f%% utilization" \
-  $core_width $core_height $rows $sites [expr {100 * $floorplan_utilization}]]
-initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site_name
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um (%d rows of %d sites)" \
+  $die_width $die_height $core_width $core_height $rows $sites]
+puts [format "floorplan: utilization %.2f%% at the floorplan, target %.0f%%" \
+  [expr {100 * $cell_area / ($core_width * $core_height)}] [expr {100 * $floorplan_utilization}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -site $site_name
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal [join $routing_layers -]
 

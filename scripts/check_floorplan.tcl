@@ -143,14 +143,15 @@ proc is_signal {object} {
 
 # Utilization at the floorplan
 #
-# The floorplan rounds the core to whole sites and rows, which moves the
-# figure by at most one site in width and one row in height. That is the
-# default tolerance, about 0.25 points at the tile's size of some 80 um a
-# side. A flow that rounds the die further must pass its own tolerance.
+# The outline is frozen, so the figure is only reported against the target
+# and fails where the netlist would need a larger outline. The frozen core
+# was rounded up to whole sites and rows, which moves the figure by at most
+# one site in width and one row in height. That is the default tolerance,
+# about 0.25 points at the tile's size of some 80 um a side.
 proc check_utilization {block} {
   set expected [check::expect utilization {floorplan_utilization CORE_UTILIZATION}]
   if {$expected <= 1.0} {
-    set expected [expr {100.0 * $expected}]
+    set expected [format %.4g [expr {100.0 * $expected}]]
   }
   set tolerance [check::option utilization_tolerance]
   set cell_area 0.0
@@ -178,10 +179,10 @@ proc check_utilization {block} {
     set tolerance [format %.2f [expr {$measured * (double([$site getWidth]) / [$core dx] \
       + double([$site getHeight]) / [$core dy])}]]
   }
-  set message [format "utilization %.2f%% (cell area %.1f um2 over core %.1f um2), expected %s%% +/- %s" \
+  set message [format "utilization %.2f%% (cell area %.1f um2 over core %.1f um2), target %s%% + %s" \
     $measured [expr {$cell_area / 1e6}] [expr {$core_area / 1e6}] $expected $tolerance]
-  if {abs($measured - $expected) > $tolerance} {
-    check::fail $message
+  if {$measured - $expected > $tolerance} {
+    check::fail "$message: the netlist needs a larger outline"
   } else {
     check::pass $message
   }

@@ -9,8 +9,10 @@ set synth_effort medium
 set synth_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
 
 # Floorplan
+# The die is the outline that RTL freeze fixed, derived in the specification from the TAPS = 11
+# netlist at 58% utilization. The floorplan reports its utilization against that target.
+set die_size {78.732 78.840}
 set floorplan_utilization 0.58
-set floorplan_aspect 1.0
 set core_margin 1.08
 set site_name asap7sc7p5t
 set routing_layers {M2 M6}

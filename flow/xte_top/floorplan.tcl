@@ -37,15 +37,23 @@ if {$pin_x_sum / $pin_count < [$tile_master getWidth] / 2} {
 puts [format "floorplan: tile %s is %.3f x %.3f um with %d pins on its %s edge" \
   [$tile_master getName] $tile_width $tile_height $pin_count $tile_pin_edge]
 
-# Derive the slot pitch and the outline
+# Check the tile against its frozen die
+# The slot pitch holds the tile's frozen die and a channel, so a tile of another size would break the
+# channels or overlap its neighbors.
+foreach size [list $tile_width $tile_height] frozen $tile_die_size {
+  if {abs($size - $frozen) > 1e-6} {
+    error [format "floorplan: tile abstract is %.3f x %.3f um, the frozen die is %.3f x %.3f um" \
+      $tile_width $tile_height {*}$tile_die_size]
+  }
+}
+
+# Take the frozen slot pitch and the outline
 foreach lib [$db getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} break
 }
-set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set pitch_x [expr {floor(($tile_width + $slot_channel) / $site_width) * $site_width}]
-set pitch_y [expr {floor(($tile_height + $slot_channel) / $row_height) * $row_height}]
+lassign $slot_pitch pitch_x pitch_y
 set die_width [expr {4 * $pitch_x}]
 set die_height [expr {4 * $pitch_y}]
 set notch_x [expr {2 * $pitch_x}]

@@ -30,12 +30,14 @@ set synth_macro_libs $macro_libs
 
 # Floorplan
 # The L is a grid of four by four slots of one tile and one channel, less the notch's four
-# slots at the top right. Each slot is the tile plus slot_channel, so no channel between two
-# tiles is wider than channel_max once the tiles are snapped to the routing tracks.
+# slots at the top right. RTL freeze fixed the slot pitch from the tile's die plus an 11.5 um
+# channel, snapped to the site and row grid, and the floorplan takes the tile's frozen die and
+# the pitch as given. The bounding box is four pitches a side and the notch two.
 set site_name asap7sc7p5t
 set routing_layers {M1 M7}
 set channel_max 12.0
-set slot_channel 11.5
+set tile_die_size {78.732 78.840}
+set slot_pitch {90.180 90.180}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tile_halo 1.0

@@ -49,7 +49,7 @@ expect slvt_bad fail "SLVT share" $scripts/check_slvt.tcl -def "$layout" -limit 
 
 # Floorplan and scan
 expect floorplan_good pass "" $scripts/check_floorplan.tcl -level tile -def "$layout" -floorplan_def "$floorplan" -utilization 58 $tile_expect
-expect utilization_bad fail "expected 65%" $scripts/check_floorplan.tcl -level tile -def "$layout" -floorplan_def "$floorplan" -utilization 65 $tile_expect
+expect utilization_bad fail "needs a larger outline" $scripts/check_floorplan.tcl -level tile -def "$layout" -floorplan_def "$floorplan" -utilization 50 $tile_expect
 expect utilization_missing fail "no floorplan layout" $scripts/check_floorplan.tcl -level tile -def "$layout" -utilization 58 $tile_expect
 expect pin_side_bad fail "pin drain_out[5] is on edge 'right'" $scripts/check_floorplan.tcl -level tile -def "$CHECKS_DIR/tile_bad_pin_side.def" -only pins $tile_expect
 expect layer_bad fail "is on M7, above M6" $scripts/check_floorplan.tcl -level tile -def "$CHECKS_DIR/tile_bad_layer.def" -only layers $tile_expect

@@ -6,7 +6,8 @@ THREADS := 4
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) 2>&1 | tee $(2)/synth.log
 
 # Layout stage: $(call layout,SCRIPT,LOG)
-layout = laypnr -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
+# The flow's scripts call the procedures of tools/hooks.tcl where the tool has a command of its own.
+layout = XTE_HOOKS=tools/hooks.tcl laypnr -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
 
 # Fail a stage whose constraints named something that is not there
 check_constraints = ! grep -E '\[WARNING STA-(0366|0471)\]|\[WARNING STA-[0-9]+\].* not found|\[SDC-002\]' $(1)

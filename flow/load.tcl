@@ -8,6 +8,12 @@ source flow/$level/settings.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
 
+# Read the tool's hooks
+# A hook is a procedure for a step that only some tools have, and a stage calls it where it exists.
+if {[info exists ::env(XTE_HOOKS)]} {
+  source $::env(XTE_HOOKS)
+}
+
 # Read technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 set vt_tags [dict create RVT R LVT L SLVT SL]

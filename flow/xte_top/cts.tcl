@@ -8,9 +8,10 @@ set block [ord::get_db_block]
 
 # Let repair close the ends that it can reach
 # The flow constraints time scan_en into the tiles at the functional period, which no repair
-# meets, and repair would otherwise stop at that worst end. The setting stays in the database
-# for the later stages.
-set_opt_config -close_reachable 1
+# meets, so repair must go on past that end.
+if {[info procs hook_repair_reach] ne ""} {
+  hook_repair_reach
+}
 
 # Take the SRAMs off the clock
 # The tree builder would put them on a macro tree of their own, which it does not balance
@@ -41,36 +42,138 @@ set_max_fanout $place_max_fanout [current_design]
 estimate_parasitics -placement
 report_stage cts_tree $out_dir/reports/tree
 
-# Delay aclk to the clk registers' mean arrival
+# Return the clock buffers from a port down to a register, nearest the port first
+proc clock_path {block register port} {
+  set path {}
+  set net [[$register findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {$port in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+      return $path
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return {}
+    }
+    set path [linsert $path 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# Return the top's registers on one clock
+proc clock_registers {block clock} {
+  set registers {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+# Copy the clk trunk onto aclk
 # The tree builder balances each clock alone, and the tiles' insertion delay makes the clk tree
-# far longer than the aclk tree, which costs setup one way across the handoff and hold the
-# other. Buffers between the aclk port and its tree close the gap, measured at the slow corner
-# with the source latency window of the constraints included. mean_clock_arrival comes with the
-# clock reference procedures that the constraints source.
+# far longer than the aclk tree. A chain of small delay buffers sized at one corner drifted by
+# 43 ps at SS and 15 ps at FF after routing, because the clk tree's delay is large buffers on long
+# wires. So aclk gets a copy of the clk path to the nearest clk register, with the same cells at
+# the same places, down to the depth where its own tree begins. Both clocks then see the same
+# cells and wires at every corner and in every parasitic estimate.
 set setup_corner [lindex [string tolower $corners] 0]
+set hold_corner [lindex [string tolower $corners] end]
+set aclk_registers [clock_registers $block aclk]
+set x_sum 0
+set y_sum 0
+foreach register $aclk_registers {
+  lassign [$register getLocation] x y
+  incr x_sum $x
+  incr y_sum $y
+}
+set aclk_x [expr {$x_sum / [llength $aclk_registers]}]
+set aclk_y [expr {$y_sum / [llength $aclk_registers]}]
+set nearest ""
+foreach register [clock_registers $block clk] {
+  lassign [$register getLocation] x y
+  set distance [expr {abs($x - $aclk_x) + abs($y - $aclk_y)}]
+  if {[clock_path $block $register clk] ne {} && ($nearest eq "" || $distance < $nearest_distance)} {
+    set nearest $register
+    set nearest_distance $distance
+  }
+}
+if {$nearest eq ""} {
+  error "cts: no clk register with a buffered path from the clk port"
+}
+set clk_path [clock_path $block $nearest clk]
+set aclk_depth [llength [clock_path $block [lindex $aclk_registers 0] aclk]]
+set copies [lrange $clk_path 0 end-$aclk_depth]
+puts [format "cts: clk path to %s has %d buffers, the aclk tree %d, copying %d onto aclk" \
+  [$nearest getName] [llength $clk_path] $aclk_depth [llength $copies]]
+set trunk_buffers {}
+foreach original [lreverse $copies] {
+  lassign [$original getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 0.27}]]
+  lappend trunk_buffers [insert_buffer -buffer_cell [[$original getMaster] getName] -net aclk -location $location \
+    -buffer_name aclk_trunk -net_name aclk_trunk]
+}
+estimate_parasitics -placement
+
+# Even out the rest with delay buffers
+# The copies drive one load where the clk buffers drive two or three, so aclk can still be early.
+# Each buffer is kept only while it brings the worse of the two corners' gaps closer to zero.
+proc clock_gap {corner} {
+  return [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival aclk $corner]}]
+}
+
+# Take a buffer out and join its loads to its input net
+proc take_out_buffer {block name} {
+  set buffer [$block findInst $name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
 set aclk_pin [$block findBTerm aclk]
 set pin_box [[lindex [$aclk_pin getBPins] 0] getBBox]
 set delay_location [list [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
   [expr {[ord::dbu_to_microns [$pin_box yMax]] + 2.0}]]
-set gap [expr {[mean_clock_arrival clk $setup_corner] - [mean_clock_arrival aclk $setup_corner]}]
-puts [format "cts: aclk registers %.1f ps ahead of clk registers at %s" $gap $setup_corner]
+set gaps [list [clock_gap $setup_corner] [clock_gap $hold_corner]]
+puts [format "cts: aclk registers %.1f ps ahead of clk at %s and %.1f ps at %s" \
+  {*}[linsert $gaps 1 $setup_corner] $hold_corner]
 set delay_buffers {}
-set step 0.0
-while {$gap > $step / 2 && [llength $delay_buffers] < $aclk_delay_max} {
-  lappend delay_buffers [insert_buffer -buffer_cell $aclk_delay_cell -net aclk -location $delay_location \
+while {[llength $delay_buffers] < $aclk_delay_max} {
+  set worst [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+  if {[tcl::mathfunc::min {*}$gaps] <= 0} {
+    break
+  }
+  set buffer [insert_buffer -buffer_cell $aclk_delay_cell -net aclk -location $delay_location \
     -buffer_name aclk_delay -net_name aclk_delay]
   estimate_parasitics -placement
-  set new_gap [expr {[mean_clock_arrival clk $setup_corner] - [mean_clock_arrival aclk $setup_corner]}]
-  set step [expr {$gap - $new_gap}]
-  if {$step <= 0} {
-    error "cts: a delay buffer on aclk did not delay its registers"
+  set new_gaps [list [clock_gap $setup_corner] [clock_gap $hold_corner]]
+  if {[tcl::mathfunc::max {*}[lmap gap $new_gaps {expr {abs($gap)}}]] >= $worst} {
+    take_out_buffer $block [get_full_name $buffer]
+    estimate_parasitics -placement
+    break
   }
-  set gap $new_gap
+  lappend delay_buffers $buffer
+  set gaps $new_gaps
 }
-foreach buffer $delay_buffers {
+foreach buffer [concat $trunk_buffers $delay_buffers] {
   set_dont_touch $buffer
 }
-puts [format "cts: %d delay buffers on aclk, gap now %.1f ps" [llength $delay_buffers] $gap]
+puts [format "cts: %d trunk copies and %d delay buffers on aclk, gap now %.1f ps at %s and %.1f ps at %s" \
+  [llength $trunk_buffers] [llength $delay_buffers] [lindex $gaps 0] $setup_corner [lindex $gaps 1] $hold_corner]
 
 # Return the midpoint of early and late arrival of a rising clk edge at a pin
 # An empty result means that the pin sees the edge inverted.

@@ -122,3 +122,24 @@ $(TOP_DIR)/views/xte_top.lef $(TOP_DIR)/views/xte_top_tt.lib $(TOP_DIR)/views/xt
 
 .PHONY: top-views
 top-views: $(TOP_DIR)/views/xte_top_ss.lib
+
+# Clock balance of the routed top, one session a corner
+# Each session prints the aclk and clk registers' mean arrival and the worst handoff paths both ways.
+TOP_GAP_DIR := $(TOP_DIR)/clock_gap
+$(TOP_GAP_DIR)/inputs.md5: $(TOP_DIR)/final/final.odb $(TOP_VIEW_TILE_FILES) FORCE
+	$(call stamp,$(TOP_DIR)/final/final.odb flow/xte_top/clock_gap.tcl flow/load.tcl flow/xte_top/settings.tcl \
+	  $(SDC_xte_top) $(TOP_VIEW_TILE_FILES))
+
+$(TOP_GAP_DIR)/gap.rpt: $(TOP_GAP_DIR)/inputs.md5
+	@echo "== xte_top clock balance"
+	for corner in SS TT FF; do \
+	  XTE_LEVEL=xte_top XTE_OUT=$(@D) XTE_INPUT=$(TOP_DIR)/final/final.odb XTE_SDC=$(SDC_xte_top) XTE_CORNER=$$corner \
+	    $(call layout,flow/xte_top/clock_gap.tcl,$(@D)/gap_$$corner.log) > /dev/null; \
+	done
+	grep -h '^gap: ' $(@D)/gap_SS.log $(@D)/gap_TT.log $(@D)/gap_FF.log > $@.new
+	test $$(grep -c ' slack -\?[0-9.]* ps$$' $@.new) -eq 12 && test $$(grep -c 'aclk - clk' $@.new) -eq 3
+	mv $@.new $@
+	cat $@
+
+.PHONY: top-clock-gap
+top-clock-gap: $(TOP_GAP_DIR)/gap.rpt

@@ -303,21 +303,38 @@ xcheck-selftest: $(CELL_MODELS) $(SCAN_NETLIST_xte_tile) $(SCAN_NETLIST_xte_top)
 # Project checks on the routed layouts
 # The top reads the tile's LEF view for its eight instances.
 TOP_CHECK_ARGS = -def $(TOP_DIR)/final/final.def -lef $(BUILD)/xte_tile/views/xte_tile.lef
-.PHONY: checks
-checks: tile top
+.PHONY: checks tile-checks top-checks
+checks: tile-checks top-checks
+
+tile-checks: tile
+	scripts/check_floorplan.tcl -level tile -def $(BUILD)/xte_tile/final/final.def -settings flow/xte_tile/settings.tcl \
+	  -floorplan_def $(BUILD)/xte_tile/scan/scan.def -limits signoff/xte_tile.limits.toml
 	scripts/check_fanout.tcl -def $(BUILD)/xte_tile/final/final.def -settings flow/xte_tile/settings.tcl
 	scripts/check_slvt.tcl -def $(BUILD)/xte_tile/final/final.def -settings flow/xte_tile/settings.tcl
+
+top-checks: top
 	scripts/check_slvt.tcl $(TOP_CHECK_ARGS) -limit 25
 	scripts/check_floorplan.tcl -level top $(TOP_CHECK_ARGS) -settings flow/xte_top/settings.tcl \
 	  -limits signoff/xte_top.limits.toml -pin_sides "snap_* notch_vertical kern_* notch_horizontal * bottom" \
 	  -halo 1 -scan_chains 36 -scan_max_length 1200 -aclk_chain 35 -channel_max 12
 
 # Sign-off of every level, with the project's own checks first
-# The tile's run must pass before the top's, whose levels check reads it.
-.PHONY: signoff
-signoff: checks tile-scan-shift top-scan-shift tile-xcheck top-xcheck flat-timing
-	signoff run signoff/xte_tile.toml -j 4 --out $(BUILD)/signoff/xte_tile
-	signoff run signoff/xte_top.toml -j 4 --out $(BUILD)/signoff/xte_top
+# The tile's sign-off runs beside the top's layout (make -j2 signoff), and must pass before the top's,
+# whose levels check reads it. Each run records its figures in runs/signoff.csv. SIGNOFF_ARGS adds
+# options, for example --release.
+SIGNOFF_ARGS ?=
+signoff_level = signoff run signoff/$(1).toml -j 4 --record $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff_$(1).log; \
+  tail -1 $(BUILD)/signoff_$(1).log | grep -q '^SIGNOFF PASS '
+
+.PHONY: signoff signoff-tile signoff-top
+signoff: signoff-top
+	python3 scripts/check_ir_share.py build/signoff/xte_tile/report.json build/signoff/xte_top/report.json
+
+signoff-tile: tile-checks tile-scan-shift tile-xcheck
+	$(call signoff_level,xte_tile)
+
+signoff-top: signoff-tile top-checks top-scan-shift top-xcheck flat-timing top-clock-gap
+	$(call signoff_level,xte_top)
 
 # Hand-off of both levels
 # The constraints are copied as written, because they branch on SIGNOFF_MODE. The README that the target

@@ -70,5 +70,19 @@ expect top_aclk_bad fail "aclk flop f1 is on chain 0" $scripts/check_floorplan.t
 expect top_channel_bad fail "channel between u_ram0 and u_ram1 is 15.280 um" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_bad.def" -only channels $top_expect
 expect top_missing fail "not found" $scripts/check_floorplan.tcl -level top -def "$root/build/xte_top/place/missing.def" -limits "$root/signoff/xte_top.limits.toml"
 
+# IR drop shares
+write_report() {
+  printf '{"name": "%s", "figures": {%s}}\n' "$1" "$2" > "$CHECKS_DIR/$1.json"
+}
+write_report tile_drop '"ir_drop_pct": 0.5'
+write_report top_drop '"ir_drop_pct": 2.4'
+write_report top_high_drop '"ir_drop_pct": 2.6'
+write_report top_no_drop '"wire_length_um": 1.0'
+expect ir_share_good pass "" python3 $scripts/check_ir_share.py "$CHECKS_DIR/tile_drop.json" "$CHECKS_DIR/top_drop.json"
+expect ir_share_bad fail "together 3.100% against 3.0%" python3 $scripts/check_ir_share.py "$CHECKS_DIR/tile_drop.json" \
+  "$CHECKS_DIR/top_high_drop.json"
+expect ir_share_missing fail "cannot read the drop" python3 $scripts/check_ir_share.py "$CHECKS_DIR/tile_drop.json" \
+  "$CHECKS_DIR/top_no_drop.json"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -72,7 +72,8 @@ $(call layout_stage,$(1),scan,flow/scan_swap.tcl,$(BUILD)/$(1)/pdn/pdn.odb)
 $(call layout_stage,$(1),place,flow/place.tcl flow/scan_stitch.tcl,$(BUILD)/$(1)/scan/scan.odb)
 $(call layout_stage,$(1),cts,flow/cts.tcl flow/report.tcl,$(BUILD)/$(1)/place/place.odb,$(TIMING_CORNERS))
 $(call layout_stage,$(1),route,flow/route.tcl flow/report.tcl,$(BUILD)/$(1)/cts/cts.odb,$(TIMING_CORNERS))
-$(call layout_stage,$(1),final,flow/final.tcl flow/report.tcl,$(BUILD)/$(1)/route/route.odb,$(TIMING_CORNERS))
+$(call layout_stage,$(1),eco,flow/eco.tcl flow/report.tcl,$(BUILD)/$(1)/route/route.odb,$(TIMING_CORNERS))
+$(call layout_stage,$(1),final,flow/final.tcl flow/report.tcl,$(BUILD)/$(1)/eco/eco.odb,$(TIMING_CORNERS))
 
 $(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.odb flow/gds.py
 	@echo "== $(1) gds"
@@ -116,7 +117,7 @@ $(BUILD)/$(1)/equiv/report.json: $(BUILD)/$(1)/equiv/inputs.md5
 	  "$$(EQUIV_CLOCKS_$(1))" "$$(EQUIV_CONSTANTS_$(1))" "$$(EQUIV_REMOVED)" $$(call slow_libs,$(1)) && \
 	$$(call equivalence,$$$$work)
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-scan $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-gds
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-scan $(2)-place $(2)-cts $(2)-route $(2)-eco $(2)-final $(2)-gds
 .PHONY: $(2)-views $(2)-picture $(2)-equiv $(2)
 $(2)-synth: $(BUILD)/$(1)/synth/synth.v
 $(2)-floorplan: $(BUILD)/$(1)/floorplan/floorplan.odb
@@ -125,6 +126,7 @@ $(2)-scan: $(BUILD)/$(1)/scan/scan.odb
 $(2)-place: $(BUILD)/$(1)/place/place.odb
 $(2)-cts: $(BUILD)/$(1)/cts/cts.odb
 $(2)-route: $(BUILD)/$(1)/route/route.odb
+$(2)-eco: $(BUILD)/$(1)/eco/eco.odb
 $(2)-final: $(BUILD)/$(1)/final/final.odb
 $(2)-gds: $(BUILD)/$(1)/final/final.gds
 $(2)-views: $(BUILD)/$(1)/views/$(1)_ss.lib

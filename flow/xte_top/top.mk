@@ -43,8 +43,9 @@ $(eval $(call top_stage,floorplan,$(TOP_FLOORPLAN_SCRIPTS),$(TOP_DIR)/synth/synt
 $(eval $(call top_stage,scan,flow/scan_swap.tcl,$(TOP_DIR)/floorplan/floorplan.odb,$(TOP_TILE_FILES)))
 $(eval $(call top_stage,place,flow/xte_top/place.tcl flow/xte_top/scan_stitch.tcl,$(TOP_DIR)/scan/scan.odb,$(TOP_TILE_FILES)))
 $(eval $(call top_stage,cts,$(TOP_CTS_SCRIPTS),$(TOP_DIR)/place/place.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
-$(eval $(call top_stage,route,flow/xte_top/route.tcl flow/route.tcl flow/report.tcl,$(TOP_DIR)/cts/cts.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
-$(eval $(call top_stage,final,flow/final.tcl flow/report.tcl,$(TOP_DIR)/route/route.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
+$(eval $(call top_stage,route,flow/route.tcl flow/report.tcl,$(TOP_DIR)/cts/cts.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
+$(eval $(call top_stage,eco,flow/eco.tcl flow/report.tcl,$(TOP_DIR)/route/route.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
+$(eval $(call top_stage,final,flow/final.tcl flow/report.tcl,$(TOP_DIR)/eco/eco.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
 
 # Routed timing in the flow, func and shift modes
 TOP_TIMING_SCRIPTS = flow/xte_top/timing.tcl flow/report.tcl flow/xte_top/modes.tcl
@@ -86,13 +87,14 @@ runs/xte_top.png: $(TOP_DIR)/final/final.odb flow/image.tcl
 	convert $(TOP_DIR)/final/final_full.png -resize 500x500 -colors 64 PNG8:$@
 	@echo "$@: $$(stat -c %s $@) bytes"
 
-.PHONY: top-synth top-floorplan top-scan top-place top-cts top-route top-final top-timing top-gds top-picture top
+.PHONY: top-synth top-floorplan top-scan top-place top-cts top-route top-eco top-final top-timing top-gds top-picture top
 top-synth: $(TOP_DIR)/synth/synth.v
 top-floorplan: $(TOP_DIR)/floorplan/floorplan.odb
 top-scan: $(TOP_DIR)/scan/scan.odb
 top-place: $(TOP_DIR)/place/place.odb
 top-cts: $(TOP_DIR)/cts/cts.odb
 top-route: $(TOP_DIR)/route/route.odb
+top-eco: $(TOP_DIR)/eco/eco.odb
 top-final: $(TOP_DIR)/final/final.odb
 top-timing: $(TOP_DIR)/timing/timing.spef
 top-gds: $(TOP_DIR)/final/final.gds

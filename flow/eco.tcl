@@ -1,0 +1,301 @@
+# Routed timing repair
+
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/report.tcl
+set_max_fanout $place_max_fanout [current_design]
+set_wire_rc -clock -layer $cts_wire_layer
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+# Count the router's markers
+proc count_markers {report} {
+  detailed_route -check_only -output_drc $report -verbose 0
+  set channel [open $report r]
+  set markers [regexp -all {violation type:} [read $channel]]
+  close $channel
+  return $markers
+}
+
+# Collect the stage's figures
+# The extraction refuses wires with opens or shorts, so a layout with markers is not timed. The rules hold a
+# single process corner, so setup at SS and hold at FF see the same parasitics. Each corner reads them by name:
+# one read serves all corners in the router, but left fast-corner hold 6 ps off in OpenROAD.
+proc measure {name} {
+  set figures [dict create \
+    markers [count_markers $::report_dir/drc_$name.rpt] \
+    antennas [check_antennas -report_file $::report_dir/antenna_$name.rpt]]
+  if {[dict get $figures markers] > 0} {
+    return $figures
+  }
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::out_dir/eco.spef
+  read_spef -corner ss $::out_dir/eco.spef
+  read_spef -corner ff $::out_dir/eco.spef
+  return [dict merge $figures [dict create \
+    setup [worst_slack -max -corner ss] \
+    hold [worst_slack -min -corner ff] \
+    setup_all [worst_slack -max] \
+    hold_all [worst_slack -min] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]]
+}
+
+# Name what fails in a set of figures
+proc failures {figures} {
+  set failed {}
+  foreach kind {markers antennas slew capacitance fanout} {
+    if {[dict exists $figures $kind] && [dict get $figures $kind] > 0} {
+      lappend failed $kind
+    }
+  }
+  foreach {kind key} {setup setup_all hold hold_all} {
+    if {[dict exists $figures $key] && [dict get $figures $key] < 0} {
+      lappend failed $kind
+    }
+  }
+  return $failed
+}
+
+# List what fails for the log
+proc failure_text {figures} {
+  set failed [failures $figures]
+  return [expr {[llength $failed] ? [join $failed {, }] : "nothing"}]
+}
+
+# Print and write the figures before and after
+proc report_figures {before after report} {
+  set lines [list [format "%-26s %10s %10s" check before after]]
+  foreach {key label unit} {
+    setup "setup WNS at SS (ps)" %10.1f
+    hold "hold WNS at FF (ps)" %10.1f
+    slew "slew violations" %10d
+    capacitance "capacitance violations" %10d
+    fanout "fanout violations" %10d
+    markers "router DRC markers" %10d
+    antennas "antenna violations" %10d
+  } {
+    set row [format "%-26s" $label]
+    foreach figures [list $before $after] {
+      if {[dict exists $figures $key]} {
+        append row " " [format $unit [dict get $figures $key]]
+      } else {
+        append row " " [format %10s "not timed"]
+      }
+    }
+    lappend lines $row
+  }
+  set channel [open $report w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  foreach line $lines {
+    puts "eco: $line"
+  }
+}
+
+# Record cells and the pins of signal nets
+proc snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+# Find the new, resized and moved cells
+proc changed_cells {block before} {
+  set cells [lindex $before 0]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+# Find the nets whose pins changed or moved
+# A removed cell leaves its nets with other pins, so comparing the pin lists finds them too.
+proc changed_nets {block before} {
+  set nets [lindex $before 1]
+  set changed {}
+  foreach name [dict keys [changed_cells $block $before]] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  dict for {name pins} [lindex [snapshot $block] 1] {
+    if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
+      dict set changed $name [$block findNet $name]
+    }
+  }
+  return [dict values $changed]
+}
+
+# Remove signal wires
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Find the routed nets near the router's markers
+proc nets_near_markers {block report reach} {
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set margin [ord::microns_to_dbu $reach]
+  set found {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline \
+      {bbox = \( ([-\d.]+), ([-\d.]+) \) - \( ([-\d.]+), ([-\d.]+) \)} $text] {
+    set x_low [expr {[ord::microns_to_dbu $x1] - $margin}]
+    set y_low [expr {[ord::microns_to_dbu $y1] - $margin}]
+    set x_high [expr {[ord::microns_to_dbu $x2] + $margin}]
+    set y_high [expr {[ord::microns_to_dbu $y2] + $margin}]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set box [[$net getWire] getBBox]
+      if {$box ne "NULL" && [$box xMin] <= $x_high && [$box xMax] >= $x_low &&
+          [$box yMin] <= $y_high && [$box yMax] >= $y_low} {
+        dict set found [$net getName] $net
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Route in detail until the router leaves no markers
+# The router can stop on a pin without an access point (DRT-1231), or leave opens where a net finds no track,
+# also on nets that the repair never touched. Those nets lose their wires, with every net within 2 um of a
+# marker, and the route runs again, up to four times in all.
+proc route_clean {block report} {
+  for {set round 1} {1} {incr round} {
+    if {[catch {detailed_route -output_drc $report -verbose 1} message]} {
+      set pins [regexp -all -inline {No access point for \S+/[^\s.]+} $message]
+      if {![string match *DRT-1231* $message] || ![llength $pins] || $round == 4} {
+        error $message
+      }
+      set stuck {}
+      foreach pin $pins {
+        set name [lindex $pin end]
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        lappend stuck [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      }
+      puts "eco: no access to [llength $pins] pins, routing their nets again"
+    } else {
+      set stuck [nets_near_markers $block $report 2.0]
+      if {![llength $stuck] || $round == 4} {
+        return
+      }
+      puts "eco: routing [llength $stuck] nets near the router's markers again"
+    }
+    destroy_wires $stuck
+    global_route -start_incremental
+    global_route -end_incremental
+  }
+}
+
+# Measure the routed database
+set_routing_layers -signal [join $routing_layers -] -clock [join $route_clock_layers -]
+set_global_routing_layer_adjustment [join $routing_layers -] $route_layer_adjustment
+set before [measure routed]
+puts "eco: the routed database fails on: [failure_text $before]"
+set after $before
+
+# Clear the router's markers
+if {[dict get $before markers] > 0} {
+  route_clean $block $report_dir/drc.rpt
+  set after [measure cleared]
+  puts "eco: with the markers cleared, the database fails on: [failure_text $after]"
+}
+
+# Repair what fails and route it again
+# Each kind that fails is repaired to the flow's margin. Hold across the top's clk and aclk handoff lost up to
+# 15 ps between the global and the detailed routes, which the hold margin of the earlier repairs did not
+# cover, so a level can set routed_hold_margin for this repair.
+set failed [failures $after]
+if {[dict get $after markers] > 0} {
+  puts "eco: router markers remain, so the database is neither timed nor repaired"
+} elseif {[llength $failed]} {
+  global_route -start_incremental
+  set original [snapshot $block]
+
+  # Repair design rules, setup and hold
+  if {[llength [lsearch -all -regexp $failed {^(slew|capacitance|fanout)$}]]} {
+    repair_design
+  }
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  set repair_hold_margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}]
+  if {[worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin $repair_hold_margin
+  }
+
+  # Legalize the new and resized cells
+  # Every other placed cell is locked meanwhile, so that its wires stay valid.
+  set moved [changed_cells $block $original]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Remove the wires of the nets whose pins changed or moved
+  set touched [changed_nets $block $original]
+  destroy_wires $touched
+  puts "eco: [dict size [changed_cells $block $original]] cells changed, [llength $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+  # Route the touched nets and measure again
+  route_clean $block $report_dir/drc.rpt
+  set after [measure repaired]
+} elseif {![llength [failures $before]]} {
+  puts "eco: nothing fails, so the routed database is kept as it is"
+}
+
+# Report the repair
+report_figures $before $after $report_dir/eco.rpt
+if {[dict get $after markers] == 0} {
+  report_stage eco $report_dir
+}
+
+# Stop on anything left
+set left [failures $after]
+if {[llength $left]} {
+  error "eco: the database still fails on: [join $left {, }]"
+}
+
+# Save checkpoint
+write_db $out_dir/eco.odb
+write_def $out_dir/eco.def

@@ -7,3 +7,22 @@
 proc hook_repair_reach {} {
   set_opt_config -close_reachable 1
 }
+
+# Pass every shape of a routed wire, patches included, to the given procedures
+# The router's shape iterator returns the patches that the path iterator leaves out.
+proc hook_wire_shapes {wire box_command via_command owner} {
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      {*}$via_command $via [$shape xMin] [$shape yMin] $owner
+    } else {
+      {*}$box_command [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $owner
+    }
+  }
+}

@@ -106,8 +106,12 @@ top: top-gds top-timing runs/xte_top.png
 TOP_VIEW_TILE_FILES = $(TOP_TILE_VIEWS)/xte_tile.lef $(foreach corner,ss tt ff,$(TOP_TILE_VIEWS)/xte_tile_$(corner).lib)
 
 $(TOP_DIR)/views/inputs.md5: $(TOP_DIR)/final/final.odb $(TOP_VIEW_TILE_FILES) FORCE
-	$(call stamp,$(TOP_DIR)/final/final.odb flow/views.tcl flow/xte_top/notch.tcl flow/load.tcl \
-	  flow/xte_top/settings.tcl $(SDC_xte_top) $(TOP_VIEW_TILE_FILES))
+	$(call stamp,$(TOP_DIR)/final/final.odb flow/views.tcl flow/xte_top/abstract.tcl flow/xte_top/notch.tcl \
+	  flow/load.tcl flow/xte_top/settings.tcl $(SDC_xte_top) $(TOP_VIEW_TILE_FILES))
+
+# The corner sessions write the bounding-square abstract. The abstract session after them keeps it as
+# xte_top_square.lef, replaces xte_top.lef with the L and writes the DEF outline, xte_top.def.
+TOP_VIEW_FILES = $(addprefix $(TOP_DIR)/views/xte_top,.lef .def _square.lef _tt.lib _ff.lib)
 
 $(TOP_DIR)/views/xte_top_ss.lib: $(TOP_DIR)/views/inputs.md5
 	@echo "== xte_top views"
@@ -116,10 +120,11 @@ $(TOP_DIR)/views/xte_top_ss.lib: $(TOP_DIR)/views/inputs.md5
 	    $(call layout,flow/views.tcl,$(@D)/views_$$corner.log); \
 	done
 	$(call check_constraints,$(@D)/views_SS.log $(@D)/views_TT.log $(@D)/views_FF.log)
-	test -s $(@D)/xte_top.lef && test -s $(@D)/xte_top_tt.lib && test -s $(@D)/xte_top_ff.lib
+	XTE_OUT=$(@D) XTE_INPUT=$(TOP_DIR)/final/final.odb $(call layout,flow/xte_top/abstract.tcl,$(@D)/abstract.log)
+	for file in $(TOP_VIEW_FILES); do test -s $$file; done
 	tclsh flow/xte_top/notch.tcl $(TOP_DIR)/final/final.def $(@D)/xte_top.lef | tee $(@D)/notch.rpt
 
-$(TOP_DIR)/views/xte_top.lef $(TOP_DIR)/views/xte_top_tt.lib $(TOP_DIR)/views/xte_top_ff.lib: $(TOP_DIR)/views/xte_top_ss.lib
+$(TOP_VIEW_FILES): $(TOP_DIR)/views/xte_top_ss.lib
 	test -s $@
 
 .PHONY: top-views
@@ -145,3 +150,25 @@ $(TOP_GAP_DIR)/gap.rpt: $(TOP_GAP_DIR)/inputs.md5
 
 .PHONY: top-clock-gap
 top-clock-gap: $(TOP_GAP_DIR)/gap.rpt
+
+# Integration test of the abstract in a chip floorplan
+# The bounding-square abstract must fail both the notch check and the test, which shows that each
+# catches a blocked notch.
+INTEGRATION_DIR := $(BUILD)/integration
+
+.PHONY: integration-test
+integration-test: $(TOP_DIR)/views/xte_top.lef $(TOP_DIR)/views/xte_top.def $(TOP_DIR)/views/xte_top_square.lef
+	@echo "== xte_top integration test"
+	@mkdir -p $(INTEGRATION_DIR)
+	XTE_ABSTRACT=$(TOP_DIR)/views/xte_top.lef XTE_OUTLINE=$(TOP_DIR)/views/xte_top.def XTE_OUT=$(INTEGRATION_DIR)/notch \
+	  $(call layout,tests/integration/notch_floorplan.tcl,$(INTEGRATION_DIR)/notch.log)
+	if tclsh flow/xte_top/notch.tcl $(TOP_DIR)/views/xte_top.def $(TOP_DIR)/views/xte_top_square.lef \
+	    > $(INTEGRATION_DIR)/notch_square.rpt; then \
+	  echo "integration-test: FAIL the notch check passed the bounding-square abstract"; exit 1; fi
+	tail -1 $(INTEGRATION_DIR)/notch_square.rpt
+	if XTE_ABSTRACT=$(TOP_DIR)/views/xte_top_square.lef XTE_OUTLINE=$(TOP_DIR)/views/xte_top.def \
+	    XTE_OUT=$(INTEGRATION_DIR)/square \
+	    $(call layout,tests/integration/notch_floorplan.tcl,$(INTEGRATION_DIR)/square.log) > /dev/null; then \
+	  echo "integration-test: FAIL the bounding-square abstract passed"; exit 1; fi
+	grep '^integration: FAIL' $(INTEGRATION_DIR)/square.log
+	@echo "integration-test: PASS, the L abstract routes into the notch and the bounding square fails"

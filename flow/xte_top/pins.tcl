@@ -136,6 +136,41 @@ foreach segment $pin_plan {
 }
 puts "floorplan: $moved pin moves past supply straps"
 
+# Keep other nets out of each notch pin's reach
+# The abstract opens each notch pin's own layer from the pin out to the notch, with the spacing to
+# wide metal on each side and behind it, so that a neighbor's wire can come straight in. Walls of
+# obstruction round that reach keep the top's wires of other nets out of it: the router spaces
+# wires from an obstruction as from wide metal, so none fits between a wall and the pin. The pin's
+# own net then reaches the pin by a via.
+set reach_walls 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(snap|kern)_} [$bterm getName] -> group]} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set x1 [expr {[ord::dbu_to_microns [$box xMin]] - $pin_reach_spacing}]
+      set y1 [expr {[ord::dbu_to_microns [$box yMin]] - $pin_reach_spacing}]
+      set x2 [expr {[ord::dbu_to_microns [$box xMax]] + $pin_reach_spacing}]
+      set y2 [expr {[ord::dbu_to_microns [$box yMax]] + $pin_reach_spacing}]
+      set wall $pin_reach_wall
+      if {$group eq "snap"} {
+        set walls [list [list [expr {$x1 - $wall}] [expr {$y1 - $wall}] $notch_x $y1] \
+          [list [expr {$x1 - $wall}] $y2 $notch_x [expr {$y2 + $wall}]] [list [expr {$x1 - $wall}] $y1 $x1 $y2]]
+      } else {
+        set walls [list [list [expr {$x1 - $wall}] [expr {$y1 - $wall}] $x1 $notch_y] \
+          [list $x2 [expr {$y1 - $wall}] [expr {$x2 + $wall}] $notch_y] [list $x1 [expr {$y1 - $wall}] $x2 $y1]]
+      }
+      foreach part $walls {
+        odb::dbObstruction_create $block $layer {*}[lmap value $part {ord::microns_to_dbu $value}]
+      }
+      incr reach_walls
+    }
+  }
+}
+puts "floorplan: $reach_walls notch pin reaches walled off from other nets"
+
 # Check that every signal port has a place
 set missing {}
 foreach bterm [$block getBTerms] {

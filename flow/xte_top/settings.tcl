@@ -99,6 +99,8 @@ set kernel_row_gap 5.4
 set pin_margin 3.0
 set pin_length 0.1
 set pin_notch_inset 0.08
+set pin_reach_spacing 0.072
+set pin_reach_wall 0.05
 set pin_plan {
   {notch_vertical M6 {
     snap_data[79:0]

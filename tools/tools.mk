@@ -21,6 +21,11 @@ EQUIV_JOB = tools/equiv_job.tcl
 equivalence_job = tclsh $(EQUIV_JOB)
 equivalence = cd $(1) && eqcheck --config job.yaml 2>&1 | tee run.log
 
+# Timer session for the hand-off constraints: $(call handoff_timer,SCRIPT,LOG)
+# OpenROAD resolves the clock references there. The router took reference registers behind clock gates,
+# which OpenSTA leaves unclocked in shift mode, so the written constraints lost those port budgets.
+handoff_timer = openroad -no_splash -no_init -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
+
 # Layout picture
 picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl
 

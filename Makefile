@@ -338,46 +338,7 @@ signoff-tile: tile-checks tile-scan-shift tile-xcheck
 signoff-top: signoff-tile top-checks top-scan-shift top-xcheck flat-timing top-clock-gap
 	$(call signoff_level,xte_top)
 
-# Hand-off of both levels
-# The constraints are copied as written, because they branch on SIGNOFF_MODE. The README that the target
-# writes names the modes.
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_LEVELS := xte_tile xte_top
-handoff_inputs = $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.gds \
-  $(addprefix $(BUILD)/$(1)/views/$(1),.lef _ss.lib _tt.lib _ff.lib)
-handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .sdc)
-
-# Copy one level: $(call handoff_level,LEVEL)
-define handoff_level
-	mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(BUILD)/$(1)/final/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(addprefix $(BUILD)/$(1)/views/$(1),.lef _ss.lib _tt.lib _ff.lib) $(HANDOFF_DIR)/$(1)/
-	cp $(BUILD)/$(1)/final/final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	cp $(BUILD)/$(1)/final/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
-	cp $(SDC_$(1)) $(HANDOFF_DIR)/$(1)/$(1).sdc
-endef
-
-.PHONY: handoff
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level)))
-	@echo "== handoff"
-	rm -rf $(HANDOFF_DIR)
-	$(call handoff_level,xte_tile)
-	$(call handoff_level,xte_top)
-	printf '%s\n' \
-	  'Seward-XTE hand-off' '' \
-	  'Each folder holds one level: its GDS, LEF abstract, Liberty timing models at the SS, TT and FF corners,' \
-	  'routed netlist, parasitics and constraints.' '' \
-	  'The constraints branch on the environment variable SIGNOFF_MODE. Set it to func for functional timing or' \
-	  'to shift for scan shift at the 5 ns test clock. Left unset, they give the implementation mode, which uses' \
-	  'the functional clocks and leaves scan_en free. Both files source /opt/signoff/sdc.tcl for at_mean_arrival.' '' \
-	  'The timing models were written in the implementation mode with no driving cell on the inputs. The top' \
-	  'models leave out the multicycle paths from scan_en, so its setup arcs can be tighter than its constraints.' '' \
-	  'LEF has no L-shaped macro outline, so the top abstract is the bounding square, and one obstruction covers' \
-	  'the whole square, notch included, on every layer from M1 to M9. The SRAM cells in the top GDS are empty.' \
-	  > $(HANDOFF_DIR)/README
-	@bad=0; \
-	for file in $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) $(HANDOFF_DIR)/README; do \
-	  if [ -s $$file ]; then printf '%12d  %s\n' $$(stat -c %s $$file) $$file; \
-	  else echo "handoff: FAIL $$file is missing or empty"; bad=1; fi; \
-	done; \
-	exit $$bad
+# Hand-off of both levels, with the checks of its views
+# The top's LEF and outline come from its abstract step.
+HANDOFF_EXTRA_xte_top = $(TOP_DIR)/views/xte_top.def
+include flow/handoff.mk

@@ -1,0 +1,230 @@
+# Hand-off views
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_LEVELS := xte_tile xte_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS_func := SS TT FF
+HANDOFF_CORNERS_shift := SS FF
+
+# RC corners, as factors on the nominal extraction's resistance and capacitance
+# The kit's extraction rules hold one corner, so maximum and minimum RC are the nominal extraction
+# scaled by a spread that the project assumes.
+HANDOFF_RC_MAX := 1.1 1.1
+HANDOFF_RC_MIN := 0.9 0.9
+
+# Abstracts and extra files of each level
+# Point HANDOFF_LEF_xte_top at the top's abstract, and list its outline DEF in HANDOFF_EXTRA_xte_top,
+# which is copied as it is.
+HANDOFF_LEF_xte_tile ?= $(BUILD)/xte_tile/views/xte_tile.lef
+HANDOFF_LEF_xte_top ?= $(TOP_DIR)/views/xte_top.lef
+HANDOFF_EXTRA_xte_tile ?=
+HANDOFF_EXTRA_xte_top ?=
+
+# The top reads the tile's views of the same mode, and its views carry the estimate mark of the SRAMs
+HANDOFF_MACROS_xte_tile :=
+HANDOFF_MACROS_xte_top := xte_tile
+HANDOFF_SRAM_LIB = $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
+HANDOFF_SRAM_LEF = $(PLATFORM)/lef/fakeram_256x64.lef
+HANDOFF_LIBERTY_CHECK_xte_tile := --clocks clk --constants scan_en
+HANDOFF_LIBERTY_CHECK_xte_top := --clocks "clk aclk" --resets "rst_n aresetn" --constants "scan_en scan_mode" \
+  --estimate
+
+# Files of a level
+handoff_corners = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(HANDOFF_CORNERS_$(2)))))
+handoff_libs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(call handoff_corners,$(1),$(mode)),\
+  $(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).lib))
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _max.spef _min.spef _func.sdc _shift.sdc) \
+  $(call handoff_libs,$(1)) $(addprefix $(HANDOFF_DIR)/$(1)/,$(notdir $(HANDOFF_EXTRA_$(1))))
+
+# Views of the macros of a level in one mode, and the variable that points its sessions at them
+handoff_macro_views = $(foreach macro,$(HANDOFF_MACROS_$(1)),$(HANDOFF_WORK)/$(macro)/$(2)/$(macro).lef \
+  $(foreach corner,$(call handoff_corners,$(macro),$(2)),$(HANDOFF_WORK)/$(macro)/$(2)/$(macro)_$(corner).lib))
+handoff_macro_env = $(if $(HANDOFF_MACROS_$(1)),XTE_TILE_VIEWS=$(HANDOFF_WORK)/$(HANDOFF_MACROS_$(1))/$(2))
+handoff_check_libs = $(if $(HANDOFF_MACROS_$(1)),$(HANDOFF_SRAM_LIB) \
+  $(foreach macro,$(HANDOFF_MACROS_$(1)),$(HANDOFF_DIR)/$(macro)/$(macro)_$(2)_%corner%.lib))
+handoff_check_lefs = $(if $(HANDOFF_MACROS_$(1)),$(HANDOFF_SRAM_LEF) \
+  $(foreach macro,$(HANDOFF_MACROS_$(1)),$(HANDOFF_DIR)/$(macro)/$(macro).lef))
+
+# Constraints and views of one mode: $(call handoff_mode_rules,LEVEL,MODE)
+# The constraints are written with every corner of the mode loaded and the views with one each.
+define handoff_mode_rules
+$(HANDOFF_WORK)/$(1)/$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)/$(1)_max.spef $(BUILD)/$(1)/final/final.v $(SDC_$(1)) \
+    flow/handoff_sdc.tcl flow/$(1)/settings.tcl $(call handoff_macro_views,$(1),$(2))
+	@echo "== $(1) hand-off constraints, $(2)"
+	XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$(BUILD)/$(1)/final/final.v XTE_SDC=$(SDC_$(1)) \
+	  XTE_CORNERS="$(HANDOFF_CORNERS_$(2))" XTE_MODE=$(2) XTE_PARASITICS=$$(@D) $(call handoff_macro_env,$(1),$(2)) \
+	  $$(call handoff_timer,flow/handoff_sdc.tcl,$$(@D)/sdc_$(2).log)
+	$$(call check_constraints,$$(@D)/sdc_$(2).log)
+
+$(HANDOFF_WORK)/$(1)/$(2)/$(1)_ss.lib: $(HANDOFF_WORK)/$(1)/$(1)_$(2).sdc $(BUILD)/$(1)/final/final.odb \
+    flow/handoff_views.tcl flow/load.tcl flow/$(1)/settings.tcl $(call handoff_macro_views,$(1),$(2))
+	@echo "== $(1) hand-off views, $(2)"
+	@mkdir -p $$(@D)
+	for corner in $(HANDOFF_CORNERS_$(2)); do \
+	  XTE_LEVEL=$(1) XTE_OUT=$(HANDOFF_WORK)/$(1) XTE_INPUT=$(BUILD)/$(1)/final/final.odb XTE_SDC=$$< \
+	    XTE_CORNER=$$$$corner XTE_MODE=$(2) XTE_PARASITICS=$(HANDOFF_WORK)/$(1) $(call handoff_macro_env,$(1),$(2)) \
+	    $$(call layout,flow/handoff_views.tcl,$$(@D)/views_$$$$corner.log); \
+	done
+	$$(call check_constraints,$$(foreach corner,$(HANDOFF_CORNERS_$(2)),$$(@D)/views_$$(corner).log))
+
+$(foreach corner,$(filter-out ss,$(call handoff_corners,$(1),$(2))),$(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(corner).lib): \
+    $(HANDOFF_WORK)/$(1)/$(2)/$(1)_ss.lib
+	test -s $$@
+
+$(HANDOFF_WORK)/$(1)/$(2)/$(1).lef: $(HANDOFF_LEF_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)/$(1)_$(2).sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach corner,$(call handoff_corners,$(1),$(2)),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(corner).lib): \
+    $(HANDOFF_DIR)/$(1)/$(1)_$(2)_%.lib: $(HANDOFF_WORK)/$(1)/$(2)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Check that the standalone constraints time as the source constraints do
+$(HANDOFF_WORK)/$(1)/checks/sdc_$(2)/summary.txt: $(addprefix $(HANDOFF_DIR)/$(1)/$(1),_$(2).sdc .v _max.spef _min.spef) \
+    $(if $(HANDOFF_MACROS_$(1)),$(call handoff_libs,$(HANDOFF_MACROS_$(1))) $(call handoff_check_lefs,$(1))) \
+    $(SDC_$(1)) scripts/check_sdc.tcl
+	@echo "== $(1) check of the standalone constraints, $(2)"
+	@mkdir -p $$(@D)
+	tclsh scripts/check_sdc.tcl -level $(1) -mode $(2) -sdc $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
+	  -netlist $(HANDOFF_DIR)/$(1)/$(1).v -spef_max $(HANDOFF_DIR)/$(1)/$(1)_max.spef \
+	  -spef_min $(HANDOFF_DIR)/$(1)/$(1)_min.spef -macro_lefs "$(call handoff_check_lefs,$(1))" \
+	  -macro_libs "$(call handoff_check_libs,$(1),$(2))" \
+	  -threads $(THREADS) -out $$(@D) 2>&1 | tee $$(@D).log
+endef
+
+# Parasitics, copies and checks of one level: $(call handoff_level_rules,LEVEL)
+define handoff_level_rules
+$(HANDOFF_WORK)/$(1)/$(1)_max.spef: $(BUILD)/$(1)/final/final.odb flow/handoff_parasitics.tcl flow/load.tcl \
+    flow/$(1)/settings.tcl
+	@echo "== $(1) hand-off parasitics"
+	@mkdir -p $$(@D)
+	XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$$< XTE_SDC=/dev/null XTE_RC_MAX="$(HANDOFF_RC_MAX)" \
+	  XTE_RC_MIN="$(HANDOFF_RC_MIN)" $$(call layout,flow/handoff_parasitics.tcl,$$(@D)/parasitics.log)
+
+$(HANDOFF_WORK)/$(1)/$(1)_min.spef $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef: $(HANDOFF_WORK)/$(1)/$(1)_max.spef
+	test -s $$@
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rules,$(1),$(mode))))
+
+# Copy the layout and the parasitics
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).v: $(BUILD)/$(1)/final/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_LEF_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_max.spef $(HANDOFF_DIR)/$(1)/$(1)_min.spef: $(HANDOFF_DIR)/$(1)/$(1)_%.spef: \
+    $(HANDOFF_WORK)/$(1)/$(1)_%.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach extra,$(HANDOFF_EXTRA_$(1)),$(eval $(HANDOFF_DIR)/$(1)/$(notdir $(extra)): $(extra) ; @mkdir -p $$(@D) && cp $$< $$@))
+
+# Check the Liberty views and the parasitics
+$(HANDOFF_WORK)/$(1)/checks/liberty.log: $(call handoff_libs,$(1)) $(HANDOFF_DIR)/$(1)/$(1).v scripts/check_liberty.py
+	@echo "== $(1) check of the Liberty views"
+	@mkdir -p $$(@D)
+	python3 scripts/check_liberty.py --level $(1) --views $(HANDOFF_DIR)/$(1) --netlist $(HANDOFF_DIR)/$(1)/$(1).v \
+	  $(HANDOFF_LIBERTY_CHECK_$(1)) 2>&1 | tee $$@.partial
+	mv $$@.partial $$@
+
+$(HANDOFF_WORK)/$(1)/checks/spef.log: $(addprefix $(HANDOFF_DIR)/$(1)/$(1),_max.spef _min.spef .v) \
+    $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef $(if $(HANDOFF_MACROS_$(1)),$(call handoff_libs,$(HANDOFF_MACROS_$(1)))) \
+    scripts/check_spef.py
+	@echo "== $(1) check of the parasitics"
+	@mkdir -p $$(@D)
+	python3 scripts/check_spef.py --level $(1) --netlist $(HANDOFF_DIR)/$(1)/$(1).v \
+	  --nominal $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef --max $(HANDOFF_DIR)/$(1)/$(1)_max.spef \
+	  --min $(HANDOFF_DIR)/$(1)/$(1)_min.spef --rc-max "$(HANDOFF_RC_MAX)" --rc-min "$(HANDOFF_RC_MIN)" \
+	  --macro-libs "$(call handoff_check_libs,$(1),func)" 2>&1 | tee $$@.partial
+	mv $$@.partial $$@
+
+HANDOFF_CHECKS_$(1) := $(HANDOFF_WORK)/$(1)/checks/liberty.log $(HANDOFF_WORK)/$(1)/checks/spef.log \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/checks/sdc_$(mode)/summary.txt)
+
+# Describe the level
+$(HANDOFF_DIR)/$(1)/README: $(call handoff_files,$(1)) $$(HANDOFF_CHECKS_$(1)) flow/handoff.mk
+	$$(file >$$@.partial,$$(call handoff_readme_text,$(1)))
+	{ $$(call handoff_readme_table,$(1)); } >> $$@.partial
+	mv $$@.partial $$@
+endef
+
+# README of a level: $(call handoff_readme_text,LEVEL), then the table of files and the check summaries
+HANDOFF_TITLE_xte_tile := xte_tile is the lane tile of Seward-XTE, of which xte_top holds eight.
+HANDOFF_TITLE_xte_top := xte_top is the Seward-XTE hard macro, with eight xte_tile instances and seven SRAMs.
+HANDOFF_NOTE_xte_tile :=
+define HANDOFF_NOTE_xte_top
+
+The SRAMs have a typical Liberty view only, which the constraints derate by 10%. Every figure
+that rests on it, in these timing models and in timing with them, is an estimate, and each
+xte_top Liberty view says so in its header. The kit has no layout of the SRAM, so its cells in
+the GDS are empty.
+endef
+
+define handoff_readme_text
+$(1) hand-off
+
+$(HANDOFF_TITLE_$(1))
+This folder holds its routed layout (GDS), LEF abstract, routed netlist, timing models by mode
+and corner, parasitics at maximum and minimum RC, and standalone constraints of the functional
+(func) and scan shift (shift) modes.
+
+SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and FF 0.77 V and 0 C. Time SS with maximum RC and
+FF with minimum RC. The extraction rules of the kit hold one corner, so maximum and minimum RC
+are the nominal extraction with resistance and capacitance scaled by $(word 1,$(HANDOFF_RC_MAX)) and $(word 1,$(HANDOFF_RC_MIN)).
+Each timing model was written with one corner loaded, from the constraints of its mode without
+the driving cells, and with the RC corner given in the table below.
+
+The constraints need no environment variable and source no file. Each port budget counts from
+the clock pin of one named register, the one nearest the mean clock arrival at every corner of
+the mode. Times are in ps and capacitances in fF. Read the constraints after the parasitics.
+$(HANDOFF_NOTE_$(1))
+endef
+
+handoff_readme_table = \
+  echo; printf '%-26s %-6s %-7s %s\n' File Mode Corner RC; \
+  for file in $(notdir $(call handoff_files,$(1))); do \
+    case $$file in \
+      *_ss.lib) corner=SS; rc=maximum;; \
+      *_tt.lib) corner=TT; rc=nominal;; \
+      *_ff.lib) corner=FF; rc=minimum;; \
+      *_max.spef) corner=-; rc=maximum;; \
+      *_min.spef) corner=-; rc=minimum;; \
+      *) corner=-; rc=-;; \
+    esac; \
+    mode=$$(echo $$file | sed -n 's/^$(1)_\(func\|shift\).*/\1/p'); \
+    printf '%-26s %-6s %-7s %s\n' $$file "$${mode:--}" $$corner $$rc; \
+  done; \
+  printf '\n%s\n\n' 'Checks of this hand-off'; \
+  for mode in $(HANDOFF_MODES); do cat $(HANDOFF_WORK)/$(1)/checks/sdc_$$mode/summary.txt; echo; done; \
+  grep -h -E '^check_(liberty|spef): (PASS|FAIL)' $(HANDOFF_WORK)/$(1)/checks/liberty.log \
+    $(HANDOFF_WORK)/$(1)/checks/spef.log
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
+
+# Hand-off of both levels, with every check
+.PHONY: handoff
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/README)
+	@echo "== handoff"
+	@bad=0; \
+	expected=" $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/README) "; \
+	for file in $(HANDOFF_DIR)/* $(HANDOFF_DIR)/*/*; do \
+	  if [ -f $$file ] && [[ $$expected != *" $$file "* ]]; then rm -v $$file; fi; \
+	done; \
+	for file in $$expected; do \
+	  if [ -s $$file ]; then printf '%12d  %s\n' $$(stat -c %s $$file) $$file; \
+	  else echo "handoff: FAIL $$file is missing or empty"; bad=1; fi; \
+	done; \
+	exit $$bad

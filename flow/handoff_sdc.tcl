@@ -1,0 +1,174 @@
+# Hand-off constraints
+
+# Commands whose reason is carried into the written constraints
+set reasoned_commands {
+  set_case_analysis set_false_path set_multicycle_path set_max_delay set_min_delay set_clock_groups
+  set_disable_timing set_clock_latency set_timing_derate set_sense set_logic_zero set_logic_one
+}
+
+# Split a constraints file into commands, each with the comment lines right above it
+# Code lines between the comment and the command (an if, another command) are passed over, so a comment
+# above a group of commands is the reason of each.
+proc source_commands {path} {
+  set channel [open $path]
+  set lines [split [string map [list "\\\n" " "] [read $channel]] "\n"]
+  close $channel
+  set commands {}
+  set comment {}
+  set after_comment 0
+  foreach line $lines {
+    set text [string trim $line]
+    if {$text eq ""} {
+      set comment {}
+    } elseif {[string index $text 0] eq "#"} {
+      if {!$after_comment} {
+        set comment {}
+      }
+      lappend comment $text
+      set after_comment 1
+      continue
+    } elseif {[regexp {^([a-z_]+)} $text -> name]} {
+      lappend commands [list $name [regexp -all -inline -- {-[a-z_]+} $text] $comment]
+    }
+    set after_comment 0
+  }
+  return $commands
+}
+
+# Find the reason of a written command: the comment of the source command of the same name whose options it
+# carries, the most options winning
+proc find_reason {commands name options} {
+  set best -1
+  set reasons {}
+  foreach command $commands {
+    lassign $command source_name source_options comment
+    if {$source_name ne $name} {
+      continue
+    }
+    set shared 0
+    foreach option $source_options {
+      if {$option ni $options} {
+        set shared -1
+        break
+      }
+      incr shared
+    }
+    if {$shared > $best} {
+      set best $shared
+      set reasons [list $comment]
+    } elseif {$shared == $best && $comment ni $reasons} {
+      lappend reasons $comment
+    }
+  }
+  if {$best < 0 || [llength $reasons] != 1 || ![llength [lindex $reasons 0]]} {
+    error "no single written reason for $name [join $options] in the source constraints"
+  }
+  return [lindex $reasons 0]
+}
+
+# Read the kit and the level's macros
+# This is a session of the open timer, which leaves the registers behind a clock gate with its test enable held
+# at 1 unclocked. A reference register chosen by the router's timer in shift mode can be one of them, and every
+# port budget on it would then go untimed here.
+set level $::env(XTE_LEVEL)
+set out_dir $::env(XTE_OUT)
+set mode $::env(XTE_MODE)
+set corners $::env(XTE_CORNERS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [lindex $corners 0]
+source flow/$level/settings.tcl
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+set vt_tags [dict create RVT R LVT L SLVT SL]
+foreach vt $synth_vt {
+  read_lef $platform/lef/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
+}
+foreach lef [expr {[info exists macro_lefs] ? $macro_lefs : {}}] {
+  read_lef $lef
+}
+
+# Read the libraries of every corner of the mode
+# The settings are read again for each corner, because the macros' views follow it. The newer FF release of
+# the SIMPLE library has XOR and half adder arcs that the SS release lacks, and the timer's warning on each
+# would read as a missing name in the constraints check of the log.
+define_corners {*}[string tolower $corners]
+suppress_message STA 1111
+foreach corner $corners {
+  source flow/$level/settings.tcl
+  foreach vt $synth_vt {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty -corner [string tolower $corner] \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] end]
+    }
+  }
+  foreach lib [expr {[info exists macro_libs] ? $macro_libs : {}}] {
+    read_liberty -corner [string tolower $corner] $lib
+  }
+}
+
+# Read the routed netlist and the parasitics: the slow corner with maximum RC, the typical with nominal and the
+# fast with minimum
+read_verilog $::env(XTE_INPUT)
+link_design $synth_top
+set rc_corners {SS max TT nominal FF min}
+foreach corner $corners {
+  read_spef -corner [string tolower $corner] \
+    $::env(XTE_PARASITICS)/${synth_top}_[dict get $rc_corners $corner].spef
+}
+
+# Resolve the clock references of the mode
+# With several corners loaded, each budget counts from the register that is nearest the mean arrival at every one.
+set source_sdc $::env(XTE_SDC)
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+read_sdc $source_sdc
+unset ::env(SIGNOFF_MODE)
+set written $out_dir/${synth_top}_${mode}_written.sdc
+write_sdc -no_timestamp $written
+
+# Write the constraints with their reasons
+# The driving cell loses its library, which names one corner's file when several corners are loaded, and a
+# command that each corner's copy of a library repeats is written once.
+set commands [source_commands $source_sdc]
+set input [open $written]
+set output [open $out_dir/${synth_top}_$mode.sdc w]
+set corner_names [lmap corner $corners {
+  format "%s (%s RC)" $corner [dict get {SS maximum TT nominal FF minimum} $corner]
+}]
+puts $output "# $synth_top constraints, $mode mode"
+puts $output "#"
+puts $output "# Written by the timer from [file tail $source_sdc] with SIGNOFF_MODE=$mode, on the routed netlist"
+puts $output "# at [join $corner_names {, }]. Every port budget counts from the clock pin"
+puts $output "# of the register nearest the mean clock arrival at all of those corners. Times are in ps and"
+puts $output "# capacitances in fF. The comments above the exceptions are those of the source."
+set last_reason {}
+set seen {}
+while {[gets $input line] >= 0} {
+  if {[dict exists $seen $line]} {
+    continue
+  }
+  if {[regexp {^[a-z_]+ .*[^\\]$} $line]} {
+    dict set seen $line 1
+  }
+  regsub {^(set_driving_cell) -library \S+} $line {\1} line
+  if {[regexp {^([a-z_]+)} $line -> name] && $name in $reasoned_commands} {
+    set full $line
+    while {[string index $full end] eq "\\" && [gets $input next] >= 0} {
+      append full "\n" $next
+    }
+    set reason [find_reason $commands $name [regexp -all -inline -- {-[a-z_]+} $full]]
+    if {$reason ne $last_reason} {
+      puts $output ""
+      puts $output [join $reason "\n"]
+    }
+    set last_reason $reason
+    puts $output $full
+    continue
+  }
+  if {![string match #* $line]} {
+    set last_reason {}
+  }
+  puts $output $line
+}
+close $input
+close $output
+puts "sdc: wrote ${synth_top}_$mode.sdc"

@@ -52,6 +52,10 @@ $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.md5
 	XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$(4) XTE_SDC=$$(SDC_$(1)) $(if $(5),XTE_CORNERS="$(5)") \
 	  $$(call layout,$(firstword $(3)),$$(@D)/$(2).log)
 	$$(call check_constraints,$$(@D)/$(2).log)
+
+# The stage writes its DEF beside the database
+$(BUILD)/$(1)/$(2)/$(2).def: $(BUILD)/$(1)/$(2)/$(2).odb
+	test -s $$@
 endef
 
 # Level rules: $(call level_rules,LEVEL,SHORT_NAME)
@@ -74,6 +78,10 @@ $(call layout_stage,$(1),cts,flow/cts.tcl flow/report.tcl,$(BUILD)/$(1)/place/pl
 $(call layout_stage,$(1),route,flow/route.tcl flow/report.tcl,$(BUILD)/$(1)/cts/cts.odb,$(TIMING_CORNERS))
 $(call layout_stage,$(1),eco,flow/eco.tcl flow/report.tcl,$(BUILD)/$(1)/route/route.odb,$(TIMING_CORNERS))
 $(call layout_stage,$(1),final,flow/final.tcl flow/report.tcl,$(BUILD)/$(1)/eco/eco.odb,$(TIMING_CORNERS))
+
+# The final stage writes the netlist beside the database
+$(BUILD)/$(1)/final/final.v: $(BUILD)/$(1)/final/final.odb
+	test -s $$@
 
 $(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.odb flow/gds.py
 	@echo "== $(1) gds"

@@ -35,6 +35,10 @@ $(TOP_DIR)/$(1)/$(1).odb: $(TOP_DIR)/$(1)/inputs.md5
 	XTE_LEVEL=xte_top XTE_OUT=$$(@D) XTE_INPUT=$(3) XTE_SDC=$$(SDC_xte_top) $(if $(5),XTE_CORNERS="$(5)") \
 	  $$(call layout,$(firstword $(2)),$$(@D)/$(1).log)
 	$$(call check_constraints,$$(@D)/$(1).log)
+
+# The stage writes its DEF beside the database
+$(TOP_DIR)/$(1)/$(1).def: $(TOP_DIR)/$(1)/$(1).odb
+	test -s $$@
 endef
 
 TOP_FLOORPLAN_SCRIPTS = flow/xte_top/floorplan.tcl flow/xte_top/macros.tcl flow/xte_top/pdn.tcl flow/xte_top/pins.tcl
@@ -46,6 +50,10 @@ $(eval $(call top_stage,cts,$(TOP_CTS_SCRIPTS),$(TOP_DIR)/place/place.odb,$(TOP_
 $(eval $(call top_stage,route,flow/route.tcl flow/report.tcl,$(TOP_DIR)/cts/cts.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
 $(eval $(call top_stage,eco,flow/eco.tcl flow/report.tcl,$(TOP_DIR)/route/route.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
 $(eval $(call top_stage,final,flow/final.tcl flow/report.tcl,$(TOP_DIR)/eco/eco.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
+
+# The final stage writes the netlist beside the database
+$(TOP_DIR)/final/final.v: $(TOP_DIR)/final/final.odb
+	test -s $@
 
 # Routed timing in the flow, func and shift modes
 TOP_TIMING_SCRIPTS = flow/xte_top/timing.tcl flow/report.tcl flow/xte_top/modes.tcl

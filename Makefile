@@ -203,10 +203,11 @@ clean-flow:
 FORCE:
 
 # Flat timing of the top, with every tile's netlist and parasitics
-# It times the layouts that are built and rebuilds none of them. FLAT_ARGS go to each session, for
-# example -tile_parasitics build/signoff/xte_tile/parasitics.
+# It times the final stage of both levels, which writes the netlist and parasitics, and builds it
+# where it is missing or out of date. FLAT_ARGS go to each session, for example
+# -tile_parasitics build/signoff/xte_tile/parasitics.
 .PHONY: flat-timing
-flat-timing:
+flat-timing: $(BUILD)/xte_tile/final/final.v $(TOP_DIR)/final/final.v
 	bash scripts/flat_timing.sh $(FLAT_ARGS)
 
 # Scan shift and reset X checks on the routed netlists

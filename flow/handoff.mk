@@ -86,16 +86,21 @@ $(foreach corner,$(call handoff_corners,$(1),$(2)),$(HANDOFF_DIR)/$(1)/$(1)_$(2)
 	cp $$< $$@
 
 # Check that the standalone constraints time as the source constraints do
+# A verdict of FAIL keeps the summary, so that the rest of the hand-off and its README are built, and
+# make handoff fails at the end on it. A check that stops before its verdict fails here.
 $(HANDOFF_WORK)/$(1)/checks/sdc_$(2)/summary.txt: $(addprefix $(HANDOFF_DIR)/$(1)/$(1),_$(2).sdc .v _max.spef _min.spef) \
     $(if $(HANDOFF_MACROS_$(1)),$(call handoff_libs,$(HANDOFF_MACROS_$(1))) $(call handoff_check_lefs,$(1))) \
     $(SDC_$(1)) scripts/check_sdc.tcl
 	@echo "== $(1) check of the standalone constraints, $(2)"
 	@mkdir -p $$(@D)
+	rm -f $$@
 	tclsh scripts/check_sdc.tcl -level $(1) -mode $(2) -sdc $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
 	  -netlist $(HANDOFF_DIR)/$(1)/$(1).v -spef_max $(HANDOFF_DIR)/$(1)/$(1)_max.spef \
 	  -spef_min $(HANDOFF_DIR)/$(1)/$(1)_min.spef -macro_lefs "$(call handoff_check_lefs,$(1))" \
 	  -macro_libs "$(call handoff_check_libs,$(1),$(2))" \
-	  -threads $(THREADS) -out $$(@D) 2>&1 | tee $$(@D).log
+	  -threads $(THREADS) -out $$(@D) > $$(@D).log 2>&1 || true
+	cat $$(@D).log
+	grep -q -E '^check_sdc: (PASS|FAIL) \(' $$@
 endef
 
 # Parasitics, copies and checks of one level: $(call handoff_level_rules,LEVEL)
@@ -187,9 +192,11 @@ are the nominal extraction with resistance and capacitance scaled by $(word 1,$(
 Each timing model was written with one corner loaded, from the constraints of its mode without
 the driving cells, and with the RC corner given in the table below.
 
-The constraints need no environment variable and source no file. Each port budget counts from
-the clock pin of one named register, the one nearest the mean clock arrival at every corner of
-the mode. Times are in ps and capacitances in fF. Read the constraints after the parasitics.
+The constraints need no environment variable and source no file. The port budgets of each clock
+count from the clock pin of one named register, the one whose early and late clock arrivals come
+nearest, at every corner of the mode, those of the register nearest that corner's mean arrival,
+which the project's constraints take at each corner alone. Times are in ps and capacitances in
+fF. Read the constraints after the parasitics.
 $(HANDOFF_NOTE_$(1))
 endef
 
@@ -226,5 +233,9 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/README)
 	for file in $$expected; do \
 	  if [ -s $$file ]; then printf '%12d  %s\n' $$(stat -c %s $$file) $$file; \
 	  else echo "handoff: FAIL $$file is missing or empty"; bad=1; fi; \
+	done; \
+	for summary in $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECKS_$(level))); do \
+	  if grep -q -E '^check_[a-z]+: FAIL' $$summary; then \
+	    echo "handoff: FAIL $$(grep -h -E '^check_[a-z]+: FAIL \(' $$summary)"; bad=1; fi; \
 	done; \
 	exit $$bad

@@ -116,7 +116,6 @@ foreach corner $corners {
 }
 
 # Resolve the clock references of the mode
-# With several corners loaded, each budget counts from the register that is nearest the mean arrival at every one.
 set source_sdc $::env(XTE_SDC)
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
@@ -124,6 +123,83 @@ read_sdc $source_sdc
 unset ::env(SIGNOFF_MODE)
 set written $out_dir/${synth_top}_${mode}_written.sdc
 write_sdc -no_timestamp $written
+
+# Choose one reference register per clock
+# Timed one corner at a time, as at sign-off, the source constraints take at each corner the register whose clock
+# arrival, midway between early and late, is nearest that corner's mean. Those registers differ between corners,
+# and the timer keeps one reference pin per port and clock edge, so the written file names one register for both
+# budgets of a port. The maximum budgets move with the reference's late arrival and the minimum budgets with its
+# early arrival, so the written reference is the register whose early and late arrivals come nearest those of each
+# corner's own reference: the one whose largest difference over the loaded corners and both arrivals is smallest,
+# the first by name among equals. The arrivals come from the clock arrival procedures that the source constraints
+# load with their port budget helper.
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+set references {}
+foreach clock_name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  if {![dict size $means]} {
+    continue
+  }
+  set arrivals {}
+  foreach pin_name [lsort [lmap pin [dict keys $pins] { get_full_name $pin }]] {
+    set pin [get_pins $pin_name]
+    set vertex [lindex [$pin vertices] 0]
+    set rising [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set early [::clock_arrival::edges $vertex rise min]
+    set late [::clock_arrival::edges $vertex rise max]
+    set row {}
+    dict for {corner_key mean} $means {
+      set key [list $name $corner_key rise]
+      if {![dict exists $early $key] || ![dict exists $late $key]} {
+        error "no early and late arrival of $name at $pin_name, corner $corner_key"
+      }
+      dict set row $corner_key [list [ps [expr {abs([dict get $rising $name $corner_key] - $mean)}]] \
+        [ps [dict get $early $key]] [ps [dict get $late $key]]]
+    }
+    dict set arrivals $pin_name $row
+  }
+  if {![dict size $arrivals]} {
+    error "no register of $name is reached by a rising edge"
+  }
+
+  # The register that a session with one corner loaded takes at each corner
+  set own {}
+  foreach corner_key [dict keys $means] {
+    set best {}
+    dict for {pin_name row} $arrivals {
+      set off [lindex [dict get $row $corner_key] 0]
+      if {$best eq {} || $off < [lindex $best 0]} {
+        set best [list $off $pin_name]
+      }
+    }
+    dict set own $corner_key [lindex $best 1]
+  }
+
+  # The register nearest to them by early and late arrival at every corner
+  set best {}
+  dict for {pin_name row} $arrivals {
+    set worst 0.0
+    dict for {corner_key own_pin} $own {
+      foreach index {1 2} {
+        set gap [expr {abs([lindex [dict get $row $corner_key] $index] \
+          - [lindex [dict get $arrivals $own_pin $corner_key] $index])}]
+        set worst [expr {max($worst, $gap)}]
+      }
+    }
+    if {$best eq {} || $worst < [lindex $best 0]} {
+      set best [list $worst $pin_name]
+    }
+  }
+  dict set references $name [lindex $best 1]
+  set own_list [join [lmap {corner_key own_pin} $own { format "%s %s" $corner_key $own_pin }] ", "]
+  puts [format "sdc: %s budgets from %s, early and late arrivals within %.2f ps of each corner's own reference (%s)" \
+    $name [lindex $best 1] [lindex $best 0] $own_list]
+}
 
 # Write the constraints with their reasons
 # The driving cell loses its library, which names one corner's file when several corners are loaded, and a
@@ -137,11 +213,13 @@ set corner_names [lmap corner $corners {
 puts $output "# $synth_top constraints, $mode mode"
 puts $output "#"
 puts $output "# Written by the timer from [file tail $source_sdc] with SIGNOFF_MODE=$mode, on the routed netlist"
-puts $output "# at [join $corner_names {, }]. Every port budget counts from the clock pin"
-puts $output "# of the register nearest the mean clock arrival at all of those corners. Times are in ps and"
-puts $output "# capacitances in fF. The comments above the exceptions are those of the source."
+puts $output "# at [join $corner_names {, }]. The port budgets of each clock count from the clock"
+puts $output "# pin of the register whose early and late arrivals come nearest, at all of those corners, those"
+puts $output "# of the register nearest the corner's mean clock arrival. Times are in ps and capacitances in"
+puts $output "# fF. The comments above the exceptions are those of the source."
 set last_reason {}
 set seen {}
+set replaced 0
 while {[gets $input line] >= 0} {
   if {[dict exists $seen $line]} {
     continue
@@ -150,6 +228,14 @@ while {[gets $input line] >= 0} {
     dict set seen $line 1
   }
   regsub {^(set_driving_cell) -library \S+} $line {\1} line
+  if {[string match *-reference_pin* $line]} {
+    if {![regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+        $line -> clock_name pin_name] || ![dict exists $references $clock_name]} {
+      error "no reference register chosen for: $line"
+    }
+    set line [string map [list "\{$pin_name\}" "\{[dict get $references $clock_name]\}"] $line]
+    incr replaced
+  }
   if {[regexp {^([a-z_]+)} $line -> name] && $name in $reasoned_commands} {
     set full $line
     while {[string index $full end] eq "\\" && [gets $input next] >= 0} {
@@ -171,4 +257,4 @@ while {[gets $input line] >= 0} {
 }
 close $input
 close $output
-puts "sdc: wrote ${synth_top}_$mode.sdc"
+puts "sdc: wrote ${synth_top}_$mode.sdc, $replaced port budgets given their reference register"

@@ -260,6 +260,7 @@ proc compare_constraints {corner} {
 file mkdir $out
 set failures 0
 set rows {}
+set pin_lines {}
 set check_names {max setup min hold}
 foreach corner $corners {
   set source [run_session source $corner]
@@ -312,8 +313,10 @@ foreach corner $corners {
     if {$differing} {
       incr failures
     }
-    progress [format "%s %s: %d ports and endpoints compared, %d differ by more than %.1f ps, largest difference %.2f ps%s" \
+    set line [format "%s %s: %d ports and endpoints compared, %d differ by more than %.1f ps, largest difference %.2f ps%s" \
       $corner $check_name [llength $pins] $differing $tolerance $largest $largest_pin]
+    lappend pin_lines $line
+    progress $line
   }
 }
 
@@ -328,10 +331,15 @@ foreach target [list stdout $channel] {
   }
   puts $target "Worst slack per group in ps, from the hand-off netlist, Liberty and SPEF (max RC at SS, min RC at FF)."
 }
-close $channel
-if {$failures} {
-  puts "check_sdc: FAIL ($level $mode, $failures comparisons failed)"
-  exit 1
+foreach line $pin_lines {
+  puts $channel $line
 }
-puts "check_sdc: PASS ($level $mode, every group and pin within $tolerance ps)"
-exit 0
+if {$failures} {
+  set verdict "check_sdc: FAIL ($level $mode, $failures comparisons failed)"
+} else {
+  set verdict "check_sdc: PASS ($level $mode, every group and pin within $tolerance ps)"
+}
+puts $channel $verdict
+close $channel
+puts $verdict
+exit [expr {$failures ? 1 : 0}]

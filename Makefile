@@ -332,7 +332,7 @@ top-checks: top
 # Sign-off of every level, with the project's own checks first
 # The tile's sign-off runs beside the top's layout (make -j2 signoff), and must pass before the top's,
 # whose levels check reads it. Each run records its figures in runs/signoff.csv. SIGNOFF_ARGS adds
-# options, for example --release.
+# options, for example -v.
 SIGNOFF_ARGS ?=
 signoff_level = signoff run signoff/$(1).toml -j 4 --record $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff_$(1).log; \
   tail -1 $(BUILD)/signoff_$(1).log | grep -q '^SIGNOFF PASS '
@@ -346,6 +346,19 @@ signoff-tile: tile-checks tile-scan-shift tile-xcheck
 
 signoff-top: signoff-tile top-checks top-scan-shift top-xcheck flat-timing top-clock-gap
 	$(call signoff_level,xte_top)
+
+# Release runs of the sign-off command at both levels
+# A release run compares its figures with the record, so it cannot write the record itself: run it after
+# make signoff, in the same checkout, each level in a folder of its own beside the recorded runs.
+release_level = signoff run signoff/$(1).toml -j 4 --release --out $(BUILD)/signoff_release/$(1) 2>&1 \
+  | tee $(BUILD)/signoff_release_$(1).log; tail -1 $(BUILD)/signoff_release_$(1).log | grep -q '^SIGNOFF PASS '
+
+.PHONY: signoff-release signoff-release-tile signoff-release-top
+signoff-release: signoff-release-tile signoff-release-top
+signoff-release-tile:
+	$(call release_level,xte_tile)
+signoff-release-top:
+	$(call release_level,xte_top)
 
 # Hand-off of both levels, with the checks of its views
 # The top's LEF and outline come from its abstract step.

@@ -8,23 +8,23 @@ xte_tile,excepted_endpoints,0
 xte_tile,exceptions,2
 xte_tile,hold_slack_ns,0.017323
 xte_tile,period_ns,0.8889
-xte_tile,power_mw,9.42983
+xte_tile,power_mw,9.42733
 xte_tile,setup_slack_ns,0.049662
 xte_tile,synth_cells,24133
 xte_tile,timed_endpoints,18032
 xte_tile,wire_length_um,130109
 xte_top,bench_snapshot_cycles,884
 xte_top,bench_stream_cycles,176
-xte_top,cell_area_um2,2525.18
+xte_top,cell_area_um2,2614.33
 xte_top,core_area_um2,66644.3
 xte_top,die_area_um2,130119
-xte_top,excepted_endpoints,750
+xte_top,excepted_endpoints,754
 xte_top,exceptions,6
-xte_top,hold_slack_ns,0.011285
+xte_top,hold_slack_ns,0.009939
 xte_top,max_delays_ns,5.8889
 xte_top,period_ns,0.8889
-xte_top,power_mw,107.927
-xte_top,setup_slack_ns,0.015598
-xte_top,synth_cells,8826
-xte_top,timed_endpoints,16644
-xte_top,wire_length_um,305306
+xte_top,power_mw,108.165
+xte_top,setup_slack_ns,0.00984
+xte_top,synth_cells,8905
+xte_top,timed_endpoints,17012
+xte_top,wire_length_um,308540

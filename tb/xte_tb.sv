@@ -1123,6 +1123,11 @@ module xte_tb;
 
   task automatic test_regs();
     logic [31:0] data;
+    logic [11:0] idle_address;
+    logic [31:0] idle_data;
+    logic [3:0] idle_strobe;
+    logic [11:0] quiet_address [3] = '{MU_ADDR, SCALE_ADDR, CTRL_ADDR};
+    logic [31:0] quiet_data [3] = '{32'hFFFF_FFFA, 32'hFFFF_4110, 32'h0000_0003};
     watchdog_limit = 30000;
     reset_both();
     kern_mode = 0;
@@ -1175,6 +1180,28 @@ module xte_tb;
     wait_cycles(40);
     if (captures_started != 0 || snap_ready)
       fail("start written without wstrb[0] started a capture");
+    expect_register(STATUS_ADDR, 0);
+
+    $display("regs: MU, SCALE and CTRL on the write channel with awvalid and wvalid low");
+    idle_address = s_axi_awaddr;
+    idle_data = s_axi_wdata;
+    idle_strobe = s_axi_wstrb;
+    s_axi_wstrb = 4'b1111;
+    foreach (quiet_address[i]) begin
+      s_axi_awaddr = quiet_address[i];
+      s_axi_wdata = quiet_data[i];
+      repeat (4)
+        axi_step();
+    end
+    s_axi_awaddr = idle_address;
+    s_axi_wdata = idle_data;
+    s_axi_wstrb = idle_strobe;
+    wait_cycles(40);
+    if (captures_started != 0 || snap_ready)
+      fail("write data offered without awvalid and wvalid started a capture");
+    expect_register(MU_ADDR, 32'h0000_0005);
+    expect_register(SCALE_ADDR, 32'h0000_BEEF);
+    expect_register(CTRL_ADDR, 32'h0000_0000);
     expect_register(STATUS_ADDR, 0);
 
     $display("regs: one-shot run with starts while busy and read-back during the update and stream");

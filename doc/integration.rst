@@ -83,7 +83,7 @@ SS is 0.63 V and 100 C, TT 0.70 V and 25 C and FF 0.77 V and 0 C. Time setup at 
 
 The standalone constraints need no environment variable and source no file. They were written by the timer from the project's constraints in each mode, after the clock references were resolved on the routed netlist and the hand-off parasitics. The project's constraints, timed one corner at a time as at sign-off, take at each corner the register nearest that corner's mean clock arrival as the reference of the port budgets, and that register differs between corners. A written file can name one reference pin for each port and clock, so the budgets of each clock count from the register whose early and late clock arrivals come nearest, at every corner of the mode, those of each corner's own reference; the hand-off log gives the register and the largest difference. Each exception keeps its reason as a comment above it. Times are in ps and capacitances in fF, so read a cell library in ps first.
 
-The hand-off checks each file, read with the hand-off netlist, Liberty and SPEF at SS with maximum RC and at FF with minimum RC, against the project's constraints on the same files: the worst setup and hold slack of each clock group and the slack at every port and endpoint must agree within 1 ps. The hand-off README of each level holds the result. The xte_top shift-mode file misses it: no clk register's early and late arrivals at SS and FF all lie within 1 ps of those of the register that each corner takes alone, and the clk budgets of that file differ by up to 1.79 ps (run 10 in the run records), against a worst shift slack of 2,286 ps at SS. The other three files agree within 1 ps.
+The hand-off checks each file, read with the hand-off netlist, Liberty and SPEF at SS with maximum RC and at FF with minimum RC, against the project's constraints on the same files: the worst setup and hold slack of each clock group and the slack at every port and endpoint must agree within 1 ps. The hand-off README of each level holds the result. The xte_top shift-mode file misses it: no clk register's early and late arrivals at SS and FF all lie within 1 ps of those of the register that each corner takes alone, and the clk budgets of that file differ by up to 1.79 ps (runs 10 and 11 in the run records), against a worst shift slack of 2,286 ps at SS. The other three files agree within 1 ps.
 
 The block's own flow and sign-off read other views. The top's layout reads the tile's flow views, written in the flow's mode (functional clocks, scan_en free and its multicycle paths left out) at nominal RC, and sign-off extracts its own parasitics, one nominal set for every corner. Use the hand-off views for chip timing.
 

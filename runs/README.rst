@@ -20,6 +20,8 @@ Run Level    Commit    Stage reached    Setup WNS  TNS   Hold WNS Overflow DRC  
 9   xte_top  443dc06   sign-off (PASS)  +15.6      0     +11.3    0        0     2,525   xte_top_signoff_pass.txt
 10  xte_tile 1b5d615   release (PASS)   +49.7      0     +17.3    0        0     3,995   closure.rst
 10  xte_top  1b5d615   release (PASS)   +9.8       0     +9.9     0        0     2,614   closure.rst
+11  xte_tile 745f054   release (PASS)   +49.7      0     +17.3    0        0     3,995   closure.rst
+11  xte_top  745f054   release (PASS)   +9.8       0     +9.9     0        0     2,614   closure.rst
 === ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
 
 Run 1 was at TAPS = 12, every later run at TAPS = 11. Run 3 failed only its gate-level runs, which
@@ -32,15 +34,17 @@ the structure check failed, on 22 AXI4-Lite input bits that the register map nev
 Run 9 is the same layout with those bits listed under the top's allowed unread inputs, and gives
 SIGNOFF PASS with 29 checks passed.
 
-Run 10 is the closure and release run: one ``make -j2 signoff`` from a fresh clone of commit
+Run 10 is the first closure and release run: one ``make -j2 signoff`` from a fresh clone of commit
 1b5d615 with an empty build folder, which built both levels from RTL to GDS with the ECO stage on
 the frozen outline, ran the project's own checks and recorded both levels' sign-off (SIGNOFF PASS,
-27 checks at the tile and 29 at the top), then ``make signoff-release``, which gave SIGNOFF PASS at
+27 checks at the tile and 29 at the top), then the release runs of both levels, which gave SIGNOFF PASS at
 both levels with ``--release``, and ``make handoff`` and ``make integration-test`` on the same
 build. ``closure.rst`` holds its stages, ECO table, clock balance before and after, flat timing
 and hand-off checks; ``xte_tile_signoff_run10.txt`` and ``xte_top_signoff_run10.txt`` are
 excerpts of its sign-off reports. The top's setup margin at sign-off fell from +15.6 ps (run 9)
 to +9.8 ps: the worst path is now a scan input, scan_in[25] into u_tile_6, which the constraints
 time in functional mode against 20% of the period, where run 9's was the aclk-to-clk handoff that
-commit 0df0d0c registered. ``signoff.csv`` holds the figures that the sign-off command recorded
-in run 10.
+commit 0df0d0c registered. Run 11 repeats run 10 from a fresh clone of commit
+745f054, which adds a bench step for the top's one surviving mutant of run 10, and gives the same
+layouts and figures. ``signoff.csv`` holds the figures that the sign-off command recorded in run
+11, and the ``_run11`` excerpts its reports.

@@ -1,11 +1,15 @@
-Closure on the frozen outline (run 10)
-======================================
+Closure on the frozen outline (runs 10 and 11)
+==============================================
 
-Run 10 is one ``make -j2 signoff SIGNOFF_ARGS=--release`` from a fresh clone of commit a72948e
-with an empty build folder, each layout session on 4 threads: both levels from RTL to GDS with the
-ECO stage, the project's own checks, and the sign-off command at both levels with ``--record``
-and ``--release``. ``make handoff``, ``make integration-test`` and the pictures followed on the
-same build. Setup is read at SS and hold at FF, in functional mode, in ps.
+Run 10 is one ``make -j2 signoff`` from a fresh clone of commit 1b5d615 with an empty build folder,
+each layout session on 4 threads: both levels from RTL to GDS with the ECO stage, the project's own
+checks, and the sign-off command at both levels with ``--record``. The release runs
+(``make signoff-release-tile`` and ``make signoff-release-top``), ``make handoff``,
+``make integration-test`` and the pictures ran on the same build, the top's release run beside its
+recorded run. Run 11 repeats all of it from a fresh clone of commit 745f054, which adds one step to
+the bench's register test (see Sign-off) and changes no design, constraint or flow file. Both runs
+built the same layouts, and every figure below comes from run 11 and equals run 10's unless a
+line says otherwise. Setup is read at SS and hold at FF, in functional mode, in ps.
 
 Outline
 -------
@@ -14,7 +18,7 @@ The outline is an input of the floorplan at both levels: the tile die is 78.732 
 (6,207.2 um2, goal at most 6,208), and the top is the L inside a bounding box of
 360.72 x 360.72 um (130,118.9 um2, goal at most 130,119) with a slot pitch of 90.180 um. Seward-XTE
 specification, Floorplan, derives them. The floorplan check reports the tile's utilization at the
-floorplan against the specification's 58%, and run 10 gives 58.00%. The check fails where a
+floorplan against the specification's 58%, and run 11 gives 58.00%. The check fails where a
 netlist would need a larger outline: a TAPS = 12 netlist gave 62.15% and failed with "needs a
 larger outline" (commit 01819fb).
 
@@ -32,7 +36,7 @@ Sign-off             +49.7      +17.3      +9.8       +9.9
 ==================== ========== ========== ========== ==========
 
 The ECO row gives the slack that the stage reads on the detail-routed database, with each corner's
-extracted parasitics. The sign-off row is the sign-off command's own timing of the GDS of run 10.
+extracted parasitics. The sign-off row is the sign-off command's own timing of the GDS of run 11.
 The top's worst setup there is scan_in[25] into u_tile_6/scan_in[1], a scan input that the
 constraints time in functional mode against 20% of the period; the flow's final stage times the
 same path with the tile's flow-mode view and reads +17.3 ps on kern_ready into u_kernel. The
@@ -44,7 +48,7 @@ ECO stage
 
 ``flow/eco.tcl`` reads the routed database, extracts the wires, times setup at SS and hold at FF
 with each corner's parasitics, repairs what fails, routes the touched nets again and reports the
-router's markers; it fails where it leaves a violation. In run 10 nothing failed at either level,
+router's markers; it fails where it leaves a violation. In runs 10 and 11 nothing failed at either level,
 and the stage kept the routed database as it was:
 
 =============================== ========= ========= ========= =========
@@ -70,7 +74,7 @@ Clock balance of aclk against clk
 arrival of the clk and aclk registers and the worst paths both ways across the handoff. Before is
 the layout of commit e7ddd8f, rebuilt from a clean clone and measured with the clock balance
 script of commit a72948e; there a chain of delay buffers, sized at SS on placement estimates,
-balanced aclk against clk. After is run 10, where the clock tree stage copies the clk trunk onto
+balanced aclk against clk. After is run 11, where the clock tree stage copies the clk trunk onto
 aclk (commit 4a02095), and every signal that crosses enters a register of the receiving clock
 first (commit 0df0d0c).
 
@@ -115,7 +119,7 @@ Flat timing
 -----------
 
 ``make flat-timing`` times the top with every tile's netlist and parasitics, one corner and mode a
-session, in run 10:
+session, in run 11:
 
 ====== ====== ========= ======== =========================== ==========
 Corner Mode   Setup WNS Hold WNS Worst across a tile edge    Inside a tile
@@ -131,6 +135,8 @@ No register is unclocked and no endpoint violates.
 Sign-off
 --------
 
+Both runs gave the same verdicts:
+
 =========== ============================== ====================================================
 Level       Recorded run                   Release run (``--release``)
 =========== ============================== ====================================================
@@ -140,8 +146,25 @@ xte_top     SIGNOFF PASS, 29 passed        SIGNOFF PASS, 30 passed (record inclu
 
 The checks that had nothing to judge: frozen (the configuration freezes nothing), antenna (the kit
 has no antenna rules), rebuilt (no rebuilt view is listed), faults, and at the tile macros and
-levels; record is not applicable to a run that writes the record. ``xte_tile_signoff_run10.txt``
-and ``xte_top_signoff_run10.txt`` are excerpts of the recorded runs' reports.
+levels; record is not applicable to a run that writes the record. The files
+``xte_tile_signoff_run11.txt``, ``xte_top_signoff_run11.txt``, ``xte_tile_release_run11.txt`` and
+``xte_top_release_run11.txt`` are excerpts of run 11's reports, and the ``_run10`` files those of
+run 10.
+
+In run 10 the top's mutant check caught 29 of 30 changes (96.7%, against 85%), and one survived:
+
+::
+
+  note: survivor 29 (all): rtl/xte_regs.sv:141: bit 0 of a constant inverted in 'WRITE_ACCEPT: begin',
+        in the logic of u_regs.mu_write
+
+The change loads MU in the idle write state, from the write channel that the input registers
+sample on every aclk edge, so the register took whatever the channel showed with its valids low.
+No bench run showed the MU address with valids low. Commit 745f054 adds that step to the register
+test for MU, SCALE and CTRL; it passes on the design and fails on the change at the MU read-back
+(``read of 00c returned 00000002, expected 00000005``). In run 11 the top caught all 30 changes
+(100%) and the control draw 19 of 20 (95%); its one survivor, 96, is a known weakness in the
+bench notes.
 
 The project's own checks in the same ``make signoff``: scan shift (tile 4 chains of up to 1,118
 flops, top 36 chains), the four-state reset check of both levels, flat timing, the floorplan,
@@ -154,7 +177,7 @@ Hand-off
 ``make handoff`` built every view of both levels and ran its checks:
 
 =================================== ===================================================================
-Check                               Result in run 10
+Check                               Result in run 11
 =================================== ===================================================================
 Liberty by mode and corner          PASS at both levels (tile 5 views, top 5 views)
 SPEF at maximum and minimum RC      PASS at both levels

@@ -26,3 +26,10 @@ proc hook_wire_shapes {wire box_command via_command owner} {
     }
   }
 }
+
+# Estimate wires from the extraction rules
+# The router's estimates otherwise take the platform's one signal RC, which prices long wires so high that setup
+# repair cuts them into stages of about 17 um, each costing a buffer's delay.
+proc hook_estimate_rules {rules} {
+  set_extraction_rules_file $rules
+}

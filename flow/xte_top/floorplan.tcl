@@ -71,10 +71,17 @@ proc slot_y {row} {
   return [expr {$row * $::pitch_y}]
 }
 
-# Make the L die
+# Make the L die and its core
+# The core keeps a margin of whole row pairs inside every edge, so that the rails of the outer rows, their via
+# stacks and the cells' own rails end inside the outline.
 set die_polygon [list \
   0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
-initialize_floorplan -die_area $die_polygon -core_area $die_polygon -site $site_name
+set low $core_margin
+set core_polygon [list \
+  $low $low [expr {$die_width - $low}] $low [expr {$die_width - $low}] [expr {$notch_y - $low}] \
+  [expr {$notch_x - $low}] [expr {$notch_y - $low}] [expr {$notch_x - $low}] [expr {$die_height - $low}] \
+  $low [expr {$die_height - $low}]]
+initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site_name
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal [join $routing_layers -]
 

@@ -57,5 +57,8 @@ if {[string match *.odb $::env(XTE_INPUT)]} {
 }
 read_sdc $::env(XTE_SDC)
 source $platform/setRC.tcl
+if {[info exists estimate_from_rules] && $estimate_from_rules && [info procs hook_estimate_rules] ne ""} {
+  hook_estimate_rules $platform/rcx_patterns.rules
+}
 set_dont_use $synth_dont_use
 puts "stage: $level from $::env(XTE_INPUT) at [join $corners {, }]"

@@ -19,6 +19,11 @@ set macro_libs [list \
   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$sram_master.lib \
   $tile_views/xte_tile_[string tolower $corner].lib]
 
+# Wire estimates
+# Placement and repair estimate wires from the extraction rules where the layout tool can. With the platform's single
+# signal RC, the 280 um scan routes from the bottom edge to u_tile_6 were cut into 17 um stages.
+set estimate_from_rules 1
+
 # Synthesis
 # The tile and the SRAMs stay cells of their Liberty views.
 set synth_top xte_top
@@ -38,6 +43,7 @@ set routing_layers {M1 M7}
 set channel_max 12.0
 set tile_die_size {78.732 78.840}
 set slot_pitch {90.180 90.180}
+set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tile_halo 1.0

@@ -42,6 +42,9 @@ endef
 # Corners that the stages from the clock tree on load together: slow for setup, fast for hold
 TIMING_CORNERS := SS FF
 
+# Reports and the extraction that the routed stages time with
+TIMING_SCRIPTS := flow/report.tcl flow/parasitics.tcl flow/extract.tcl
+
 # Layout stage rules: $(call layout_stage,LEVEL,STAGE,SCRIPTS,INPUT[,CORNERS])
 define layout_stage
 $(BUILD)/$(1)/$(2)/inputs.md5: $(4) FORCE
@@ -76,8 +79,8 @@ $(call layout_stage,$(1),scan,flow/scan_swap.tcl,$(BUILD)/$(1)/pdn/pdn.odb)
 $(call layout_stage,$(1),place,flow/place.tcl flow/scan_stitch.tcl,$(BUILD)/$(1)/scan/scan.odb)
 $(call layout_stage,$(1),cts,flow/cts.tcl flow/report.tcl,$(BUILD)/$(1)/place/place.odb,$(TIMING_CORNERS))
 $(call layout_stage,$(1),route,flow/route.tcl flow/report.tcl,$(BUILD)/$(1)/cts/cts.odb,$(TIMING_CORNERS))
-$(call layout_stage,$(1),eco,flow/eco.tcl flow/report.tcl,$(BUILD)/$(1)/route/route.odb,$(TIMING_CORNERS))
-$(call layout_stage,$(1),final,flow/final.tcl flow/report.tcl,$(BUILD)/$(1)/eco/eco.odb,$(TIMING_CORNERS))
+$(call layout_stage,$(1),eco,flow/eco.tcl $(TIMING_SCRIPTS) flow/rc_corners.tcl,$(BUILD)/$(1)/route/route.odb,$(TIMING_CORNERS))
+$(call layout_stage,$(1),final,flow/final.tcl $(TIMING_SCRIPTS),$(BUILD)/$(1)/eco/eco.odb,$(TIMING_CORNERS))
 
 # The final stage writes the netlist beside the database
 $(BUILD)/$(1)/final/final.v: $(BUILD)/$(1)/final/final.odb

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/report.tcl
+source flow/parasitics.tcl
 set_max_fanout $place_max_fanout [current_design]
 set_wire_rc -clock -layer $cts_wire_layer
 set report_dir $out_dir/reports
@@ -18,10 +19,43 @@ proc count_markers {report} {
   return $markers
 }
 
+# Time the level in every mode
+# Setup is read at SS and hold at FF, each with the nominal parasitics and with the hand-off's RC corner (maximum RC
+# for setup, minimum for hold). The flow mode is the one that the repairs run in. Each corner reads the parasitics by
+# name: one read serves all corners in the router, but left fast-corner hold 6 ps off in OpenROAD.
+set timing_modes {flow func shift}
+source flow/rc_corners.tcl
+set rc_factors [dict create max $rc_max min $rc_min]
+proc read_mode {mode} {
+  if {$mode eq "flow"} {
+    unset -nocomplain ::env(SIGNOFF_MODE)
+  } else {
+    set ::env(SIGNOFF_MODE) $mode
+  }
+  read_sdc $::env(XTE_SDC)
+  unset -nocomplain ::env(SIGNOFF_MODE)
+}
+proc read_rc {rc} {
+  read_spef -corner ss $::rc_spef([expr {$rc eq "nominal" ? "nominal" : "max"}])
+  read_spef -corner ff $::rc_spef([expr {$rc eq "nominal" ? "nominal" : "min"}])
+}
+proc time_modes {} {
+  set figures {}
+  foreach rc {nominal corner} {
+    read_rc $rc
+    foreach mode $::timing_modes {
+      read_mode $mode
+      dict set figures setup_${mode}_$rc [worst_slack -max -corner ss]
+      dict set figures hold_${mode}_$rc [worst_slack -min -corner ff]
+    }
+  }
+  return $figures
+}
+
 # Collect the stage's figures
-# The extraction refuses wires with opens or shorts, so a layout with markers is not timed. The rules hold a
-# single process corner, so setup at SS and hold at FF see the same parasitics. Each corner reads them by name:
-# one read serves all corners in the router, but left fast-corner hold 6 ps off in OpenROAD.
+# The extraction refuses wires with opens or shorts, so a layout with markers is not timed. The kit's rules hold a
+# single process corner, so setup at SS and hold at FF see the same nominal parasitics, and the RC corners are
+# those scaled by the hand-off's factors. The stage ends with the flow mode and the RC corners loaded for repair.
 proc measure {name} {
   set figures [dict create \
     markers [count_markers $::report_dir/drc_$name.rpt] \
@@ -29,15 +63,14 @@ proc measure {name} {
   if {[dict get $figures markers] > 0} {
     return $figures
   }
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::out_dir/eco.spef
-  read_spef -corner ss $::out_dir/eco.spef
-  read_spef -corner ff $::out_dir/eco.spef
+  set ::rc_spef(nominal) [extract_for_timing eco_$name]
+  dict for {rc factors} $::rc_factors {
+    set ::rc_spef($rc) $::out_dir/eco_${name}_$rc.spef
+    scale_spef $::rc_spef(nominal) $::rc_spef($rc) {*}$factors
+  }
+  set figures [dict merge $figures [time_modes]]
+  read_mode flow
   return [dict merge $figures [dict create \
-    setup [worst_slack -max -corner ss] \
-    hold [worst_slack -min -corner ff] \
-    setup_all [worst_slack -max] \
-    hold_all [worst_slack -min] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]]
@@ -51,9 +84,12 @@ proc failures {figures} {
       lappend failed $kind
     }
   }
-  foreach {kind key} {setup setup_all hold hold_all} {
-    if {[dict exists $figures $key] && [dict get $figures $key] < 0} {
-      lappend failed $kind
+  foreach kind {setup hold} {
+    foreach key [dict keys $figures ${kind}_*] {
+      if {[dict get $figures $key] < 0} {
+        lappend failed $kind
+        break
+      }
     }
   }
   return $failed
@@ -67,17 +103,22 @@ proc failure_text {figures} {
 
 # Print and write the figures before and after
 proc report_figures {before after report} {
-  set lines [list [format "%-26s %10s %10s" check before after]]
-  foreach {key label unit} {
-    setup "setup WNS at SS (ps)" %10.1f
-    hold "hold WNS at FF (ps)" %10.1f
+  set lines [list [format "%-34s %10s %10s" check before after]]
+  set rows {}
+  foreach mode $::timing_modes {
+    lappend rows setup_${mode}_nominal "$mode setup WNS, SS (ps)" %10.1f \
+      setup_${mode}_corner "$mode setup WNS, SS max RC (ps)" %10.1f \
+      hold_${mode}_nominal "$mode hold WNS, FF (ps)" %10.1f \
+      hold_${mode}_corner "$mode hold WNS, FF min RC (ps)" %10.1f
+  }
+  foreach {key label unit} [concat $rows {
     slew "slew violations" %10d
     capacitance "capacitance violations" %10d
     fanout "fanout violations" %10d
     markers "router DRC markers" %10d
     antennas "antenna violations" %10d
-  } {
-    set row [format "%-26s" $label]
+  }] {
+    set row [format "%-34s" $label]
     foreach figures [list $before $after] {
       if {[dict exists $figures $key]} {
         append row " " [format $unit [dict get $figures $key]]
@@ -247,13 +288,20 @@ if {[dict get $after markers] > 0} {
   if {[llength [lsearch -all -regexp $failed {^(slew|capacitance|fanout)$}]]} {
     repair_design
   }
-  if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin $setup_margin
-  }
+  # Each mode is repaired with the RC corners loaded, setup at SS with maximum RC and hold at FF with minimum.
   set repair_hold_margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}]
-  if {[worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin $repair_hold_margin
+  foreach mode $timing_modes {
+    read_mode $mode
+    if {[worst_slack -max -corner ss] < 0} {
+      puts "eco: repairing setup in the $mode mode"
+      repair_timing -setup -setup_margin $setup_margin
+    }
+    if {[worst_slack -min -corner ff] < 0} {
+      puts "eco: repairing hold in the $mode mode"
+      repair_timing -hold -hold_margin $repair_hold_margin
+    }
   }
+  read_mode flow
 
   # Legalize the new and resized cells
   # Every other placed cell is locked meanwhile, so that its wires stay valid.
@@ -287,7 +335,8 @@ if {[dict get $after markers] > 0} {
 # Report the repair
 report_figures $before $after $report_dir/eco.rpt
 if {[dict get $after markers] == 0} {
-  report_stage eco $report_dir
+  read_rc nominal
+  report_mode_stages eco $report_dir
 }
 
 # Stop on anything left

@@ -16,8 +16,11 @@ write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 write_sdc $out_dir/final.sdc
 
-# Time the extracted layout at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
-report_stage final $out_dir/reports
+# Time the extracted layout at both corners and in every mode
+# Each corner reads the parasitics by name, as sign-off's sessions do.
+source flow/parasitics.tcl
+extract_for_timing final $out_dir/final.def
+foreach timing_corner [string tolower $corners] {
+  read_spef -corner $timing_corner $out_dir/final.spef
+}
+report_mode_stages final $out_dir/reports

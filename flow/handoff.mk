@@ -10,8 +10,8 @@ HANDOFF_CORNERS_shift := SS FF
 # RC corners, as factors on the nominal extraction's resistance and capacitance
 # The kit's extraction rules hold one corner, so maximum and minimum RC are the nominal extraction
 # scaled by a spread that the project assumes.
-HANDOFF_RC_MAX := 1.1 1.1
-HANDOFF_RC_MIN := 0.9 0.9
+HANDOFF_RC_MAX := $(shell sed -n 's/^set rc_max {\(.*\)}/\1/p' flow/rc_corners.tcl)
+HANDOFF_RC_MIN := $(shell sed -n 's/^set rc_min {\(.*\)}/\1/p' flow/rc_corners.tcl)
 
 # Abstracts and extra files of each level
 # Point HANDOFF_LEF_xte_top at the top's abstract, and list its outline DEF in HANDOFF_EXTRA_xte_top,
@@ -106,6 +106,7 @@ endef
 # Parasitics, copies and checks of one level: $(call handoff_level_rules,LEVEL)
 define handoff_level_rules
 $(HANDOFF_WORK)/$(1)/$(1)_max.spef: $(BUILD)/$(1)/final/final.odb flow/handoff_parasitics.tcl flow/load.tcl \
+    flow/parasitics.tcl flow/extract.tcl flow/rc_corners.tcl \
     flow/$(1)/settings.tcl
 	@echo "== $(1) hand-off parasitics"
 	@mkdir -p $$(@D)

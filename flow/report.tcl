@@ -30,3 +30,18 @@ proc report_stage {stage report_dir} {
   }
   puts "$stage: $cells cells without fill. [string trim [exec cat $report_dir/area.rpt]]"
 }
+
+# Report the flow constraints and then each sign-off mode
+# The constraints are read again in each mode after the parasitics, because the port budgets count from the
+# registers' clock arrivals, which the parasitics move. This comes after the checkpoint is written.
+proc report_mode_stages {stage report_dir} {
+  read_sdc $::env(XTE_SDC)
+  report_stage $stage $report_dir
+  foreach mode {func shift} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $::env(XTE_SDC)
+    report_stage ${stage}_$mode $report_dir/$mode
+  }
+  unset ::env(SIGNOFF_MODE)
+  read_sdc $::env(XTE_SDC)
+}

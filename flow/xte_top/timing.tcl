@@ -8,9 +8,11 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 
 # Extract the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/timing.spef
-read_spef $out_dir/timing.spef
+source flow/parasitics.tcl
+extract_for_timing timing
+foreach timing_corner [string tolower $corners] {
+  read_spef -corner $timing_corner $out_dir/timing.spef
+}
 
 # Report the flow constraints, then each sign-off mode
 report_stage timing_flow $report_dir/flow

@@ -48,15 +48,15 @@ $(eval $(call top_stage,scan,flow/scan_swap.tcl,$(TOP_DIR)/floorplan/floorplan.o
 $(eval $(call top_stage,place,flow/xte_top/place.tcl flow/xte_top/scan_stitch.tcl,$(TOP_DIR)/scan/scan.odb,$(TOP_TILE_FILES)))
 $(eval $(call top_stage,cts,$(TOP_CTS_SCRIPTS),$(TOP_DIR)/place/place.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
 $(eval $(call top_stage,route,flow/route.tcl flow/report.tcl,$(TOP_DIR)/cts/cts.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
-$(eval $(call top_stage,eco,flow/eco.tcl flow/report.tcl,$(TOP_DIR)/route/route.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
-$(eval $(call top_stage,final,flow/final.tcl flow/report.tcl,$(TOP_DIR)/eco/eco.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
+$(eval $(call top_stage,eco,flow/eco.tcl $(TIMING_SCRIPTS) flow/rc_corners.tcl,$(TOP_DIR)/route/route.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
+$(eval $(call top_stage,final,flow/final.tcl $(TIMING_SCRIPTS),$(TOP_DIR)/eco/eco.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
 
 # The final stage writes the netlist beside the database
 $(TOP_DIR)/final/final.v: $(TOP_DIR)/final/final.odb
 	test -s $@
 
 # Routed timing in the flow, func and shift modes
-TOP_TIMING_SCRIPTS = flow/xte_top/timing.tcl flow/report.tcl flow/xte_top/modes.tcl
+TOP_TIMING_SCRIPTS = flow/xte_top/timing.tcl $(TIMING_SCRIPTS) flow/xte_top/modes.tcl
 $(TOP_DIR)/timing/inputs.md5: $(TOP_DIR)/final/final.odb $(TOP_TILE_CORNER_FILES) FORCE
 	$(call stamp,$(TOP_DIR)/final/final.odb $(TOP_TIMING_SCRIPTS) $(TOP_TILE_CORNER_FILES) flow/load.tcl \
 	  flow/xte_top/settings.tcl $(SDC_xte_top))

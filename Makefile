@@ -329,6 +329,36 @@ top-checks: top
 	  -limits signoff/xte_top.limits.toml -pin_sides "snap_* notch_vertical kern_* notch_horizontal * bottom" \
 	  -halo 1 -scan_chains 36 -scan_max_length 1200 -aclk_chain 35 -channel_max 12
 
+# Placed cells of both routed levels by class
+# Each level's report reads the final DEF and the DEF of every earlier stage, which tells apart
+# buffers that share a name. The self-test runs first on a copy of the tile's layout with an
+# unnamed cell added, which the count must refuse.
+CELL_CLASS_SELFTEST := $(BUILD)/cell_classes/selftest
+
+.PHONY: cell-classes cell-classes-selftest
+cell-classes: cell-classes-selftest $(BUILD)/xte_tile/cell_classes.rpt $(TOP_DIR)/cell_classes.rpt
+
+$(BUILD)/xte_tile/cell_classes.rpt: $(BUILD)/xte_tile/final/final.def scripts/cell_classes.tcl scripts/check_lib.tcl
+	scripts/cell_classes.tcl -level xte_tile -stages $(BUILD)/xte_tile -report $@ | tee $(@:.rpt=.log)
+
+$(TOP_DIR)/cell_classes.rpt: $(TOP_DIR)/final/final.def $(TOP_TILE_VIEWS)/xte_tile.lef scripts/cell_classes.tcl \
+    scripts/check_lib.tcl
+	scripts/cell_classes.tcl -level xte_top -stages $(TOP_DIR) -lef $(TOP_TILE_VIEWS)/xte_tile.lef -report $@ \
+	  | tee $(@:.rpt=.log)
+
+cell-classes-selftest: $(BUILD)/xte_tile/final/final.def
+	@echo "== cell classes self-test on a cell that no rule names"
+	@mkdir -p $(CELL_CLASS_SELFTEST)
+	awk '/^COMPONENTS [0-9]+ ;$$/ { print "COMPONENTS " $$2 + 1 " ;"; \
+	  print "    - spare_buffer BUFx2_ASAP7_75t_R + PLACED ( 10800 10800 ) N ;"; next } { print }' $< \
+	  > $(CELL_CLASS_SELFTEST)/final.def
+	if scripts/cell_classes.tcl -level xte_tile -stages $(BUILD)/xte_tile -def $(CELL_CLASS_SELFTEST)/final.def \
+	    -report $(CELL_CLASS_SELFTEST)/cell_classes.rpt > $(CELL_CLASS_SELFTEST)/run.log 2>&1; then \
+	  echo "cell-classes-selftest: FAIL the count passed a cell that no rule names"; exit 1; fi
+	grep -F 'placed cells fit no rule, such as spare_buffer' $(CELL_CLASS_SELFTEST)/run.log
+	test ! -e $(CELL_CLASS_SELFTEST)/cell_classes.rpt
+	@echo "cell-classes-selftest: PASS, the count refused the unnamed cell"
+
 # Sign-off of every level, with the project's own checks first
 # The tile's sign-off runs beside the top's layout (make -j2 signoff), and must pass before the top's,
 # whose levels check reads it. Each run records its figures in runs/signoff.csv. SIGNOFF_ARGS adds

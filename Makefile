@@ -103,11 +103,13 @@ $(BUILD)/$(1)/views/$(1)_ss.lib: $(BUILD)/$(1)/views/inputs.md5
 $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/views/$(1)_ss.lib
 	test -s $$@
 
-runs/$(1)_place.png: $(BUILD)/$(1)/place/place.odb flow/image.tcl
+# Pictures of the placed and routed level
+# make record-pictures copies them into runs/ for a recorded run.
+$(BUILD)/$(1)/place/$(1)_place.png: $(BUILD)/$(1)/place/place.odb flow/image.tcl
 	XTE_IMAGE_DEF=$(BUILD)/$(1)/place/place.def XTE_IMAGE=$$@ XTE_IMAGE_WIDTH=380 $$(picture)
 	@echo "$$@: $$$$(stat -c %s $$@) bytes"
 
-runs/$(1).png: $(BUILD)/$(1)/final/final.odb flow/image.tcl
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/final.odb flow/image.tcl
 	XTE_IMAGE_DEF=$(BUILD)/$(1)/final/final.def XTE_IMAGE=$(BUILD)/$(1)/final/final_full.png XTE_IMAGE_WIDTH=1200 \
 	  XTE_IMAGE_WIRES=1 $$(picture)
 	convert $(BUILD)/$(1)/final/final_full.png -resize 400x400 -colors 64 PNG8:$$@
@@ -138,8 +140,8 @@ $(2)-eco: $(BUILD)/$(1)/eco/eco.odb
 $(2)-final: $(BUILD)/$(1)/final/final.odb
 $(2)-gds: $(BUILD)/$(1)/final/final.gds
 $(2)-views: $(BUILD)/$(1)/views/$(1)_ss.lib
-$(2)-picture: runs/$(1)_place.png runs/$(1).png
-$(2): $(2)-gds $(2)-views runs/$(1).png
+$(2)-picture: $(BUILD)/$(1)/place/$(1)_place.png $(BUILD)/$(1)/final/$(1).png
+$(2): $(2)-gds $(2)-views $(BUILD)/$(1)/final/$(1).png
 $(2)-equiv: $(BUILD)/$(1)/equiv/report.json
 endef
 
@@ -148,6 +150,17 @@ $(eval $(call level_rules,xte_tile,tile))
 # The top places eight tiles and seven SRAMs on an L outline, so its stages
 # have scripts of their own.
 include flow/xte_top/top.mk
+
+# Copy the layout pictures into runs/ for a recorded run
+# The flow draws them under build/ only, because the viewer writes other bytes for the same layout on
+# every run, and a build must leave the checkout clean.
+RECORD_PICTURES = $(BUILD)/xte_tile/place/xte_tile_place.png $(BUILD)/xte_tile/final/xte_tile.png \
+  $(TOP_DIR)/place/xte_top_place.png $(TOP_DIR)/final/xte_top.png
+
+.PHONY: record-pictures
+record-pictures: $(RECORD_PICTURES)
+	cp $^ runs/
+	@echo "record-pictures: copied $(notdir $^) into runs/"
 
 # Continuous integration: the tile through placement, then equivalence
 .PHONY: ci ci-flow ci-early ci-checks

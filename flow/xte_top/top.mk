@@ -80,16 +80,16 @@ $(TOP_DIR)/final/final.gds: $(TOP_DIR)/final/final.odb $(TOP_TILE_GDS) flow/xte_
 
 # Pictures of the placed and routed top
 # The viewer leaves out cells smaller than about a pixel, so each layout is drawn large and
-# scaled down.
+# scaled down. make record-pictures copies them into runs/.
 TOP_IMAGE_LEFS = XTE_IMAGE_LEFS="$(TOP_SRAM_LEF) $(TOP_TILE_VIEWS)/xte_tile.lef"
 
-runs/xte_top_place.png: $(TOP_DIR)/place/place.odb flow/image.tcl
+$(TOP_DIR)/place/xte_top_place.png: $(TOP_DIR)/place/place.odb flow/image.tcl
 	XTE_IMAGE_DEF=$(TOP_DIR)/place/place.def XTE_IMAGE=$(TOP_DIR)/place/place_full.png XTE_IMAGE_WIDTH=1600 \
 	  $(TOP_IMAGE_LEFS) $(picture)
 	convert $(TOP_DIR)/place/place_full.png -resize 1100x1100 -colors 64 PNG8:$@
 	@echo "$@: $$(stat -c %s $@) bytes"
 
-runs/xte_top.png: $(TOP_DIR)/final/final.odb flow/image.tcl
+$(TOP_DIR)/final/xte_top.png: $(TOP_DIR)/final/final.odb flow/image.tcl
 	XTE_IMAGE_DEF=$(TOP_DIR)/final/final.def XTE_IMAGE=$(TOP_DIR)/final/final_full.png XTE_IMAGE_WIDTH=1600 \
 	  XTE_IMAGE_WIRES=1 $(TOP_IMAGE_LEFS) $(picture)
 	convert $(TOP_DIR)/final/final_full.png -resize 500x500 -colors 64 PNG8:$@
@@ -106,8 +106,8 @@ top-eco: $(TOP_DIR)/eco/eco.odb
 top-final: $(TOP_DIR)/final/final.odb
 top-timing: $(TOP_DIR)/timing/timing.spef
 top-gds: $(TOP_DIR)/final/final.gds
-top-picture: runs/xte_top_place.png runs/xte_top.png
-top: top-gds top-timing runs/xte_top.png
+top-picture: $(TOP_DIR)/place/xte_top_place.png $(TOP_DIR)/final/xte_top.png
+top: top-gds top-timing $(TOP_DIR)/final/xte_top.png
 
 # Views of the routed top, one session a corner
 # The stamp takes every corner of the tile's Liberty, because each session reads the tile at its own corner.

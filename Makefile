@@ -106,11 +106,13 @@ $(BUILD)/$(1)/views/$(1)_ss.lib: $(BUILD)/$(1)/views/inputs.md5
 $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/views/$(1)_ss.lib
 	test -s $$@
 
-runs/$(1)_place.png: $(BUILD)/$(1)/place/place.odb flow/image.tcl
+# Pictures of the placed and routed level
+# make record-pictures copies them into runs/ for a recorded run.
+$(BUILD)/$(1)/place/$(1)_place.png: $(BUILD)/$(1)/place/place.odb flow/image.tcl
 	XTE_IMAGE_DEF=$(BUILD)/$(1)/place/place.def XTE_IMAGE=$$@ XTE_IMAGE_WIDTH=380 $$(picture)
 	@echo "$$@: $$$$(stat -c %s $$@) bytes"
 
-runs/$(1).png: $(BUILD)/$(1)/final/final.odb flow/image.tcl
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/final.odb flow/image.tcl
 	XTE_IMAGE_DEF=$(BUILD)/$(1)/final/final.def XTE_IMAGE=$(BUILD)/$(1)/final/final_full.png XTE_IMAGE_WIDTH=1200 \
 	  XTE_IMAGE_WIRES=1 $$(picture)
 	convert $(BUILD)/$(1)/final/final_full.png -resize 400x400 -colors 64 PNG8:$$@
@@ -141,8 +143,8 @@ $(2)-eco: $(BUILD)/$(1)/eco/eco.odb
 $(2)-final: $(BUILD)/$(1)/final/final.odb
 $(2)-gds: $(BUILD)/$(1)/final/final.gds
 $(2)-views: $(BUILD)/$(1)/views/$(1)_ss.lib
-$(2)-picture: runs/$(1)_place.png runs/$(1).png
-$(2): $(2)-gds $(2)-views runs/$(1).png
+$(2)-picture: $(BUILD)/$(1)/place/$(1)_place.png $(BUILD)/$(1)/final/$(1).png
+$(2): $(2)-gds $(2)-views $(BUILD)/$(1)/final/$(1).png
 $(2)-equiv: $(BUILD)/$(1)/equiv/report.json
 endef
 
@@ -151,6 +153,17 @@ $(eval $(call level_rules,xte_tile,tile))
 # The top places eight tiles and seven SRAMs on an L outline, so its stages
 # have scripts of their own.
 include flow/xte_top/top.mk
+
+# Copy the layout pictures into runs/ for a recorded run
+# The flow draws them under build/ only, because the viewer writes other bytes for the same layout on
+# every run, and a build must leave the checkout clean.
+RECORD_PICTURES = $(BUILD)/xte_tile/place/xte_tile_place.png $(BUILD)/xte_tile/final/xte_tile.png \
+  $(TOP_DIR)/place/xte_top_place.png $(TOP_DIR)/final/xte_top.png
+
+.PHONY: record-pictures
+record-pictures: $(RECORD_PICTURES)
+	cp $^ runs/
+	@echo "record-pictures: copied $(notdir $^) into runs/"
 
 # Continuous integration: the tile through placement, then equivalence
 .PHONY: ci ci-flow ci-early ci-checks
@@ -331,6 +344,36 @@ top-checks: top
 	scripts/check_floorplan.tcl -level top $(TOP_CHECK_ARGS) -settings flow/xte_top/settings.tcl \
 	  -limits signoff/xte_top.limits.toml -pin_sides "snap_* notch_vertical kern_* notch_horizontal * bottom" \
 	  -halo 1 -scan_chains 36 -scan_max_length 1200 -aclk_chain 35 -channel_max 12
+
+# Placed cells of both routed levels by class
+# Each level's report reads the final DEF and the DEF of every earlier stage, which tells apart
+# buffers that share a name. The self-test runs first on a copy of the tile's layout with an
+# unnamed cell added, which the count must refuse.
+CELL_CLASS_SELFTEST := $(BUILD)/cell_classes/selftest
+
+.PHONY: cell-classes cell-classes-selftest
+cell-classes: cell-classes-selftest $(BUILD)/xte_tile/cell_classes.rpt $(TOP_DIR)/cell_classes.rpt
+
+$(BUILD)/xte_tile/cell_classes.rpt: $(BUILD)/xte_tile/final/final.def scripts/cell_classes.tcl scripts/check_lib.tcl
+	scripts/cell_classes.tcl -level xte_tile -stages $(BUILD)/xte_tile -report $@ | tee $(@:.rpt=.log)
+
+$(TOP_DIR)/cell_classes.rpt: $(TOP_DIR)/final/final.def $(TOP_TILE_VIEWS)/xte_tile.lef scripts/cell_classes.tcl \
+    scripts/check_lib.tcl
+	scripts/cell_classes.tcl -level xte_top -stages $(TOP_DIR) -lef $(TOP_TILE_VIEWS)/xte_tile.lef -report $@ \
+	  | tee $(@:.rpt=.log)
+
+cell-classes-selftest: $(BUILD)/xte_tile/final/final.def
+	@echo "== cell classes self-test on a cell that no rule names"
+	@mkdir -p $(CELL_CLASS_SELFTEST)
+	awk '/^COMPONENTS [0-9]+ ;$$/ { print "COMPONENTS " $$2 + 1 " ;"; \
+	  print "    - spare_buffer BUFx2_ASAP7_75t_R + PLACED ( 10800 10800 ) N ;"; next } { print }' $< \
+	  > $(CELL_CLASS_SELFTEST)/final.def
+	if scripts/cell_classes.tcl -level xte_tile -stages $(BUILD)/xte_tile -def $(CELL_CLASS_SELFTEST)/final.def \
+	    -report $(CELL_CLASS_SELFTEST)/cell_classes.rpt > $(CELL_CLASS_SELFTEST)/run.log 2>&1; then \
+	  echo "cell-classes-selftest: FAIL the count passed a cell that no rule names"; exit 1; fi
+	grep -F 'placed cells fit no rule, such as spare_buffer' $(CELL_CLASS_SELFTEST)/run.log
+	test ! -e $(CELL_CLASS_SELFTEST)/cell_classes.rpt
+	@echo "cell-classes-selftest: PASS, the count refused the unnamed cell"
 
 # Sign-off of every level, with the project's own checks first
 # The tile's sign-off runs beside the top's layout (make -j2 signoff), and must pass before the top's,

@@ -63,27 +63,27 @@ Hand-off views
 
 You receive one folder per level, ``xte_tile`` and ``xte_top``, each with a README that lists its files and the checks that produced it.
 
-========================== ======= ======= =========
-File                       Mode    Corner  RC
-========================== ======= ======= =========
+========================================== ======= ======= =========
+File                                       Mode    Corner  RC
+========================================== ======= ======= =========
 LEVEL.gds, .lef, .v
 xte_top.def (outline)
-LEVEL_func_ss.lib          func    SS      maximum
-LEVEL_func_tt.lib          func    TT      nominal
-LEVEL_func_ff.lib          func    FF      minimum
-LEVEL_shift_ss.lib         shift   SS      maximum
-LEVEL_shift_ff.lib         shift   FF      minimum
-LEVEL_max.spef                             maximum
-LEVEL_min.spef                             minimum
-LEVEL_func.sdc             func
-LEVEL_shift.sdc            shift
-========================== ======= ======= =========
+LEVEL_func_ss.lib, LEVEL_func_ss.sdc       func    SS      maximum
+LEVEL_func_tt.lib, LEVEL_func_tt.sdc       func    TT      nominal
+LEVEL_func_ff.lib, LEVEL_func_ff.sdc       func    FF      minimum
+LEVEL_shift_ss.lib, LEVEL_shift_ss.sdc     shift   SS      maximum
+LEVEL_shift_ff.lib, LEVEL_shift_ff.sdc     shift   FF      minimum
+LEVEL_max.spef                                             maximum
+LEVEL_min.spef                                             minimum
+========================================== ======= ======= =========
 
-SS is 0.63 V and 100 C, TT 0.70 V and 25 C and FF 0.77 V and 0 C. Time setup at SS with maximum RC and hold at FF with minimum RC. The kit's extraction rules hold one RC corner, so maximum and minimum RC are the nominal extraction with resistance and capacitance scaled by 1.1 and 0.9, a spread that the project assumes and not a corner of the kit. Each timing model was written with one corner loaded, from the constraints of its mode without driving cells, so no driver is counted into its arcs. The func models hold scan_en (and at xte_top also scan_mode) at 0, and the shift models hold them at 1, so those pins have no arcs. In the xte_top shift models, scan_mode takes rst_n and aresetn past their synchronizers, which adds arcs from the resets to the handshake outputs.
+SS is 0.63 V and 100 C, TT 0.70 V and 25 C and FF 0.77 V and 0 C. Time setup at SS with maximum RC and hold at FF with minimum RC. The kit's extraction rules hold one RC corner, so maximum and minimum RC are the nominal extraction with resistance and capacitance scaled by 1.1 and 0.9, a spread that the project assumes and not a corner of the kit. The TT files were written with the nominal extraction itself, which the hand-off does not include.
 
-The standalone constraints need no environment variable and source no file. They were written by the timer from the project's constraints in each mode, after the clock references were resolved on the routed netlist and the hand-off parasitics. The project's constraints, timed one corner at a time as at sign-off, take at each corner the register nearest that corner's mean clock arrival as the reference of the port budgets, and that register differs between corners. A written file can name one reference pin for each port and clock, so the budgets of each clock count from the register whose early and late clock arrivals come nearest, at every corner of the mode, those of each corner's own reference; the hand-off log gives the register and the largest difference. Each exception keeps its reason as a comment above it. Times are in ps and capacitances in fF, so read a cell library in ps first.
+The timing models and the standalone constraints come in pairs, one per mode and corner. Each was written in a session with only its corner loaded, at the RC corner of its row in the table, and a timing model goes with the constraints of the same name (``LEVEL_shift_ff.lib`` with ``LEVEL_shift_ff.sdc``). Each timing model was written from its constraints without the driving cells, so no driver is counted into its arcs. The func models hold scan_en (and at xte_top also scan_mode) at 0, and the shift models hold them at 1, so those pins have no arcs. In the xte_top shift models, scan_mode takes rst_n and aresetn past their synchronizers, which adds arcs from the resets to the handshake outputs.
 
-The hand-off checks each file, read with the hand-off netlist, Liberty and SPEF at SS with maximum RC and at FF with minimum RC, against the project's constraints on the same files: the worst setup and hold slack of each clock group and the slack at every port and endpoint must agree within 1 ps. The hand-off README of each level holds the result. The xte_top shift-mode file misses it: no clk register's early and late arrivals at SS and FF all lie within 1 ps of those of the register that each corner takes alone, and the clk budgets of that file differ by up to 1.79 ps (runs 10 and 11 in the run records), against a worst shift slack of 2,286 ps at SS. The other three files agree within 1 ps.
+The standalone constraints need no environment variable and source no file. Each was written by the timer from the project's constraints in its mode, after the clock references were resolved on the routed netlist and the parasitics of its corner. The project's constraints take as the reference of the port budgets the register nearest the clock's mean arrival, and that register differs between corners, so each file names the register of its own corner and holds only there. Use the file of the corner that you time. Each exception keeps its reason as a comment above it. Times are in ps and capacitances in fF, so read a cell library in ps first.
+
+The hand-off checks each file at its own corner against the project's constraints, both read with the hand-off netlist and the Liberty and parasitics of that corner (the nominal extraction at TT). The two must take the same reference register, hold the same commands, and agree within 1 ps on the worst setup and hold slack of each clock group and on the slack at every port and endpoint. The hand-off README of each level holds the result.
 
 The block's own flow and sign-off read other views. The top's layout reads the tile's flow views, written in the flow's mode (functional clocks, scan_en free and its multicycle paths left out) at nominal RC, and sign-off extracts its own parasitics, one nominal set for every corner. Use the hand-off views for chip timing.
 

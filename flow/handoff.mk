@@ -13,6 +13,13 @@ HANDOFF_CORNERS_shift := SS FF
 HANDOFF_RC_MAX := 1.1 1.1
 HANDOFF_RC_MIN := 0.9 0.9
 
+# Parasitics of each corner
+# The hand-off ships maximum and minimum RC only, so TT is written and checked with the nominal extraction.
+HANDOFF_RC_SS := max
+HANDOFF_RC_TT := nominal
+HANDOFF_RC_FF := min
+handoff_spef = $(if $(filter nominal,$(HANDOFF_RC_$(2))),$(HANDOFF_WORK),$(HANDOFF_DIR))/$(1)/$(1)_$(HANDOFF_RC_$(2)).spef
+
 # Abstracts and extra files of each level
 # Point HANDOFF_LEF_xte_top at the top's abstract, and list its outline DEF in HANDOFF_EXTRA_xte_top,
 # which is copied as it is.
@@ -31,11 +38,14 @@ HANDOFF_LIBERTY_CHECK_xte_top := --clocks "clk aclk" --resets "rst_n aresetn" --
   --estimate
 
 # Files of a level
-handoff_corners = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(HANDOFF_CORNERS_$(2)))))
+handoff_lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
+handoff_corners = $(call handoff_lower,$(HANDOFF_CORNERS_$(2)))
 handoff_libs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(call handoff_corners,$(1),$(mode)),\
   $(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).lib))
-handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _max.spef _min.spef _func.sdc _shift.sdc) \
-  $(call handoff_libs,$(1)) $(addprefix $(HANDOFF_DIR)/$(1)/,$(notdir $(HANDOFF_EXTRA_$(1))))
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _max.spef _min.spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(call handoff_corners,$(1),$(mode)),\
+    $(addprefix $(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner),.lib .sdc))) \
+  $(addprefix $(HANDOFF_DIR)/$(1)/,$(notdir $(HANDOFF_EXTRA_$(1))))
 
 # Views of the macros of a level in one mode, and the variable that points its sessions at them
 handoff_macro_views = $(foreach macro,$(HANDOFF_MACROS_$(1)),$(HANDOFF_WORK)/$(macro)/$(2)/$(macro).lef \
@@ -46,61 +56,63 @@ handoff_check_libs = $(if $(HANDOFF_MACROS_$(1)),$(HANDOFF_SRAM_LIB) \
 handoff_check_lefs = $(if $(HANDOFF_MACROS_$(1)),$(HANDOFF_SRAM_LEF) \
   $(foreach macro,$(HANDOFF_MACROS_$(1)),$(HANDOFF_DIR)/$(macro)/$(macro).lef))
 
-# Constraints and views of one mode: $(call handoff_mode_rules,LEVEL,MODE)
-# The constraints are written with every corner of the mode loaded and the views with one each.
-define handoff_mode_rules
-$(HANDOFF_WORK)/$(1)/$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)/$(1)_max.spef $(BUILD)/$(1)/final/final.v $(SDC_$(1)) \
+# Constraints, view and check of one mode and corner: $(call handoff_corner_rules,LEVEL,MODE,CORNER)
+# Each file is written in a session with only its corner loaded, so that it names the reference register that the
+# project's constraints take at that corner, and the view of the corner is written from it.
+define handoff_corner_rules
+$(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc: \
+    $(HANDOFF_WORK)/$(1)/$(1)_$(HANDOFF_RC_$(3)).spef $(BUILD)/$(1)/final/final.v $(SDC_$(1)) \
     flow/handoff_sdc.tcl flow/$(1)/settings.tcl $(call handoff_macro_views,$(1),$(2))
-	@echo "== $(1) hand-off constraints, $(2)"
+	@echo "== $(1) hand-off constraints, $(2) $(3)"
 	XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$(BUILD)/$(1)/final/final.v XTE_SDC=$(SDC_$(1)) \
-	  XTE_CORNERS="$(HANDOFF_CORNERS_$(2))" XTE_MODE=$(2) XTE_PARASITICS=$$(@D) $(call handoff_macro_env,$(1),$(2)) \
-	  $$(call handoff_timer,flow/handoff_sdc.tcl,$$(@D)/sdc_$(2).log)
-	$$(call check_constraints,$$(@D)/sdc_$(2).log)
+	  XTE_CORNER=$(3) XTE_MODE=$(2) XTE_PARASITICS=$(HANDOFF_WORK)/$(1) $(call handoff_macro_env,$(1),$(2)) \
+	  $$(call handoff_timer,flow/handoff_sdc.tcl,$$(@D)/sdc_$(3).log)
+	$$(call check_constraints,$$(@D)/sdc_$(3).log)
 
-$(HANDOFF_WORK)/$(1)/$(2)/$(1)_ss.lib: $(HANDOFF_WORK)/$(1)/$(1)_$(2).sdc $(BUILD)/$(1)/final/final.odb \
+$(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(call handoff_lower,$(3)).lib: \
+    $(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc $(BUILD)/$(1)/final/final.odb \
     flow/handoff_views.tcl flow/load.tcl flow/$(1)/settings.tcl $(call handoff_macro_views,$(1),$(2))
-	@echo "== $(1) hand-off views, $(2)"
-	@mkdir -p $$(@D)
-	for corner in $(HANDOFF_CORNERS_$(2)); do \
-	  XTE_LEVEL=$(1) XTE_OUT=$(HANDOFF_WORK)/$(1) XTE_INPUT=$(BUILD)/$(1)/final/final.odb XTE_SDC=$$< \
-	    XTE_CORNER=$$$$corner XTE_MODE=$(2) XTE_PARASITICS=$(HANDOFF_WORK)/$(1) $(call handoff_macro_env,$(1),$(2)) \
-	    $$(call layout,flow/handoff_views.tcl,$$(@D)/views_$$$$corner.log); \
-	done
-	$$(call check_constraints,$$(foreach corner,$(HANDOFF_CORNERS_$(2)),$$(@D)/views_$$(corner).log))
+	@echo "== $(1) hand-off view, $(2) $(3)"
+	XTE_LEVEL=$(1) XTE_OUT=$(HANDOFF_WORK)/$(1) XTE_INPUT=$(BUILD)/$(1)/final/final.odb XTE_SDC=$$< \
+	  XTE_CORNER=$(3) XTE_MODE=$(2) XTE_PARASITICS=$(HANDOFF_WORK)/$(1) $(call handoff_macro_env,$(1),$(2)) \
+	  $$(call layout,flow/handoff_views.tcl,$$(@D)/views_$(3).log)
+	$$(call check_constraints,$$(@D)/views_$(3).log)
 
-$(foreach corner,$(filter-out ss,$(call handoff_corners,$(1),$(2))),$(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(corner).lib): \
-    $(HANDOFF_WORK)/$(1)/$(2)/$(1)_ss.lib
-	test -s $$@
-
-$(HANDOFF_WORK)/$(1)/$(2)/$(1).lef: $(HANDOFF_LEF_$(1))
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc: \
+    $(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)/$(1)_$(2).sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(foreach corner,$(call handoff_corners,$(1),$(2)),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(corner).lib): \
-    $(HANDOFF_DIR)/$(1)/$(1)_$(2)_%.lib: $(HANDOFF_WORK)/$(1)/$(2)/$(1)_%.lib
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).lib: $(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(call handoff_lower,$(3)).lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # Check that the standalone constraints time as the source constraints do
 # A verdict of FAIL keeps the summary, so that the rest of the hand-off and its README are built, and
 # make handoff fails at the end on it. A check that stops before its verdict fails here.
-$(HANDOFF_WORK)/$(1)/checks/sdc_$(2)/summary.txt: $(addprefix $(HANDOFF_DIR)/$(1)/$(1),_$(2).sdc .v _max.spef _min.spef) \
+$(HANDOFF_WORK)/$(1)/checks/sdc_$(2)_$(call handoff_lower,$(3))/summary.txt: \
+    $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc $(HANDOFF_DIR)/$(1)/$(1).v $(call handoff_spef,$(1),$(3)) \
     $(if $(HANDOFF_MACROS_$(1)),$(call handoff_libs,$(HANDOFF_MACROS_$(1))) $(call handoff_check_lefs,$(1))) \
     $(SDC_$(1)) scripts/check_sdc.tcl
-	@echo "== $(1) check of the standalone constraints, $(2)"
+	@echo "== $(1) check of the standalone constraints, $(2) $(3)"
 	@mkdir -p $$(@D)
 	rm -f $$@
-	tclsh scripts/check_sdc.tcl -level $(1) -mode $(2) -sdc $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
-	  -netlist $(HANDOFF_DIR)/$(1)/$(1).v -spef_max $(HANDOFF_DIR)/$(1)/$(1)_max.spef \
-	  -spef_min $(HANDOFF_DIR)/$(1)/$(1)_min.spef -macro_lefs "$(call handoff_check_lefs,$(1))" \
+	tclsh scripts/check_sdc.tcl -level $(1) -mode $(2) -corner $(3) \
+	  -sdc $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc -netlist $(HANDOFF_DIR)/$(1)/$(1).v \
+	  -spef $(call handoff_spef,$(1),$(3)) -macro_lefs "$(call handoff_check_lefs,$(1))" \
 	  -macro_libs "$(call handoff_check_libs,$(1),$(2))" \
 	  -threads $(THREADS) -out $$(@D) > $$(@D).log 2>&1 || true
 	cat $$(@D).log
 	grep -q -E '^check_sdc: (PASS|FAIL) \(' $$@
+endef
+
+# Files of one mode: $(call handoff_mode_rules,LEVEL,MODE)
+define handoff_mode_rules
+$(foreach corner,$(HANDOFF_CORNERS_$(2)),$(eval $(call handoff_corner_rules,$(1),$(2),$(corner))))
+
+$(HANDOFF_WORK)/$(1)/$(2)/$(1).lef: $(HANDOFF_LEF_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
 endef
 
 # Parasitics, copies and checks of one level: $(call handoff_level_rules,LEVEL)
@@ -156,8 +168,10 @@ $(HANDOFF_WORK)/$(1)/checks/spef.log: $(addprefix $(HANDOFF_DIR)/$(1)/$(1),_max.
 	  --macro-libs "$(call handoff_check_libs,$(1),func)" 2>&1 | tee $$@.partial
 	mv $$@.partial $$@
 
+HANDOFF_SDC_CHECKS_$(1) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(call handoff_corners,$(1),$(mode)),\
+  $(HANDOFF_WORK)/$(1)/checks/sdc_$(mode)_$(corner)/summary.txt))
 HANDOFF_CHECKS_$(1) := $(HANDOFF_WORK)/$(1)/checks/liberty.log $(HANDOFF_WORK)/$(1)/checks/spef.log \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/checks/sdc_$(mode)/summary.txt)
+  $$(HANDOFF_SDC_CHECKS_$(1))
 
 # Describe the level
 $(HANDOFF_DIR)/$(1)/README: $(call handoff_files,$(1)) $$(HANDOFF_CHECKS_$(1)) flow/handoff.mk
@@ -183,20 +197,23 @@ $(1) hand-off
 
 $(HANDOFF_TITLE_$(1))
 This folder holds its routed layout (GDS), LEF abstract, routed netlist, timing models by mode
-and corner, parasitics at maximum and minimum RC, and standalone constraints of the functional
-(func) and scan shift (shift) modes.
+and corner, parasitics at maximum and minimum RC, and standalone constraints by mode and corner,
+for the functional (func) and scan shift (shift) modes.
 
 SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and FF 0.77 V and 0 C. Time SS with maximum RC and
 FF with minimum RC. The extraction rules of the kit hold one corner, so maximum and minimum RC
 are the nominal extraction with resistance and capacitance scaled by $(word 1,$(HANDOFF_RC_MAX)) and $(word 1,$(HANDOFF_RC_MIN)).
-Each timing model was written with one corner loaded, from the constraints of its mode without
-the driving cells, and with the RC corner given in the table below.
+The TT files were written with the nominal extraction, which this folder does not hold.
+
+The timing models and the constraints come in pairs, one per mode and corner, each written in a
+session with only that corner loaded and with the RC corner given in the table below. A timing
+model goes with the constraints of the same name (for example $(1)_func_ss.lib with
+$(1)_func_ss.sdc), from which it was written without the driving cells.
 
 The constraints need no environment variable and source no file. The port budgets of each clock
-count from the clock pin of one named register, the one whose early and late clock arrivals come
-nearest, at every corner of the mode, those of the register nearest that corner's mean arrival,
-which the project's constraints take at each corner alone. Times are in ps and capacitances in
-fF. Read the constraints after the parasitics.
+count from the clock pin of the register nearest the clock's mean arrival at the file's corner,
+which is the register that the project's constraints take there, so use each file at its own
+corner only. Times are in ps and capacitances in fF. Read the constraints after the parasitics.
 $(HANDOFF_NOTE_$(1))
 endef
 
@@ -204,9 +221,9 @@ handoff_readme_table = \
   echo; printf '%-26s %-6s %-7s %s\n' File Mode Corner RC; \
   for file in $(notdir $(call handoff_files,$(1))); do \
     case $$file in \
-      *_ss.lib) corner=SS; rc=maximum;; \
-      *_tt.lib) corner=TT; rc=nominal;; \
-      *_ff.lib) corner=FF; rc=minimum;; \
+      *_ss.lib|*_ss.sdc) corner=SS; rc=maximum;; \
+      *_tt.lib|*_tt.sdc) corner=TT; rc=nominal;; \
+      *_ff.lib|*_ff.sdc) corner=FF; rc=minimum;; \
       *_max.spef) corner=-; rc=maximum;; \
       *_min.spef) corner=-; rc=minimum;; \
       *) corner=-; rc=-;; \
@@ -215,7 +232,7 @@ handoff_readme_table = \
     printf '%-26s %-6s %-7s %s\n' $$file "$${mode:--}" $$corner $$rc; \
   done; \
   printf '\n%s\n\n' 'Checks of this hand-off'; \
-  for mode in $(HANDOFF_MODES); do cat $(HANDOFF_WORK)/$(1)/checks/sdc_$$mode/summary.txt; echo; done; \
+  for summary in $(HANDOFF_SDC_CHECKS_$(1)); do cat $$summary; echo; done; \
   grep -h -E '^check_(liberty|spef): (PASS|FAIL)' $(HANDOFF_WORK)/$(1)/checks/liberty.log \
     $(HANDOFF_WORK)/$(1)/checks/spef.log
 

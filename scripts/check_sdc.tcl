@@ -83,8 +83,8 @@ if {[info commands link_design] ne ""} {
 }
 
 # Parse options
-set options [dict create level "" mode "" sdc "" netlist "" spef_max "" spef_min "" macro_lefs "" macro_libs "" \
-  out "" tolerance 1.0 corners "SS FF" threads 4]
+set options [dict create level "" mode "" corner "" sdc "" netlist "" spef "" macro_lefs "" macro_libs "" out "" \
+  tolerance 1.0 threads 4]
 set arguments $argv
 while {[llength $arguments]} {
   set key [string range [lindex $arguments 0] 1 end]
@@ -95,13 +95,13 @@ while {[llength $arguments]} {
   set arguments [lrange $arguments 2 end]
 }
 dict with options {}
-foreach key {level mode sdc netlist spef_max spef_min out} {
+foreach key {level mode corner sdc netlist spef out} {
   if {[set $key] eq ""} {
     fail "give -$key"
   }
 }
 set source_sdc constraints/$level.sdc
-foreach path [list $sdc $source_sdc $netlist $spef_max $spef_min] {
+foreach path [list $sdc $source_sdc $netlist $spef] {
   if {![file readable $path]} {
     fail "cannot read $path"
   }
@@ -146,22 +146,22 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Run one session: source or standalone constraints at one corner
-proc run_session {kind corner} {
-  global level mode sdc source_sdc netlist spef_max spef_min macro_lefs macro_libs out threads
-  set folder $out/${kind}_$corner
+# Run one session: source or standalone constraints
+proc run_session {kind} {
+  global level mode corner sdc source_sdc netlist spef macro_lefs macro_libs out threads
+  set folder $out/$kind
   file delete -force $folder
   file mkdir $folder
   set libraries [string map [list %corner% [string tolower $corner]] $macro_libs]
   array set ::env [list \
     XTE_CHECK_LEVEL $level XTE_CHECK_CORNER $corner XTE_CHECK_NETLIST $netlist \
-    XTE_CHECK_SPEF [expr {$corner eq "FF" ? $spef_min : $spef_max}] \
+    XTE_CHECK_SPEF $spef \
     XTE_CHECK_SDC [expr {$kind eq "source" ? $source_sdc : $sdc}] \
     XTE_CHECK_MODE [expr {$kind eq "source" ? $mode : ""}] \
     XTE_CHECK_MACRO_LEFS $macro_lefs XTE_CHECK_MACRO_LIBS $libraries XTE_CHECK_OUT $folder]
   progress "timing $level $mode at $corner with the $kind constraints"
   if {[catch {exec openroad -no_init -no_splash -threads $threads -exit [info script] > $folder/session.log 2>@1}]} {
-    fail "the $kind session at $corner stopped, see $folder/session.log"
+    fail "the $kind session stopped, see $folder/session.log"
   }
 
   # Stop on any warning but those of filler and tap cells, which have no timing
@@ -169,7 +169,7 @@ proc run_session {kind corner} {
   while {[gets $channel line] >= 0} {
     if {[regexp -nocase {error|warning} $line]
         && ![regexp {ORD-2011\] LEF master (FILLER|TAPCELL|DECAP)\S* has no liberty cell} $line]} {
-      fail "the $kind session at $corner reported: $line"
+      fail "the $kind session reported: $line"
     }
   }
   close $channel
@@ -236,10 +236,24 @@ proc held_constraints {folder} {
   return $commands
 }
 
-proc compare_constraints {corner} {
-  global out
-  set source [held_constraints $out/source_$corner]
-  set standalone [held_constraints $out/standalone_$corner]
+# Read the reference register of each clock's port budgets in a session
+proc held_references {folder} {
+  set channel [open $folder/effective.sdc]
+  set references {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+        $line -> clock_name pin_name]} {
+      dict set references $clock_name $pin_name 1
+    }
+  }
+  close $channel
+  return [dict map {clock_name pins} $references { lsort [dict keys $pins] }]
+}
+
+proc compare_constraints {} {
+  global out corner
+  set source [held_constraints $out/source]
+  set standalone [held_constraints $out/standalone]
   set differing 0
   foreach {these those label} [list $source $standalone "only with the source constraints" \
       $standalone $source "only with the standalone constraints"] {
@@ -256,88 +270,112 @@ proc compare_constraints {corner} {
   return $differing
 }
 
-# Compare the two sessions at each corner
+# Compare the reference registers
+# The standalone file must name the register that the source constraints take at this corner.
+proc compare_references {} {
+  global out corner reference_lines
+  set source [held_references $out/source]
+  set standalone [held_references $out/standalone]
+  set differing 0
+  foreach clock_name [lsort -unique [concat [dict keys $source] [dict keys $standalone]]] {
+    set before [expr {[dict exists $source $clock_name] ? [join [dict get $source $clock_name] ", "] : "none"}]
+    set after [expr {[dict exists $standalone $clock_name] ? [join [dict get $standalone $clock_name] ", "] : "none"}]
+    if {$before ne $after} {
+      incr differing
+      set line "$corner: $clock_name budgets count from $before with the source constraints, from $after standalone"
+      puts "check_sdc: FAIL: $line"
+    } else {
+      set line "$corner: $clock_name budgets count from $before in both sessions"
+      progress $line
+    }
+    lappend reference_lines $line
+  }
+  return $differing
+}
+
+# Time both sessions and compare them
 file mkdir $out
 set failures 0
 set rows {}
 set pin_lines {}
+set reference_lines {}
 set check_names {max setup min hold}
-foreach corner $corners {
-  set source [run_session source $corner]
-  set standalone [run_session standalone $corner]
-  if {[compare_constraints $corner]} {
-    incr failures
-  }
+set source [run_session source]
+set standalone [run_session standalone]
+if {[compare_constraints]} {
+  incr failures
+}
+if {[compare_references]} {
+  incr failures
+}
 
-  foreach check {max min} {
-    set check_name [dict get $check_names $check]
-    set groups [lsort -unique [concat [dict keys [dict get $source group $check]] \
-      [dict keys [dict get $standalone group $check]]]]
-    foreach group $groups {
-      set before [slack_value $source group $check $group]
-      set after [slack_value $standalone group $check $group]
-      set change [difference $before $after]
-      set verdict ok
-      if {$change eq "mismatch" || ($change ne "" && abs($change) > $tolerance)} {
-        set verdict FAIL
-        incr failures
-      }
-      lappend rows [list $corner $check_name $group [show $before] [show $after] \
-        [show $change +] $verdict]
-    }
-
-    # Compare every port and endpoint
-    set pins [lsort -unique [concat [dict keys [dict get $source pin $check]] [dict keys [dict get $standalone pin $check]]]]
-    set largest 0.0
-    set largest_pin ""
-    set differing 0
-    foreach pin $pins {
-      set before [slack_value $source pin $check $pin]
-      set after [slack_value $standalone pin $check $pin]
-      set change [difference $before $after]
-      if {$change eq ""} {
-        continue
-      }
-      if {$change ne "mismatch" && abs($change) > $largest} {
-        set largest [expr {abs($change)}]
-        set largest_pin " at $pin"
-      }
-      if {$change eq "mismatch" || abs($change) > $tolerance} {
-        incr differing
-        if {$differing <= 5} {
-          puts "check_sdc: FAIL: $corner $check_name at $pin: [show $before] with the source constraints,\
-            [show $after] standalone"
-        }
-      }
-    }
-    if {$differing} {
+foreach check {max min} {
+  set check_name [dict get $check_names $check]
+  set groups [lsort -unique [concat [dict keys [dict get $source group $check]] \
+    [dict keys [dict get $standalone group $check]]]]
+  foreach group $groups {
+    set before [slack_value $source group $check $group]
+    set after [slack_value $standalone group $check $group]
+    set change [difference $before $after]
+    set verdict ok
+    if {$change eq "mismatch" || ($change ne "" && abs($change) > $tolerance)} {
+      set verdict FAIL
       incr failures
     }
-    set line [format "%s %s: %d ports and endpoints compared, %d differ by more than %.1f ps, largest difference %.2f ps%s" \
-      $corner $check_name [llength $pins] $differing $tolerance $largest $largest_pin]
-    lappend pin_lines $line
-    progress $line
+    lappend rows [list $check_name $group [show $before] [show $after] [show $change +] $verdict]
   }
+
+  # Compare every port and endpoint
+  set pins [lsort -unique [concat [dict keys [dict get $source pin $check]] [dict keys [dict get $standalone pin $check]]]]
+  set largest 0.0
+  set largest_pin ""
+  set differing 0
+  foreach pin $pins {
+    set before [slack_value $source pin $check $pin]
+    set after [slack_value $standalone pin $check $pin]
+    set change [difference $before $after]
+    if {$change eq ""} {
+      continue
+    }
+    if {$change ne "mismatch" && abs($change) > $largest} {
+      set largest [expr {abs($change)}]
+      set largest_pin " at $pin"
+    }
+    if {$change eq "mismatch" || abs($change) > $tolerance} {
+      incr differing
+      if {$differing <= 5} {
+        puts "check_sdc: FAIL: $corner $check_name at $pin: [show $before] with the source constraints,\
+          [show $after] standalone, change [show $change +]"
+      }
+    }
+  }
+  if {$differing} {
+    incr failures
+  }
+  set line [format "%s %s: %d ports and endpoints compared, %d differ by more than %.1f ps, largest difference %.2f ps%s" \
+    $corner $check_name [llength $pins] $differing $tolerance $largest $largest_pin]
+  lappend pin_lines $line
+  progress $line
 }
 
 # Print the table
 set channel [open $out/summary.txt w]
-set format "%-6s %-6s %-10s %10s %10s %9s  %s"
+set format "%-6s %-10s %10s %10s %9s  %s"
 foreach target [list stdout $channel] {
-  puts $target "Standalone constraints of $level, mode $mode: [file tail $sdc]"
-  puts $target [format $format corner check group source standalone change verdict]
+  puts $target "Standalone constraints of $level, mode $mode, corner $corner: [file tail $sdc]"
+  puts $target [format $format check group source standalone change verdict]
   foreach row $rows {
     puts $target [format $format {*}$row]
   }
-  puts $target "Worst slack per group in ps, from the hand-off netlist, Liberty and SPEF (max RC at SS, min RC at FF)."
+  puts $target "Worst slack per group in ps, from the hand-off netlist, the $corner Liberty and [file tail $spef]."
 }
-foreach line $pin_lines {
+foreach line [concat $reference_lines $pin_lines] {
   puts $channel $line
 }
 if {$failures} {
-  set verdict "check_sdc: FAIL ($level $mode, $failures comparisons failed)"
+  set verdict "check_sdc: FAIL ($level $mode $corner, $failures comparisons failed)"
 } else {
-  set verdict "check_sdc: PASS ($level $mode, every group and pin within $tolerance ps)"
+  set verdict "check_sdc: PASS ($level $mode $corner, every group and pin within $tolerance ps)"
 }
 puts $channel $verdict
 close $channel

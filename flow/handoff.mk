@@ -256,3 +256,27 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/README)
 	    echo "handoff: FAIL $$(grep -h -E '^check_[a-z]+: FAIL \(' $$summary)"; bad=1; fi; \
 	done; \
 	exit $$bad
+
+# Self-test of the constraints check
+# Move one input budget of a hand-off file by 2 ps, and expect the check to fail on exactly that port.
+HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
+HANDOFF_SELFTEST_SDC := $(HANDOFF_DIR)/xte_tile/xte_tile_func_ss.sdc
+HANDOFF_SELFTEST_PORT := cfg_scale[0]
+.PHONY: handoff-sdc-selftest
+handoff-sdc-selftest: $(HANDOFF_SELFTEST_SDC) $(HANDOFF_DIR)/xte_tile/xte_tile.v $(call handoff_spef,xte_tile,SS) \
+    $(SDC_xte_tile) scripts/check_sdc.tcl
+	@echo "== check of the standalone constraints on an input budget moved by 2 ps"
+	@mkdir -p $(HANDOFF_SELFTEST)
+	awk -v port='$(HANDOFF_SELFTEST_PORT)' '$$1 == "set_input_delay" && / -max / && index($$0, "[get_ports {" port "}]") \
+	  { $$2 = sprintf("%.4f", $$2 + 2); moved++ } { print } END { exit moved != 1 }' \
+	  $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_SELFTEST)/moved.sdc
+	diff $(HANDOFF_SELFTEST_SDC) $(HANDOFF_SELFTEST)/moved.sdc || test $$? -eq 1
+	if tclsh scripts/check_sdc.tcl -level xte_tile -mode func -corner SS -sdc $(HANDOFF_SELFTEST)/moved.sdc \
+	    -netlist $(HANDOFF_DIR)/xte_tile/xte_tile.v -spef $(call handoff_spef,xte_tile,SS) -threads $(THREADS) \
+	    -out $(HANDOFF_SELFTEST)/check > $(HANDOFF_SELFTEST)/check.log 2>&1; then \
+	  cat $(HANDOFF_SELFTEST)/check.log; echo "handoff-sdc-selftest: FAIL the check passed a moved budget"; exit 1; fi
+	cat $(HANDOFF_SELFTEST)/check.log
+	grep -q -E '^check_sdc: FAIL \(xte_tile func SS, ' $(HANDOFF_SELFTEST)/check.log
+	grep -F 'check_sdc: FAIL: SS setup at $(HANDOFF_SELFTEST_PORT):' $(HANDOFF_SELFTEST)/check.log | \
+	  grep -q -E 'change -2\.00$$'
+	@echo "handoff-sdc-selftest: PASS, the check failed on the 2 ps at $(HANDOFF_SELFTEST_PORT)"

@@ -74,10 +74,11 @@ LEVEL_func_ff.lib, LEVEL_func_ff.sdc       func    FF      minimum
 LEVEL_shift_ss.lib, LEVEL_shift_ss.sdc     shift   SS      maximum
 LEVEL_shift_ff.lib, LEVEL_shift_ff.sdc     shift   FF      minimum
 LEVEL_max.spef                                             maximum
+LEVEL_nominal.spef                                         nominal
 LEVEL_min.spef                                             minimum
 ========================================== ======= ======= =========
 
-SS is 0.63 V and 100 C, TT 0.70 V and 25 C and FF 0.77 V and 0 C. Time setup at SS with maximum RC and hold at FF with minimum RC. The kit's extraction rules hold one RC corner, so maximum and minimum RC are the nominal extraction with resistance and capacitance scaled by 1.1 and 0.9, a spread that the project assumes and not a corner of the kit. The TT files were written with the nominal extraction itself, which the hand-off does not include.
+SS is 0.63 V and 100 C, TT 0.70 V and 25 C and FF 0.77 V and 0 C. Time setup at SS with maximum RC and hold at FF with minimum RC. The kit's extraction rules hold one RC corner, so maximum and minimum RC are the nominal extraction with resistance and capacitance scaled by 1.1 and 0.9, a spread that the project assumes and not a corner of the kit. The TT files were written with the nominal extraction itself, which the hand-off includes as ``LEVEL_nominal.spef``.
 
 The timing models and the standalone constraints come in pairs, one per mode and corner. Each was written in a session with only its corner loaded, at the RC corner of its row in the table, and a timing model goes with the constraints of the same name (``LEVEL_shift_ff.lib`` with ``LEVEL_shift_ff.sdc``). Each timing model was written from its constraints without the driving cells, so no driver is counted into its arcs. The func models hold scan_en (and at xte_top also scan_mode) at 0, and the shift models hold them at 1, so those pins have no arcs. In the xte_top shift models, scan_mode takes rst_n and aresetn past their synchronizers, which adds arcs from the resets to the handshake outputs.
 
@@ -85,6 +86,6 @@ The standalone constraints need no environment variable and source no file. Each
 
 The hand-off checks each file at its own corner against the project's constraints, both read with the hand-off netlist and the Liberty and parasitics of that corner (the nominal extraction at TT). The two must take the same reference register, hold the same commands, and agree within 1 ps on the worst setup and hold slack of each clock group and on the slack at every port and endpoint. The hand-off README of each level holds the result.
 
-The block's own flow and sign-off read other views. The top's layout reads the tile's flow views, written in the flow's mode (functional clocks, scan_en free and its multicycle paths left out) at nominal RC, and sign-off extracts its own parasitics, one nominal set for every corner. Use the hand-off views for chip timing.
+The block's own flow and sign-off read other views. The top's layout reads the tile's flow views, written in the flow's mode (functional clocks, scan_en free and its multicycle paths left out) at nominal RC, and sign-off extracts its own parasitics, one nominal set for every corner, with the same extractor and rules as the hand-off's nominal set. Use the hand-off views for chip timing.
 
 The SRAMs have a typical Liberty view only, which the constraints derate by 10%. Every figure that rests on it is an estimate, and each xte_top Liberty view says so in its header. The SRAM cells in the top GDS are empty, because the kit ships no layout for fakeram_256x64, so a chip-level DRC and LVS treat them as black boxes.

@@ -14,11 +14,11 @@ HANDOFF_RC_MAX := $(shell sed -n 's/^set rc_max {\(.*\)}/\1/p' flow/rc_corners.t
 HANDOFF_RC_MIN := $(shell sed -n 's/^set rc_min {\(.*\)}/\1/p' flow/rc_corners.tcl)
 
 # Parasitics of each corner
-# The hand-off ships maximum and minimum RC only, so TT is written and checked with the nominal extraction.
+# TT is written and checked with the nominal extraction, which the hand-off ships beside the RC corners.
 HANDOFF_RC_SS := max
 HANDOFF_RC_TT := nominal
 HANDOFF_RC_FF := min
-handoff_spef = $(if $(filter nominal,$(HANDOFF_RC_$(2))),$(HANDOFF_WORK),$(HANDOFF_DIR))/$(1)/$(1)_$(HANDOFF_RC_$(2)).spef
+handoff_spef = $(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_RC_$(2)).spef
 
 # Abstracts and extra files of each level
 # Point HANDOFF_LEF_xte_top at the top's abstract, and list its outline DEF in HANDOFF_EXTRA_xte_top,
@@ -42,7 +42,7 @@ handoff_lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
 handoff_corners = $(call handoff_lower,$(HANDOFF_CORNERS_$(2)))
 handoff_libs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(call handoff_corners,$(1),$(mode)),\
   $(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).lib))
-handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _max.spef _min.spef) \
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _max.spef _nominal.spef _min.spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(call handoff_corners,$(1),$(mode)),\
     $(addprefix $(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner),.lib .sdc))) \
   $(addprefix $(HANDOFF_DIR)/$(1)/,$(notdir $(HANDOFF_EXTRA_$(1))))
@@ -143,7 +143,8 @@ $(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_LEF_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_max.spef $(HANDOFF_DIR)/$(1)/$(1)_min.spef: $(HANDOFF_DIR)/$(1)/$(1)_%.spef: \
+$(HANDOFF_DIR)/$(1)/$(1)_max.spef $(HANDOFF_DIR)/$(1)/$(1)_nominal.spef $(HANDOFF_DIR)/$(1)/$(1)_min.spef: \
+    $(HANDOFF_DIR)/$(1)/$(1)_%.spef: \
     $(HANDOFF_WORK)/$(1)/$(1)_%.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -204,7 +205,7 @@ for the functional (func) and scan shift (shift) modes.
 SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and FF 0.77 V and 0 C. Time SS with maximum RC and
 FF with minimum RC. The extraction rules of the kit hold one corner, so maximum and minimum RC
 are the nominal extraction with resistance and capacitance scaled by $(word 1,$(HANDOFF_RC_MAX)) and $(word 1,$(HANDOFF_RC_MIN)).
-The TT files were written with the nominal extraction, which this folder does not hold.
+The TT files were written with the nominal extraction, which this folder holds too.
 
 The timing models and the constraints come in pairs, one per mode and corner, each written in a
 session with only that corner loaded and with the RC corner given in the table below. A timing
@@ -227,6 +228,7 @@ handoff_readme_table = \
       *_ff.lib|*_ff.sdc) corner=FF; rc=minimum;; \
       *_max.spef) corner=-; rc=maximum;; \
       *_min.spef) corner=-; rc=minimum;; \
+      *_nominal.spef) corner=-; rc=nominal;; \
       *) corner=-; rc=-;; \
     esac; \
     mode=$$(echo $$file | sed -n 's/^$(1)_\(func\|shift\).*/\1/p'); \

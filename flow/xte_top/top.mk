@@ -55,17 +55,7 @@ $(eval $(call top_stage,final,flow/final.tcl $(TIMING_SCRIPTS),$(TOP_DIR)/eco/ec
 $(TOP_DIR)/final/final.v: $(TOP_DIR)/final/final.odb
 	test -s $@
 
-# Routed timing in the flow, func and shift modes
-TOP_TIMING_SCRIPTS = flow/xte_top/timing.tcl $(TIMING_SCRIPTS) flow/xte_top/modes.tcl
-$(TOP_DIR)/timing/inputs.md5: $(TOP_DIR)/final/final.odb $(TOP_TILE_CORNER_FILES) FORCE
-	$(call stamp,$(TOP_DIR)/final/final.odb $(TOP_TIMING_SCRIPTS) $(TOP_TILE_CORNER_FILES) flow/load.tcl \
-	  flow/xte_top/settings.tcl $(SDC_xte_top))
-
-$(TOP_DIR)/timing/timing.spef: $(TOP_DIR)/timing/inputs.md5
-	@echo "== xte_top timing"
-	XTE_LEVEL=xte_top XTE_OUT=$(@D) XTE_INPUT=$(TOP_DIR)/final/final.odb XTE_SDC=$(SDC_xte_top) \
-	  XTE_CORNERS="$(TIMING_CORNERS)" $(call layout,flow/xte_top/timing.tcl,$(@D)/timing.log)
-	$(call check_constraints,$(@D)/timing.log)
+$(eval $(call timing_rules,xte_top,top,$(TOP_TILE_CORNER_FILES)))
 
 # GDS of the top with the tile's layout
 # The platform has no layout for the SRAM, so its cell stays empty, as sign-off expects of a
@@ -95,7 +85,7 @@ $(TOP_DIR)/final/xte_top.png: $(TOP_DIR)/final/final.odb flow/image.tcl
 	convert $(TOP_DIR)/final/final_full.png -resize 500x500 -colors 64 PNG8:$@
 	@echo "$@: $$(stat -c %s $@) bytes"
 
-.PHONY: top-synth top-floorplan top-scan top-place top-cts top-route top-eco top-final top-timing top-gds top-picture top
+.PHONY: top-synth top-floorplan top-scan top-place top-cts top-route top-eco top-final top-gds top-picture top
 top-synth: $(TOP_DIR)/synth/synth.v
 top-floorplan: $(TOP_DIR)/floorplan/floorplan.odb
 top-scan: $(TOP_DIR)/scan/scan.odb
@@ -104,10 +94,9 @@ top-cts: $(TOP_DIR)/cts/cts.odb
 top-route: $(TOP_DIR)/route/route.odb
 top-eco: $(TOP_DIR)/eco/eco.odb
 top-final: $(TOP_DIR)/final/final.odb
-top-timing: $(TOP_DIR)/timing/timing.spef
 top-gds: $(TOP_DIR)/final/final.gds
 top-picture: $(TOP_DIR)/place/xte_top_place.png $(TOP_DIR)/final/xte_top.png
-top: top-gds top-timing $(TOP_DIR)/final/xte_top.png
+top: top-gds $(TOP_DIR)/timing/summary.txt $(TOP_DIR)/final/xte_top.png
 
 # Views of the routed top, one session a corner
 # The stamp takes every corner of the tile's Liberty, because each session reads the tile at its own corner.

@@ -311,6 +311,66 @@ xcheck-selftest: $(CELL_MODELS) $(SCAN_NETLIST_xte_tile) $(SCAN_NETLIST_xte_top)
 	grep -E '^xcheck: snap_ready +known' $(XCHECK_SELFTEST)/run.log
 	@echo "xcheck-selftest: PASS, the cut AXI reset left the AXI outputs unknown and the core outputs known"
 
+# ECO stage self-test on a copy of the routed tile
+# The copy's constraints cut the period by 100 ps and let the feed inputs change 30 ps before the clock
+# edge, so the stage must repair hold, gain on setup and still stop on setup. The self-test reads the
+# routed tile that the layout left and rebuilds nothing, so run make tile-route first. It fails where the
+# stage writes anything outside its own folder.
+ECO_SELFTEST := $(BUILD)/xte_tile/eco_selftest
+ECO_SELFTEST_PERIOD := 788.9
+ECO_SELFTEST_FEED_MIN_DELAY := -30
+
+# Fail where anything but the self-test's own folder was written since its start: $(call written_outside,NAME,DIR)
+written_outside = written=$$(find -L . -path ./.git -prune -o -path ./$(2) -prune -o -newer $(2)/start -print); \
+  if [ -n "$$written" ]; then echo "$(1): FAIL written outside $(2):"; echo "$$written"; exit 1; fi
+
+.PHONY: eco-selftest
+eco-selftest:
+	@echo "== ECO stage self-test on a tightened tile"
+	@test -s $(BUILD)/xte_tile/route/route.odb || { echo "eco-selftest: FAIL no routed tile, run make tile-route"; exit 1; }
+	rm -rf $(ECO_SELFTEST) && mkdir -p $(ECO_SELFTEST)
+	touch $(ECO_SELFTEST)/start
+	cp $(BUILD)/xte_tile/route/route.odb $(ECO_SELFTEST)/route.odb
+	python3 tests/eco/tighten_sdc.py $(SDC_xte_tile) $(ECO_SELFTEST)/xte_tile.sdc --period $(ECO_SELFTEST_PERIOD) \
+	  --feed-min-delay $(ECO_SELFTEST_FEED_MIN_DELAY)
+	status=0; \
+	XTE_LEVEL=xte_tile XTE_OUT=$(ECO_SELFTEST) XTE_INPUT=$(ECO_SELFTEST)/route.odb XTE_SDC=$(ECO_SELFTEST)/xte_tile.sdc \
+	  XTE_CORNERS="$(TIMING_CORNERS)" $(call layout,flow/eco.tcl,$(ECO_SELFTEST)/eco.log) > /dev/null || status=$$?; \
+	echo "eco-selftest: the stage exited with $$status"; \
+	grep -E '^(eco|Error): ' $(ECO_SELFTEST)/eco.log; \
+	python3 tests/eco/check_eco.py --log $(ECO_SELFTEST)/eco.log --report $(ECO_SELFTEST)/reports/eco.rpt \
+	  --status $$status --left setup
+	$(call check_constraints,$(ECO_SELFTEST)/eco.log)
+	$(call written_outside,eco-selftest,$(ECO_SELFTEST))
+	@echo "eco-selftest: PASS, the stage repaired hold, gained on setup and stopped on the setup it could not close"
+
+# Register moved across the die's right edge, where three of its pins have no access point
+# The self-test passes only if the stage routes their nets again before it stops.
+ECO_ACCESS_SELFTEST := $(BUILD)/xte_tile/eco_access_selftest
+ECO_ACCESS_CELL := hold_mark$$*
+ECO_ACCESS_X := 78.3
+
+.PHONY: eco-access-selftest
+eco-access-selftest:
+	@echo "== ECO stage self-test on pins without access"
+	@test -s $(BUILD)/xte_tile/route/route.odb || { echo "eco-access-selftest: FAIL no routed tile, run make tile-route"; exit 1; }
+	rm -rf $(ECO_ACCESS_SELFTEST) && mkdir -p $(ECO_ACCESS_SELFTEST)
+	touch $(ECO_ACCESS_SELFTEST)/start
+	XTE_LEVEL=xte_tile XTE_OUT=$(ECO_ACCESS_SELFTEST) XTE_INPUT=$(BUILD)/xte_tile/route/route.odb XTE_SDC=$(SDC_xte_tile) \
+	  XTE_MOVE_CELL='$(ECO_ACCESS_CELL)' XTE_MOVE_X=$(ECO_ACCESS_X) \
+	  $(call layout,tests/eco/move_cell.tcl,$(ECO_ACCESS_SELFTEST)/move.log) > /dev/null
+	grep '^move_cell: ' $(ECO_ACCESS_SELFTEST)/move.log
+	status=0; \
+	XTE_LEVEL=xte_tile XTE_OUT=$(ECO_ACCESS_SELFTEST) XTE_INPUT=$(ECO_ACCESS_SELFTEST)/route.odb XTE_SDC=$(SDC_xte_tile) \
+	  XTE_CORNERS="$(TIMING_CORNERS)" $(call layout,flow/eco.tcl,$(ECO_ACCESS_SELFTEST)/eco.log) > /dev/null || status=$$?; \
+	echo "eco-access-selftest: the stage exited with $$status"; \
+	grep -E '^(eco|Error): ' $(ECO_ACCESS_SELFTEST)/eco.log || true; \
+	if [ $$status -eq 0 ]; then echo "eco-access-selftest: FAIL the stage passed"; exit 1; fi; \
+	if ! grep -q '^eco: no access to [0-9]* pins, routing their nets again' $(ECO_ACCESS_SELFTEST)/eco.log; then \
+	  echo "eco-access-selftest: FAIL the stage stopped without routing the nets of those pins again"; exit 1; fi
+	$(call written_outside,eco-access-selftest,$(ECO_ACCESS_SELFTEST))
+	@echo "eco-access-selftest: PASS, the stage routed the nets of the pins without access again, then stopped"
+
 # Project checks on the routed layouts
 # The top reads the tile's LEF view for its eight instances.
 TOP_CHECK_ARGS = -def $(TOP_DIR)/final/final.def -lef $(BUILD)/xte_tile/views/xte_tile.lef

@@ -84,5 +84,29 @@ expect ir_share_bad fail "together 3.100% against 3.0%" python3 $scripts/check_i
 expect ir_share_missing fail "cannot read the drop" python3 $scripts/check_ir_share.py "$CHECKS_DIR/tile_drop.json" \
   "$CHECKS_DIR/top_no_drop.json"
 
+# ECO self-test verdict
+write_eco() {
+  local name=$1 setup_after=$2 hold_after=$3 last=$4
+  printf '%s\n' "check                          before      after" \
+    "setup WNS at SS (ps)            -60.6 $(printf '%10s' "$setup_after")" \
+    "hold WNS at FF (ps)             -10.6 $(printf '%10s' "$hold_after")" \
+    "router DRC markers                  0          0" > "$CHECKS_DIR/$name.rpt"
+  printf '%s\n' "eco: the routed database fails on: setup, hold" "eco: 991 cells changed, 2544 nets to route again" \
+    "$last" > "$CHECKS_DIR/$name.log"
+}
+write_eco eco_case_good -33.3 18.7 "Error: eco.tcl, 297 eco: the database still fails on: setup"
+write_eco eco_case_hold_left -33.3 -2.0 "Error: eco.tcl, 297 eco: the database still fails on: setup, hold"
+write_eco eco_case_no_gain -58.0 18.7 "Error: eco.tcl, 297 eco: the database still fails on: setup"
+eco_check() {
+  local name=$1 status=$2
+  python3 "$root/tests/eco/check_eco.py" --log "$CHECKS_DIR/$name.log" --report "$CHECKS_DIR/$name.rpt" \
+    --status "$status" --left setup
+}
+expect eco_good pass "" eco_check eco_case_good 1
+expect eco_passed fail "the stage passed" eco_check eco_case_good 0
+expect eco_hold_left fail "still fails on 'setup, hold'" eco_check eco_case_hold_left 1
+expect eco_no_gain fail "setup gained 2.6 ps, less than 10 ps" eco_check eco_case_no_gain 1
+expect eco_missing fail "cannot read" eco_check missing 1
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

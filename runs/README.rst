@@ -48,3 +48,8 @@ commit 0df0d0c registered. Run 11 repeats run 10 from a fresh clone of commit
 745f054, which adds a bench step for the top's one surviving mutant of run 10, and gives the same
 layouts and figures. ``signoff.csv`` holds the figures that the sign-off command recorded in run
 11, and the ``_run11`` excerpts its reports.
+
+The ECO stage's self-tests ran at commit df55d18 on the routed tile of release 1.0, and
+``eco_selftest.rst`` records them. They change no layout: the timing repair acted as intended,
+and the stage's routing loop did not act on pins without access or on markers left after its
+first pass.

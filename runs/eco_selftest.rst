@@ -1,0 +1,116 @@
+ECO stage self-tests on the routed tile
+=======================================
+
+The ECO stage (``flow/eco.tcl``) found nothing to repair in runs 10 and 11, so its repair branch
+and its routing loop had never acted on this design. Both self-tests of ``tests/eco/`` ran at
+commit df55d18 on the routed tile of release 1.0, one after the other, with four threads. The
+stage script is the one of release 1.0, unchanged. Setup is read at SS and hold at FF, in ps.
+The router's own lines from these runs are kept with the tools (``tools/``, the ECO self-test
+excerpt).
+
+Timing repair
+-------------
+
+``make eco-selftest`` gives the stage a copy of the routed tile under a copy of the tile's
+constraints with two lines changed. The functional period is cut by 100 ps, from 888.9 to
+788.9 ps, which takes setup from +39.4 to -60.6 ps on 523 endpoints. The feed inputs get a
+minimum input delay of -30 ps instead of 0, which takes hold from +18.3 to -10.6 ps
+(feed_res[94] into res_in[94]). The stage found both failures and repaired them with the
+flow's margins:
+
+============================ ========= =========
+Check                        Before    After
+============================ ========= =========
+setup WNS at SS              -60.6     -33.3
+setup TNS at SS              -17,571   -7,864
+hold WNS at FF               -10.6     +18.7
+slew, capacitance, fanout    0         0
+router markers               0         0
+antenna violations           0         0
+============================ ========= =========
+
+The TNS before is the repair's own reading as it began. The setup repair resized 411 cells (179 up, 21 down and 211 to another threshold voltage) and stopped at an estimated
+-35.1 ps, with 418 endpoints still failing, because further steps gained less than they cost.
+The hold repair inserted 586 buffers for 172 endpoints within the 20 ps hold margin, plus 7
+during the setup repair. The stage counted 991 cells changed, legalized them with every other
+cell locked (no cell moved), and routed 2,544 nets again, which the router closed with no
+marker left. The worst path after the repair is u_drain.word[77] into u_drain.product_low[59]
+at -33.3 ps, and the worst hold is feed_res[44] into res_in[44] at +18.7 ps. The stage then
+stopped with "still fails on: setup" and a non-zero exit, wrote no checkpoint, and nothing
+outside the self-test's folder changed. The run took 8 s.
+
+Choice of the amounts
+---------------------
+
+The amounts were measured first, each trial on its own copy of the same tile:
+
+========= ============================ ================ ================ ======= =====
+Period    Hold change                  Setup            Hold             Cells   Nets
+========= ============================ ================ ================ ======= =====
+788.9     uncertainty 8 to 30 ps       -60.6 to -33.3   -3.7 to +2.5     5,952   12,173
+838.9     uncertainty 8 to 40 ps       -10.6 to -11.9   -13.7 to +20.7   6,285   12,314
+788.9     feed inputs' min delay -30   -60.6 to -33.3   -10.6 to +18.7   991     2,544
+763.9     feed inputs' min delay -30   -85.6 to -60.0   -10.6 to +14.4   985     2,537
+========= ============================ ================ ================ ======= =====
+
+A raised hold uncertainty brings every register within the 20 ps hold margin, so the repair
+inserted 5,510 buffers (10% more cell area) and left hold at only +2.5 ps. The early feed inputs
+confine the hold repair to the paths from those ports. At 838.9 ps the setup repair reached
++10.0 ps on its estimate, but the repair was taken back because the full timing came out worse, and
+the hold buffers then cost 1.3 ps of setup. The third row is the self-test, and rerunning it
+gave the same figures.
+
+Pins without access
+-------------------
+
+The stage's routing loop is meant to route the nets of a pin without access again when the
+router stops on one, and to route the nets near the markers again when markers are left. Each
+edit below was made on a copy of the routed tile and run through the unchanged stage:
+
+====================================================== =========== ======================================
+Edit of the routed copy                                Markers     What the stage did
+====================================================== =========== ======================================
+M2 obstruction over the pins of NOR2 cell _26174_      5 to 5      one routing pass, stopped on markers
+M1 and M2 obstruction over the same pins               5 to 5      the same
+M1 to M3 obstruction over the same pins                8 to 6      the same
+M1 to M3 over the whole cell, its nets unrouted        5 to 5      the same
+register hold_mark moved 0.648 um into free sites      29 to 0     cleared in one pass, passed
+hold_mark placed on top of another flop                58 to 31    one routing pass, stopped on markers
+_26174_ moved across the die's right edge, unrouted    none        stopped in the first marker count
+hold_mark moved across the die's right edge            none        stopped in the first marker count
+====================================================== =========== ======================================
+
+Only a cell across the die's edge made the router stop on a pin without access, and it did so
+already in the stage's first marker count (``flow/eco.tcl`` line 224, through the marker count
+at line 14), which no catch guards, so the stage ended there. The last row is
+``make eco-access-selftest``, which therefore fails. Where markers were left, the loop never
+routed the nets near them again, because its pattern (line 170) expects spaces inside the
+brackets of the marker boxes, which the router's report does not have.
+
+Three faults keep the loop from acting, all in ``flow/eco.tcl``:
+
+- line 197 waits for a different message number than the one the router gives for a pin
+  without access (see the tools excerpt),
+- lines 195 and 196 look for the pin names in the caught error text, which holds the message
+  number alone, so the pins must be taken from the router's printed output (for example by
+  ``utl::teeStringBegin`` and ``utl::teeStringEnd`` around the route),
+- line 14 counts markers with a route that can stop on such a pin outside any catch, so a
+  layout with one never reaches the loop.
+
+A copy of the stage with these three changes and a pattern that allows no space inside the
+brackets (not committed, since the stage is being reworked) acted as intended. On the M2
+obstruction it routed 204, then 202 nets again, and markers fell from 5 to 3. On _26174_
+across the edge it routed the pin's nets again three times and stopped with the router's error
+on the fourth pass. On hold_mark across the edge, which the self-test uses, it routed the nets of
+the three pins again, and the incremental global route then stopped on the pin outside its grid,
+so ``make eco-access-selftest`` passes with that copy. Routing again cannot free a pin that
+placement has shut in. A cell whose pins have no access would also have to be placed again, for
+example by the same locked legalization that the repair branch uses.
+
+Not checked
+-----------
+
+Only the tile was tested, and only the flow's timing mode at SS and FF. The check that nothing
+outside the self-test's folder was written covers the working tree and the build folder, not
+temporary files of the tools elsewhere. The verdict script reads the rows of the stage's table
+by their labels, so a stage that renames them makes the self-test fail until the script follows.

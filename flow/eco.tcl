@@ -10,9 +10,33 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 set block [ord::get_db_block]
 
+# Run the detailed router and keep what it printed
+# The router stops on a pin without an access point with an error that holds only its code, and names the pins
+# in its log, so the log is captured for the retry.
+proc run_router {arguments} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$arguments} message]
+  set printed [utl::teeStringEnd]
+  return [list $failed "$message\n$printed"]
+}
+
+# Find the pins that the router found no access point for
+proc stuck_pins {text} {
+  return [lsort -unique [lmap match [regexp -all -inline {No access point for \S+/[^\s.]+} $text] {lindex $match end}]]
+}
+
 # Count the router's markers
+# A pin without an access point stops the check, and counts as a marker of its own.
 proc count_markers {report} {
-  detailed_route -check_only -output_drc $report -verbose 0
+  lassign [run_router [list -check_only -output_drc $report -verbose 0]] failed text
+  if {$failed} {
+    set pins [stuck_pins $text]
+    if {![llength $pins]} {
+      error $text
+    }
+    puts "eco: the router's check found no access point for [llength $pins] pins"
+    return [llength $pins]
+  }
   set channel [open $report r]
   set markers [regexp -all {violation type:} [read $channel]]
   close $channel
@@ -208,7 +232,7 @@ proc nets_near_markers {block report reach} {
   set margin [ord::microns_to_dbu $reach]
   set found {}
   foreach {match x1 y1 x2 y2} [regexp -all -inline \
-      {bbox = \( ([-\d.]+), ([-\d.]+) \) - \( ([-\d.]+), ([-\d.]+) \)} $text] {
+      {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
     set x_low [expr {[ord::microns_to_dbu $x1] - $margin}]
     set y_low [expr {[ord::microns_to_dbu $y1] - $margin}]
     set x_high [expr {[ord::microns_to_dbu $x2] + $margin}]
@@ -228,19 +252,19 @@ proc nets_near_markers {block report reach} {
 }
 
 # Route in detail until the router leaves no markers
-# The router can stop on a pin without an access point (DRT-1231), or leave opens where a net finds no track,
+# The router can stop on a pin without an access point, or leave opens where a net finds no track,
 # also on nets that the repair never touched. Those nets lose their wires, with every net within 2 um of a
 # marker, and the route runs again, up to four times in all.
 proc route_clean {block report} {
   for {set round 1} {1} {incr round} {
-    if {[catch {detailed_route -output_drc $report -verbose 1} message]} {
-      set pins [regexp -all -inline {No access point for \S+/[^\s.]+} $message]
-      if {![string match *DRT-1231* $message] || ![llength $pins] || $round == 4} {
-        error $message
+    lassign [run_router [list -output_drc $report -verbose 1]] failed text
+    if {$failed} {
+      set pins [stuck_pins $text]
+      if {![regexp {DRT-(1231|0073)} $text] || ![llength $pins] || $round == 4} {
+        error $text
       }
       set stuck {}
-      foreach pin $pins {
-        set name [lindex $pin end]
+      foreach name $pins {
         set slash [string last / $name]
         set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
         lappend stuck [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]

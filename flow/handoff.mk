@@ -21,6 +21,9 @@ HANDOFF_LEF_xte_top ?= $(TOP_DIR)/views/xte_top.lef
 HANDOFF_EXTRA_xte_tile ?=
 HANDOFF_EXTRA_xte_top ?=
 
+# Python with KLayout's module runs the outline check
+PYTHON_EXE ?= python3
+
 # The top reads the tile's views of the same mode, and its views carry the estimate mark of the SRAMs
 HANDOFF_MACROS_xte_tile :=
 HANDOFF_MACROS_xte_top := xte_tile
@@ -239,3 +242,27 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/README)
 	    echo "handoff: FAIL $$(grep -h -E '^check_[a-z]+: FAIL \(' $$summary)"; bad=1; fi; \
 	done; \
 	exit $$bad
+
+# Self-test of the outline check
+# A small L block passes, and its copy with one LEF pin and one placed cell moved 0.01 um past the
+# notch edges must fail with exactly those overhangs.
+OUTLINE_SELFTEST := $(HANDOFF_WORK)/outline_selftest
+outline_check_case = $(PYTHON_EXE) scripts/check_outline.py --level block --def $(OUTLINE_SELFTEST)/block.def \
+  --lef $(OUTLINE_SELFTEST)/$(1).lef --gds $(OUTLINE_SELFTEST)/$(1).gds > $(OUTLINE_SELFTEST)/$(1).log 2>&1
+
+.PHONY: outline-selftest
+outline-selftest: scripts/check_outline.py tests/outline/make_cases.py
+	@mkdir -p $(OUTLINE_SELFTEST)
+	$(PYTHON_EXE) tests/outline/make_cases.py $(OUTLINE_SELFTEST)
+	if ! $(call outline_check_case,good); then \
+	  cat $(OUTLINE_SELFTEST)/good.log; echo "outline-selftest: FAIL the check failed a block inside its outline"; exit 1; fi
+	tail -1 $(OUTLINE_SELFTEST)/good.log
+	if $(call outline_check_case,bad); then \
+	  cat $(OUTLINE_SELFTEST)/bad.log; echo "outline-selftest: FAIL the check passed a shape 0.01 um outside"; exit 1; fi
+	tail -3 $(OUTLINE_SELFTEST)/bad.log
+	grep -q -F 'LEF bad.lef has 1 shape outside on 1 layer, worst 0.010 um past notch_horizontal on M5' \
+	  $(OUTLINE_SELFTEST)/bad.log
+	grep -q -F 'GDS bad.gds has 1 shape outside on 1 layer, worst 0.010 um past notch_vertical on 19/0' \
+	  $(OUTLINE_SELFTEST)/bad.log
+	tail -1 $(OUTLINE_SELFTEST)/bad.log | grep -q '^check_outline: FAIL ('
+	@echo "outline-selftest: PASS, the check failed the pin and the cell moved 0.01 um past the notch edges"

@@ -48,6 +48,7 @@ tile_function=$!
 # Check the model and the project's own check scripts
 step model python3 -m pytest -q -p no:cacheprovider model
 step check_scripts bash tests/scripts/run.sh
+step outline_selftest make outline-selftest
 
 # Take the tile through placement and prove it equal to the RTL
 step flow make ci-flow

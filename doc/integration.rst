@@ -85,6 +85,8 @@ The standalone constraints need no environment variable and source no file. They
 
 The hand-off checks each file, read with the hand-off netlist, Liberty and SPEF at SS with maximum RC and at FF with minimum RC, against the project's constraints on the same files: the worst setup and hold slack of each clock group and the slack at every port and endpoint must agree within 1 ps. The hand-off README of each level holds the result. The xte_top shift-mode file misses it: no clk register's early and late arrivals at SS and FF all lie within 1 ps of those of the register that each corner takes alone, and the clk budgets of that file differ by up to 1.79 ps (runs 10 and 11 in the run records), against a worst shift slack of 2,286 ps at SS. The other three files agree within 1 ps.
 
+The hand-off also checks that every shape of each level's GDS, flattened through its cells, and every pin and obstruction shape of its LEF lie inside the level's outline, the L of its DIEAREA for xte_top. It reports the worst overhang past each edge, the notch's two inner edges included, and the hand-off README of each level holds its verdict.
+
 The block's own flow and sign-off read other views. The top's layout reads the tile's flow views, written in the flow's mode (functional clocks, scan_en free and its multicycle paths left out) at nominal RC, and sign-off extracts its own parasitics, one nominal set for every corner. Use the hand-off views for chip timing.
 
 The SRAMs have a typical Liberty view only, which the constraints derate by 10%. Every figure that rests on it is an estimate, and each xte_top Liberty view says so in its header. The SRAM cells in the top GDS are empty, because the kit ships no layout for fakeram_256x64, so a chip-level DRC and LVS treat them as black boxes.

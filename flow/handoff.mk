@@ -24,6 +24,10 @@ HANDOFF_EXTRA_xte_top ?=
 # Python with KLayout's module runs the outline check
 PYTHON_EXE ?= python3
 
+# Outline of each level: the routed layout's DIEAREA, and that of any outline DEF handed off
+handoff_outline_defs = $(BUILD)/$(1)/final/final.def \
+  $(addprefix $(HANDOFF_DIR)/$(1)/,$(notdir $(filter %.def,$(HANDOFF_EXTRA_$(1)))))
+
 # The top reads the tile's views of the same mode, and its views carry the estimate mark of the SRAMs
 HANDOFF_MACROS_xte_tile :=
 HANDOFF_MACROS_xte_top := xte_tile
@@ -159,7 +163,22 @@ $(HANDOFF_WORK)/$(1)/checks/spef.log: $(addprefix $(HANDOFF_DIR)/$(1)/$(1),_max.
 	  --macro-libs "$(call handoff_check_libs,$(1),func)" 2>&1 | tee $$@.partial
 	mv $$@.partial $$@
 
+# Check that every shape of the GDS and the LEF lies inside the outline
+# A FAIL keeps the log, and make handoff fails at the end on it. A check that stops before its verdict fails here.
+$(HANDOFF_WORK)/$(1)/checks/outline.log: $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef) \
+    $(call handoff_outline_defs,$(1)) scripts/check_outline.py
+	@echo "== $(1) check of the outline"
+	@mkdir -p $$(@D)
+	rm -f $$@
+	$(PYTHON_EXE) scripts/check_outline.py --level $(1) --def $(call handoff_outline_defs,$(1)) \
+	  --lef $(HANDOFF_DIR)/$(1)/$(1).lef --gds $(HANDOFF_DIR)/$(1)/$(1).gds \
+	  --layer-names $(PLATFORM)/KLayout/asap7.lyp > $$@.partial 2>&1 || true
+	cat $$@.partial
+	tail -1 $$@.partial | grep -q -E '^check_outline: (PASS|FAIL) \('
+	mv $$@.partial $$@
+
 HANDOFF_CHECKS_$(1) := $(HANDOFF_WORK)/$(1)/checks/liberty.log $(HANDOFF_WORK)/$(1)/checks/spef.log \
+  $(HANDOFF_WORK)/$(1)/checks/outline.log \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/checks/sdc_$(mode)/summary.txt)
 
 # Describe the level
@@ -219,8 +238,8 @@ handoff_readme_table = \
   done; \
   printf '\n%s\n\n' 'Checks of this hand-off'; \
   for mode in $(HANDOFF_MODES); do cat $(HANDOFF_WORK)/$(1)/checks/sdc_$$mode/summary.txt; echo; done; \
-  grep -h -E '^check_(liberty|spef): (PASS|FAIL)' $(HANDOFF_WORK)/$(1)/checks/liberty.log \
-    $(HANDOFF_WORK)/$(1)/checks/spef.log
+  grep -h -E '^check_(liberty|spef|outline): (PASS|FAIL)' $(HANDOFF_WORK)/$(1)/checks/liberty.log \
+    $(HANDOFF_WORK)/$(1)/checks/spef.log $(HANDOFF_WORK)/$(1)/checks/outline.log
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
 

@@ -86,6 +86,8 @@ The standalone constraints need no environment variable and source no file. Each
 
 The hand-off checks each file at its own corner against the project's constraints, both read with the hand-off netlist and the Liberty and parasitics of that corner (the nominal extraction at TT). The two must take the same reference register, hold the same commands, and agree within 1 ps on the worst setup and hold slack of each clock group and on the slack at every port and endpoint. The hand-off README of each level holds the result.
 
+The hand-off also checks that every shape of each level's GDS, flattened through its cells, and every pin and obstruction shape of its LEF lie inside the level's outline, the L of its DIEAREA for xte_top. It reports the worst overhang past each edge, the notch's two inner edges included, and the hand-off README of each level holds its verdict.
+
 The block's own flow and sign-off read other views. The top's layout reads the tile's flow views, written in the flow's mode (functional clocks, scan_en free and its multicycle paths left out) at nominal RC, and sign-off extracts its own parasitics, one nominal set for every corner, with the same extractor and rules as the hand-off's nominal set. Use the hand-off views for chip timing.
 
 The SRAMs have a typical Liberty view only, which the constraints derate by 10%. Every figure that rests on it is an estimate, and each xte_top Liberty view says so in its header. The SRAM cells in the top GDS are empty, because the kit ships no layout for fakeram_256x64, so a chip-level DRC and LVS treat them as black boxes.

@@ -28,6 +28,13 @@ HANDOFF_LEF_xte_top ?= $(TOP_DIR)/views/xte_top.lef
 HANDOFF_EXTRA_xte_tile ?=
 HANDOFF_EXTRA_xte_top ?=
 
+# Python with KLayout's module runs the outline check
+PYTHON_EXE ?= python3
+
+# Outline of each level: the routed layout's DIEAREA, and that of any outline DEF handed off
+handoff_outline_defs = $(BUILD)/$(1)/final/final.def \
+  $(addprefix $(HANDOFF_DIR)/$(1)/,$(notdir $(filter %.def,$(HANDOFF_EXTRA_$(1)))))
+
 # The top reads the tile's views of the same mode, and its views carry the estimate mark of the SRAMs
 HANDOFF_MACROS_xte_tile :=
 HANDOFF_MACROS_xte_top := xte_tile
@@ -170,10 +177,24 @@ $(HANDOFF_WORK)/$(1)/checks/spef.log: $(addprefix $(HANDOFF_DIR)/$(1)/$(1),_max.
 	  --macro-libs "$(call handoff_check_libs,$(1),func)" 2>&1 | tee $$@.partial
 	mv $$@.partial $$@
 
+# Check that every shape of the GDS and the LEF lies inside the outline
+# A FAIL keeps the log, and make handoff fails at the end on it. A check that stops before its verdict fails here.
+$(HANDOFF_WORK)/$(1)/checks/outline.log: $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef) \
+    $(call handoff_outline_defs,$(1)) scripts/check_outline.py
+	@echo "== $(1) check of the outline"
+	@mkdir -p $$(@D)
+	rm -f $$@
+	$(PYTHON_EXE) scripts/check_outline.py --level $(1) --def $(call handoff_outline_defs,$(1)) \
+	  --lef $(HANDOFF_DIR)/$(1)/$(1).lef --gds $(HANDOFF_DIR)/$(1)/$(1).gds \
+	  --layer-names $(PLATFORM)/KLayout/asap7.lyp > $$@.partial 2>&1 || true
+	cat $$@.partial
+	tail -1 $$@.partial | grep -q -E '^check_outline: (PASS|FAIL) \('
+	mv $$@.partial $$@
+
 HANDOFF_SDC_CHECKS_$(1) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(call handoff_corners,$(1),$(mode)),\
   $(HANDOFF_WORK)/$(1)/checks/sdc_$(mode)_$(corner)/summary.txt))
 HANDOFF_CHECKS_$(1) := $(HANDOFF_WORK)/$(1)/checks/liberty.log $(HANDOFF_WORK)/$(1)/checks/spef.log \
-  $$(HANDOFF_SDC_CHECKS_$(1))
+  $(HANDOFF_WORK)/$(1)/checks/outline.log $$(HANDOFF_SDC_CHECKS_$(1))
 
 # Describe the level
 $(HANDOFF_DIR)/$(1)/README: $(call handoff_files,$(1)) $$(HANDOFF_CHECKS_$(1)) flow/handoff.mk
@@ -236,8 +257,8 @@ handoff_readme_table = \
   done; \
   printf '\n%s\n\n' 'Checks of this hand-off'; \
   for summary in $(HANDOFF_SDC_CHECKS_$(1)); do cat $$summary; echo; done; \
-  grep -h -E '^check_(liberty|spef): (PASS|FAIL)' $(HANDOFF_WORK)/$(1)/checks/liberty.log \
-    $(HANDOFF_WORK)/$(1)/checks/spef.log
+  grep -h -E '^check_(liberty|spef|outline): (PASS|FAIL)' $(HANDOFF_WORK)/$(1)/checks/liberty.log \
+    $(HANDOFF_WORK)/$(1)/checks/spef.log $(HANDOFF_WORK)/$(1)/checks/outline.log
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
 
@@ -283,3 +304,27 @@ handoff-sdc-selftest: $(HANDOFF_SELFTEST_SDC) $(HANDOFF_DIR)/xte_tile/xte_tile.v
 	grep -F 'check_sdc: FAIL: SS setup at $(HANDOFF_SELFTEST_PORT):' $(HANDOFF_SELFTEST)/check.log | \
 	  grep -q -E 'change -2\.00$$'
 	@echo "handoff-sdc-selftest: PASS, the check failed on the 2 ps at $(HANDOFF_SELFTEST_PORT)"
+
+# Self-test of the outline check
+# A small L block passes, and its copy with one LEF pin and one placed cell moved 0.01 um past the
+# notch edges must fail with exactly those overhangs.
+OUTLINE_SELFTEST := $(HANDOFF_WORK)/outline_selftest
+outline_check_case = $(PYTHON_EXE) scripts/check_outline.py --level block --def $(OUTLINE_SELFTEST)/block.def \
+  --lef $(OUTLINE_SELFTEST)/$(1).lef --gds $(OUTLINE_SELFTEST)/$(1).gds > $(OUTLINE_SELFTEST)/$(1).log 2>&1
+
+.PHONY: outline-selftest
+outline-selftest: scripts/check_outline.py tests/outline/make_cases.py
+	@mkdir -p $(OUTLINE_SELFTEST)
+	$(PYTHON_EXE) tests/outline/make_cases.py $(OUTLINE_SELFTEST)
+	if ! $(call outline_check_case,good); then \
+	  cat $(OUTLINE_SELFTEST)/good.log; echo "outline-selftest: FAIL the check failed a block inside its outline"; exit 1; fi
+	tail -1 $(OUTLINE_SELFTEST)/good.log
+	if $(call outline_check_case,bad); then \
+	  cat $(OUTLINE_SELFTEST)/bad.log; echo "outline-selftest: FAIL the check passed a shape 0.01 um outside"; exit 1; fi
+	tail -3 $(OUTLINE_SELFTEST)/bad.log
+	grep -q -F 'LEF bad.lef has 1 shape outside on 1 layer, worst 0.010 um past notch_horizontal on M5' \
+	  $(OUTLINE_SELFTEST)/bad.log
+	grep -q -F 'GDS bad.gds has 1 shape outside on 1 layer, worst 0.010 um past notch_vertical on 19/0' \
+	  $(OUTLINE_SELFTEST)/bad.log
+	tail -1 $(OUTLINE_SELFTEST)/bad.log | grep -q '^check_outline: FAIL ('
+	@echo "outline-selftest: PASS, the check failed the pin and the cell moved 0.01 um past the notch edges"

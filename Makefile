@@ -43,7 +43,7 @@ endef
 TIMING_CORNERS := SS FF
 
 # Reports and the extraction that the routed stages time with
-TIMING_SCRIPTS := flow/report.tcl flow/parasitics.tcl flow/extract.tcl
+TIMING_SCRIPTS := flow/report.tcl flow/parasitics.tcl flow/extract.tcl flow/sta_corner.tcl
 
 # Layout stage rules: $(call layout_stage,LEVEL,STAGE,SCRIPTS,INPUT[,CORNERS])
 define layout_stage
@@ -60,26 +60,6 @@ $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.md5
 $(BUILD)/$(1)/$(2)/$(2).def: $(BUILD)/$(1)/$(2)/$(2).odb
 	test -s $$@
 endef
-
-# Routed timing of a level in func and shift, one session a corner: $(call timing_rules,LEVEL,SHORT_NAME,FILES)
-define timing_rules
-$(BUILD)/$(1)/timing/inputs.md5: $(BUILD)/$(1)/final/final.odb $(3) FORCE
-	$$(call stamp,$(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.spef flow/timing.tcl flow/load.tcl \
-	  flow/$(1)/settings.tcl $$(SDC_$(1)) $(3))
-
-$(BUILD)/$(1)/timing/summary.txt: $(BUILD)/$(1)/timing/inputs.md5
-	@echo "== $(1) timing, one corner a session"
-	for corner in $(TIMING_CORNERS); do \
-	  XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$(BUILD)/$(1)/final/final.odb XTE_SDC=$$(SDC_$(1)) XTE_CORNER=$$$$corner \
-	    XTE_PARASITICS=$(BUILD)/$(1)/final/final.spef $$(call layout,flow/timing.tcl,$$(@D)/timing_$$$$corner.log); \
-	done
-	$$(call check_constraints,$$(foreach corner,$(TIMING_CORNERS),$$(@D)/timing_$$(corner).log))
-	cat $$(foreach corner,$(TIMING_CORNERS),$$(@D)/summary_$$(call lower,$$(corner)).txt) > $$@
-
-.PHONY: $(2)-timing
-$(2)-timing: $(BUILD)/$(1)/timing/summary.txt
-endef
-lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
 
 # Level rules: $(call level_rules,LEVEL,SHORT_NAME)
 define level_rules
@@ -164,12 +144,11 @@ $(2)-final: $(BUILD)/$(1)/final/final.odb
 $(2)-gds: $(BUILD)/$(1)/final/final.gds
 $(2)-views: $(BUILD)/$(1)/views/$(1)_ss.lib
 $(2)-picture: $(BUILD)/$(1)/place/$(1)_place.png $(BUILD)/$(1)/final/$(1).png
-$(2): $(2)-gds $(2)-views $(2)-timing $(BUILD)/$(1)/final/$(1).png
+$(2): $(2)-gds $(2)-views $(BUILD)/$(1)/final/$(1).png
 $(2)-equiv: $(BUILD)/$(1)/equiv/report.json
 endef
 
 $(eval $(call level_rules,xte_tile,tile))
-$(eval $(call timing_rules,xte_tile,tile))
 
 # The top places eight tiles and seven SRAMs on an L outline, so its stages
 # have scripts of their own.

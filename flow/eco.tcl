@@ -43,11 +43,11 @@ proc count_markers {report} {
   return $markers
 }
 
-# Time the level in every mode
+# Time the level in each sign-off mode
 # Setup is read at SS and hold at FF, each with the nominal parasitics and with the hand-off's RC corner (maximum RC
-# for setup, minimum for hold). The flow mode is the one that the repairs run in. Each corner reads the parasitics by
-# name: one read serves all corners in the router, but left fast-corner hold 6 ps off in OpenROAD.
-set timing_modes {flow func shift}
+# for setup, minimum for hold), in sessions of the open timer as at sign-off. The repairs read the constraints that
+# those sessions resolved, so that every port budget counts from the register that sign-off takes.
+set timing_modes {func shift}
 source flow/rc_corners.tcl
 set rc_factors [dict create max $rc_max min $rc_min]
 proc read_mode {mode} {
@@ -59,27 +59,11 @@ proc read_mode {mode} {
   read_sdc $::env(XTE_SDC)
   unset -nocomplain ::env(SIGNOFF_MODE)
 }
-proc read_rc {rc} {
-  read_spef -corner ss $::rc_spef([expr {$rc eq "nominal" ? "nominal" : "max"}])
-  read_spef -corner ff $::rc_spef([expr {$rc eq "nominal" ? "nominal" : "min"}])
-}
-proc time_modes {} {
-  set figures {}
-  foreach rc {nominal corner} {
-    read_rc $rc
-    foreach mode $::timing_modes {
-      read_mode $mode
-      dict set figures setup_${mode}_$rc [worst_slack -max -corner ss]
-      dict set figures hold_${mode}_$rc [worst_slack -min -corner ff]
-    }
-  }
-  return $figures
-}
 
 # Collect the stage's figures
 # The extraction refuses wires with opens or shorts, so a layout with markers is not timed. The kit's rules hold a
 # single process corner, so setup at SS and hold at FF see the same nominal parasitics, and the RC corners are
-# those scaled by the hand-off's factors. The stage ends with the flow mode and the RC corners loaded for repair.
+# those scaled by the hand-off's factors. The stage ends with the RC corners loaded for repair.
 proc measure {name} {
   set figures [dict create \
     markers [count_markers $::report_dir/drc_$name.rpt] \
@@ -87,12 +71,24 @@ proc measure {name} {
   if {[dict get $figures markers] > 0} {
     return $figures
   }
-  set ::rc_spef(nominal) [extract_for_timing eco_$name]
+  set nominal [extract_for_timing eco_$name]
+  set ::nominal_spef $nominal
   dict for {rc factors} $::rc_factors {
-    set ::rc_spef($rc) $::out_dir/eco_${name}_$rc.spef
-    scale_spef $::rc_spef(nominal) $::rc_spef($rc) {*}$factors
+    scale_spef $nominal $::out_dir/eco_${name}_$rc.spef {*}$factors
   }
-  set figures [dict merge $figures [time_modes]]
+  set ::constraints_name eco_${name}_corner
+  set timed [time_corners $::out_dir/eco_$name.def [list \
+    [list SS $nominal eco_${name}_nominal] [list FF $nominal eco_${name}_nominal] \
+    [list SS $::out_dir/eco_${name}_max.spef $::constraints_name] \
+    [list FF $::out_dir/eco_${name}_min.spef $::constraints_name]]]
+  foreach mode $::timing_modes {
+    foreach {rc timed_name} [list nominal eco_${name}_nominal corner $::constraints_name] {
+      dict set figures setup_${mode}_$rc [lindex [dict get $timed $timed_name $mode SS] 0]
+      dict set figures hold_${mode}_$rc [lindex [dict get $timed $timed_name $mode FF] 1]
+    }
+  }
+  read_spef -corner ss $::out_dir/eco_${name}_max.spef
+  read_spef -corner ff $::out_dir/eco_${name}_min.spef
   read_mode flow
   return [dict merge $figures [dict create \
     slew [sta::max_slew_violation_count] \
@@ -312,14 +308,16 @@ if {[dict get $after markers] > 0} {
   if {[llength [lsearch -all -regexp $failed {^(slew|capacitance|fanout)$}]]} {
     repair_design
   }
-  # Each mode is repaired with the RC corners loaded, setup at SS with maximum RC and hold at FF with minimum.
+  # Each mode is repaired with the RC corners loaded, setup at SS with maximum RC and hold at FF with minimum, and
+  # with the constraints that the timer resolved at that corner.
   set repair_hold_margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}]
   foreach mode $timing_modes {
-    read_mode $mode
+    read_sdc $out_dir/${constraints_name}_${mode}_ss.sdc
     if {[worst_slack -max -corner ss] < 0} {
       puts "eco: repairing setup in the $mode mode"
       repair_timing -setup -setup_margin $setup_margin
     }
+    read_sdc $out_dir/${constraints_name}_${mode}_ff.sdc
     if {[worst_slack -min -corner ff] < 0} {
       puts "eco: repairing hold in the $mode mode"
       repair_timing -hold -hold_margin $repair_hold_margin
@@ -358,8 +356,10 @@ if {[dict get $after markers] > 0} {
 
 # Report the repair
 report_figures $before $after $report_dir/eco.rpt
+# The router's own reports follow, with the nominal parasitics.
 if {[dict get $after markers] == 0} {
-  read_rc nominal
+  read_spef -corner ss $nominal_spef
+  read_spef -corner ff $nominal_spef
   report_mode_stages eco $report_dir
 }
 

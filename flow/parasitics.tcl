@@ -51,3 +51,40 @@ proc scale_spef {source target resistance_factor capacitance_factor} {
   close $input
   close $output
 }
+
+# Time a routed layout in the open timer, one session a mode and corner, four side by side
+# Each run is a corner, a SPEF and a name. The sessions write the constraints that they resolved and their worst
+# slacks, which this returns as {name {mode {corner {setup hold}}}}.
+proc time_corners {def runs} {
+  set commands {}
+  foreach run $runs {
+    lassign $run corner spef name
+    foreach mode {func shift} {
+      lappend commands [format {env XTE_OUT=%s XTE_CORNER=%s XTE_MODE=%s XTE_NAME=%s XTE_DEF=%s XTE_SPEF=%s \
+        openroad -no_splash -no_init -threads 1 -exit flow/sta_corner.tcl > %s/sta_%s_%s_%s.log 2>&1} \
+        $::out_dir $corner $mode $name $def $spef $::out_dir $name $mode [string tolower $corner]]
+    }
+  }
+  set list [open $::out_dir/sta_commands.txt w]
+  puts $list [join $commands "\n"]
+  close $list
+  exec xargs -d "\n" -P 4 -I COMMAND sh -c COMMAND < $::out_dir/sta_commands.txt
+  set figures {}
+  foreach run $runs {
+    lassign $run corner spef name
+    foreach mode {func shift} {
+      set summary $::out_dir/${name}_${mode}_[string tolower $corner].txt
+      if {![file exists $summary]} {
+        error "parasitics: the timer wrote no $summary"
+      }
+      set channel [open $summary]
+      set line [string trim [read $channel]]
+      close $channel
+      if {![regexp "^sta: $mode +$corner setup (\\S+) ps, hold (\\S+) ps\$" $line -> setup hold]} {
+        error "parasitics: unread line in $summary: $line"
+      }
+      dict set figures $name $mode $corner [list $setup $hold]
+    }
+  }
+  return $figures
+}

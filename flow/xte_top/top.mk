@@ -55,8 +55,6 @@ $(eval $(call top_stage,final,flow/final.tcl $(TIMING_SCRIPTS),$(TOP_DIR)/eco/ec
 $(TOP_DIR)/final/final.v: $(TOP_DIR)/final/final.odb
 	test -s $@
 
-$(eval $(call timing_rules,xte_top,top,$(TOP_TILE_CORNER_FILES)))
-
 # GDS of the top with the tile's layout
 # The platform has no layout for the SRAM, so its cell stays empty, as sign-off expects of a
 # macro that it treats as a black box. The reader takes relative LEF paths from the DEF's
@@ -96,7 +94,7 @@ top-eco: $(TOP_DIR)/eco/eco.odb
 top-final: $(TOP_DIR)/final/final.odb
 top-gds: $(TOP_DIR)/final/final.gds
 top-picture: $(TOP_DIR)/place/xte_top_place.png $(TOP_DIR)/final/xte_top.png
-top: top-gds $(TOP_DIR)/timing/summary.txt $(TOP_DIR)/final/xte_top.png
+top: top-gds $(TOP_DIR)/final/xte_top.png
 
 # Views of the routed top, one session a corner
 # The stamp takes every corner of the tile's Liberty, because each session reads the tile at its own corner.

@@ -39,11 +39,11 @@ for line in report.splitlines()[1:]:
     if not match:
         sys.exit(f"check_eco: FAIL unparsed line in {arguments.report}: {line}")
     rows[match.group(1)] = [None if value == "not timed" else float(value) for value in match.groups()[1:]]
-for label in ("flow setup WNS, SS (ps)", "flow hold WNS, FF (ps)", "router DRC markers"):
+for label in ("func setup WNS, SS (ps)", "func hold WNS, FF (ps)", "router DRC markers"):
     if label not in rows or None in rows[label]:
         sys.exit(f"check_eco: FAIL no timed row '{label}' in {arguments.report}")
-setup_before, setup_after = rows["flow setup WNS, SS (ps)"]
-hold_before, hold_after = rows["flow hold WNS, FF (ps)"]
+setup_before, setup_after = rows["func setup WNS, SS (ps)"]
+hold_before, hold_after = rows["func hold WNS, FF (ps)"]
 print(f"check_eco: setup {setup_before:+.1f} -> {setup_after:+.1f} ps, hold {hold_before:+.1f} -> {hold_after:+.1f} ps",
       flush=True)
 

@@ -114,3 +114,40 @@ Only the tile was tested, and only the flow's timing mode at SS and FF. The chec
 outside the self-test's folder was written covers the working tree and the build folder, not
 temporary files of the tools elsewhere. The verdict script reads the rows of the stage's table
 by their labels, so a stage that renames them makes the self-test fail until the script follows.
+
+After the stage was mended (commit 62edbfa)
+--------------------------------------------
+
+The stage now captures the router's log, takes the pins without access from it, counts them as
+markers, reads marker boxes with or without inner spaces, times func and shift in sessions of
+the open timer at nominal RC and at the hand-off's RC corners, and repairs each mode against the
+constraints that those sessions resolved. Both self-tests were run again at commit 62edbfa on
+the same routed tile, one after the other. The figures differ from those above because the
+stage now reads sign-off's extraction and timer, not the router's.
+
+``make eco-selftest`` passes. The stage repaired setup and hold in the func mode, counted 1,158
+cells changed, legalized them with every other cell locked, and routed 2,933 nets again; the
+incremental global route left an overflow of 80 on 1,746 nets and cleared it by routing the nets
+around the congestion again, and the detailed route left no marker.
+
+================================ ========= =========
+Check                            Before    After
+================================ ========= =========
+func setup WNS, SS               -50.3     -23.7
+func setup WNS, SS maximum RC    -56.7     -31.4
+func hold WNS, FF                -12.0     +15.8
+func hold WNS, FF minimum RC     -13.3     +14.4
+shift setup WNS, SS              +1,746.4  +1,689.6
+shift hold WNS, FF               -13.3     +14.9
+shift hold WNS, FF minimum RC    -15.0     +12.6
+router markers                   0         0
+================================ ========= =========
+
+The stage then stopped with "still fails on: setup" and a non-zero exit. The hold repair in the
+func mode also closed shift hold, so the shift mode needed no repair of its own.
+
+``make eco-access-selftest`` passes. The router's check found no access point for the three
+pins of hold_mark across the die's right edge, the stage counted them as markers, destroyed the
+wires of their three nets and routed them again, and the incremental global route then stopped
+on the pin outside its grid (GRT-0076), so the stage ended with a failing exit. A pin that
+placement has shut in is still not placed again by the stage; that stays open.

@@ -27,7 +27,8 @@ proc extract_for_timing {name {def ""}} {
 }
 
 # Scale the values of a SPEF
-# Ground and coupling capacitance take the same factor, so each net's total scales with them.
+# Ground and coupling capacitance take the same factor, so each net's total scales with them. The extractor ends
+# resistor lines with a space.
 proc scale_spef {source target resistance_factor capacitance_factor} {
   set input [open $source r]
   set output [open $target w]
@@ -38,7 +39,7 @@ proc scale_spef {source target resistance_factor capacitance_factor} {
       if {$section eq "*D_NET" && [regexp {^(\*D_NET\s+\S+\s+)(\S+)$} $line -> head total]} {
         set line $head[format %.6g [expr {$total * $capacitance_factor}]]
       }
-    } elseif {[regexp {^(.*\s)(\S+)$} $line -> head value]} {
+    } elseif {[regexp {^(.*\s)(\S+)\s*$} $line -> head value]} {
       set fields [regexp -all {\S+} $line]
       if {$section eq "*CAP" && $fields in {3 4}} {
         set line $head[format %.6g [expr {$value * $capacitance_factor}]]

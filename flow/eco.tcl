@@ -280,8 +280,9 @@ proc route_clean {block report} {
 }
 
 # Measure the routed database
-set_routing_layers -signal [join $routing_layers -] -clock [join $route_clock_layers -]
-set_global_routing_layer_adjustment [join $routing_layers -] $route_layer_adjustment
+set signal_layers [expr {[info exists signal_route_layers] ? $signal_route_layers : $routing_layers}]
+set_routing_layers -signal [join $signal_layers -] -clock [join $route_clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
 set before [measure routed]
 puts "eco: the routed database fails on: [failure_text $before]"
 set after $before

@@ -11,8 +11,9 @@ file mkdir $report_dir
 # Route globally
 # Global routing stops with an error where demand exceeds the tracks, so such a layout never reaches detailed
 # routing.
-set_routing_layers -signal [join $routing_layers -] -clock [join $route_clock_layers -]
-set_global_routing_layer_adjustment [join $routing_layers -] $route_layer_adjustment
+set signal_layers [expr {[info exists signal_route_layers] ? $signal_route_layers : $routing_layers}]
+set_routing_layers -signal [join $signal_layers -] -clock [join $route_clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
 global_route -verbose -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route $report_dir/global

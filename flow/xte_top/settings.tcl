@@ -221,5 +221,9 @@ set routed_hold_margin 5
 # Signals may use M1 to M7, and over the tiles only M7, which their abstracts leave free. The top's
 # rows hold far fewer cells than the tile's, so global routing holds back less of each layer.
 set route_clock_layers {M4 M7}
+# Signal wires start on M2, as in the tile. On M1 the router joined pins with short stubs that overlap
+# lengthwise, and where one widens a cell's M1 around its V0 the deck's V0.M1.AUX.3 fails (33 places).
+# Placement and the clock tree keep M1 in their layer range, so their estimates stay as they were.
+set signal_route_layers {M2 M7}
 set route_layer_adjustment 0.15
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -22,6 +22,9 @@ Run Level    Commit    Stage reached    Setup WNS  TNS   Hold WNS Overflow DRC  
 10  xte_top  1b5d615   release (PASS)   +9.8       0     +9.9     0        0     2,614   closure.rst
 11  xte_tile 745f054   release (PASS)   +49.7      0     +17.3    0        0     3,995   closure.rst
 11  xte_top  745f054   release (PASS)   +9.8       0     +9.9     0        0     2,614   closure.rst
+12  xte_tile 61f6eeb   release (PASS)   +49.7      0     +17.3    0        0     3,995   release_1_0_1.rst
+12  xte_top  61f6eeb   sign-off (FAIL)  +72.8      0     +10.3    0        2     2,534   release_1_0_1.rst
+13  xte_top  dc4fc8c   sign-off (PASS)  +41.2      0     +10.4    0        0     2,543   release_1_0_1.rst
 === ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
 
 Run 1 was at TAPS = 12, every later run at TAPS = 11. Run 3 failed only its gate-level runs, which
@@ -53,3 +56,20 @@ The ECO stage's self-tests ran at commit df55d18 on the routed tile of release 1
 ``eco_selftest.rst`` records them. They change no layout: the timing repair acted as intended,
 and the stage's routing loop did not act on pins without access or on markers left after its
 first pass.
+
+Run 12 is the build for release 1.0.1: one ``make -j2 signoff`` from a fresh clone of commit
+61f6eeb with an empty build folder, which recorded SIGNOFF PASS for xte_tile and SIGNOFF FAIL for
+xte_top, on drc alone (two markers of V0.M1.AUX.3, from overlapping M1 stubs of the router), then,
+on the same build brought to commit 636aee0, the tile's release run (SIGNOFF PASS with
+``--release``), ``make handoff`` with every check passing, ``make integration-test``,
+``make cell-classes`` and ``make signoff-sram-power``, which failed (the worst node moved). The
+top's core is inset from the outline, its placement estimates wires from the extraction rules,
+and the ECO and final stages time in the open timer of sign-off; ``release_1_0_1.rst`` gives
+causes, fixes and figures, and the ``_run12`` files are excerpts of its sign-off reports. The
+tile's layout is that of run 11. Release 1.0.1 was not made.
+
+Run 13 is the top of commit dc4fc8c, whose signals route from M2, built in the working build (not
+a fresh clone) and signed off there with ``--record``: SIGNOFF PASS with 29 checks
+(``xte_top_signoff_dc4fc8c.txt``). ``signoff.csv`` holds its figures for xte_top and run 12's for
+xte_tile. No release run was made of it.
+

@@ -15,16 +15,16 @@ xte_tile,timed_endpoints,18032
 xte_tile,wire_length_um,130109
 xte_top,bench_snapshot_cycles,884
 xte_top,bench_stream_cycles,176
-xte_top,cell_area_um2,2614.33
-xte_top,core_area_um2,66644.3
+xte_top,cell_area_um2,2543.2
+xte_top,core_area_um2,66441.6
 xte_top,die_area_um2,130119
 xte_top,excepted_endpoints,754
 xte_top,exceptions,6
-xte_top,hold_slack_ns,0.009939
+xte_top,hold_slack_ns,0.010446
 xte_top,max_delays_ns,5.8889
 xte_top,period_ns,0.8889
-xte_top,power_mw,108.165
-xte_top,setup_slack_ns,0.00984
+xte_top,power_mw,108.063
+xte_top,setup_slack_ns,0.041193
 xte_top,synth_cells,8905
 xte_top,timed_endpoints,17012
-xte_top,wire_length_um,308540
+xte_top,wire_length_um,309564

@@ -88,8 +88,8 @@ expect ir_share_missing fail "cannot read the drop" python3 $scripts/check_ir_sh
 write_eco() {
   local name=$1 setup_after=$2 hold_after=$3 last=$4
   printf '%s\n' "check                          before      after" \
-    "setup WNS at SS (ps)            -60.6 $(printf '%10s' "$setup_after")" \
-    "hold WNS at FF (ps)             -10.6 $(printf '%10s' "$hold_after")" \
+    "func setup WNS, SS (ps)          -60.6 $(printf '%10s' "$setup_after")" \
+    "func hold WNS, FF (ps)           -10.6 $(printf '%10s' "$hold_after")" \
     "router DRC markers                  0          0" > "$CHECKS_DIR/$name.rpt"
   printf '%s\n' "eco: the routed database fails on: setup, hold" "eco: 991 cells changed, 2544 nets to route again" \
     "$last" > "$CHECKS_DIR/$name.log"

@@ -88,9 +88,11 @@ foreach lef [expr {[info exists macro_lefs] ? $macro_lefs : {}}] {
 }
 
 # Read the libraries of the corner
+# The sequential libraries are read as sign-off reads them (flow/kit_liberty.tcl).
+source flow/kit_liberty.tcl
 foreach vt $synth_vt {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] end]
+    read_liberty [kit_library $platform $group $vt $corner $out_dir/liberty_[string tolower $corner]]
   }
 }
 foreach lib [expr {[info exists macro_libs] ? $macro_libs : {}}] {

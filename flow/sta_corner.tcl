@@ -14,6 +14,8 @@ source flow/$level/settings.tcl
 file mkdir $out_dir
 
 # Read the kit, the macros and the routed layout
+# The sequential libraries are read as sign-off reads them (flow/kit_liberty.tcl).
+source flow/kit_liberty.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 set vt_tags [dict create RVT R LVT L SLVT SL]
 foreach vt $synth_vt {
@@ -22,9 +24,10 @@ foreach vt $synth_vt {
 foreach lef [expr {[info exists macro_lefs] ? $macro_lefs : {}}] {
   read_lef $lef
 }
+
 foreach vt $synth_vt {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] end]
+    read_liberty [kit_library $platform $group $vt $corner $out_dir/liberty_[string tolower $corner]]
   }
 }
 foreach lib [expr {[info exists macro_libs] ? $macro_libs : {}}] {

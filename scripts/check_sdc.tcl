@@ -29,10 +29,12 @@ if {[info commands link_design] ne ""} {
 
   # Read the cell libraries of the corner, then the macros
   # The cell libraries come first because the first library read sets the time unit, and the kit's cells are in ps.
+  # The sequential libraries are read as sign-off reads them (flow/kit_liberty.tcl).
   suppress_message STA 1212
+  source flow/kit_liberty.tcl
   foreach vt {RVT LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
-      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] end]
+      read_liberty [kit_library $platform $group $vt $corner $out/liberty]
     }
   }
   foreach library $macro_libs {

@@ -71,10 +71,15 @@ progress "corner $corner, mode $mode, $check_name check"
 # Read the cell and SRAM Liberty of the corner
 # The tile gets no Liberty view here, so that its module comes from its netlist.
 set platform $::env(FLOW_HOME)/platforms/asap7
+# The sequential libraries are read as sign-off reads them (flow/kit_liberty.tcl).
+source flow/kit_liberty.tcl
 set libraries {}
 foreach vt {RVT LVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    lappend libraries [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] end]
+    if {[catch {kit_library $platform $group $vt $corner $out/liberty} library]} {
+      fail "cannot copy the $group $vt library: $library"
+    }
+    lappend libraries $library
   }
 }
 lappend libraries $platform/lib/NLDM/fakeram_256x64.lib

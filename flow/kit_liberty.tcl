@@ -1,0 +1,36 @@
+# Kit libraries for the open timer
+
+# Find a kit library, with the clock gates' arcs made unconditional in the sequential ones
+# The kit's clock gates pass the clock only while ENA or SE is 1, so with scan_en held at 1 in the shift mode the
+# open timer clocks no register behind a gate. Those registers then go untimed and drop out of the mean arrival that
+# picks each port's reference register, which moved the top's shift-mode reference 2.8 ps from sign-off's. Sign-off
+# times the gates' arcs without the condition, so these sessions read a copy without it, written into folder.
+proc kit_library {platform group vt corner folder} {
+  set library [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] end]
+  if {$group ne "SEQ"} {
+    return $library
+  }
+  set channel [open $library r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set kept {}
+  foreach line $lines {
+    if {[string trim $line] ne {when : "(ENA) + (!ENA * SE)";}} {
+      lappend kept $line
+    }
+  }
+  set count [expr {[llength $lines] - [llength $kept]}]
+  if {$count == 0} {
+    error "kit_library: no clock gate condition found in $library"
+  }
+  file mkdir $folder
+  # Write under a name of this process, then rename, because sessions run side by side share the folder
+  set copy $folder/[file tail $library]
+  set partial $copy.[pid]
+  set channel [open $partial w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+  file rename -force $partial $copy
+  puts "kit_library: [file tail $library] with $count clock gate conditions removed"
+  return $copy
+}

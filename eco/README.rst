@@ -1,0 +1,45 @@
+Seward-XTE kernel resend ECO
+============================
+
+Release 1.1 lets firmware stream the current kernel set again, for subtraction filters that have lost their kernel. The change is made as a functional ECO on the routed top of release 1.0.1. The folders rtl/, tb/ and flow/ therefore stay at release 1.0.1, and the change is kept here as patches. You apply a patch from the root of a copy of the repository, never to the checkout itself::
+
+    patch -p1 < eco/resend_rtl.patch
+
+RTL patch
+---------
+
+``resend_rtl.patch`` changes xte_regs, xte_kernel and the wiring in xte_top. The tile, the ports of xte_top, the clocks, the clock gates, the SRAMs and the constraints are unchanged, and every existing register keeps its name and its place in the hierarchy.
+
+A write to KCMD (0x010) with wdata[0] and wstrb[0] set becomes a pulse of one aclk cycle. The pulse reaches clk through a crossing register and an edge detector built like those of CTRL.start, and the detector also resets to the taken state. During a core reset the write is answered with SLVERR and no pulse is sent. On clk the request sets a pending flag in the kernel unit when a set is current and is dropped otherwise. The flag clears when the kernel port register loads word 0 of the stream that serves it, and STATUS[3] reads the flag through a crossing register on aclk.
+
+A pending request starts a stream of the current set when no stream is in progress and no snapshot lies between the first beat of its second pass and its swap. The stream is run by the same sequencer as the stream after a swap, so it reads behind the updater and a waiting read-back and ends with kern_last on word 175. Any other request is served by the next stream. That is the current set's once the stream in progress has ended, or the new set's after the swap. A request that reaches clk after a swap but before that stream's word 0 is served by that stream.
+
+Two flags mark the snapshots that a resend stream must not delay. The first is set by the hold mark on the first beat of pass 2 (hold_issue without hold_flush) and cleared when the snapshot's first drain begins (activate). The second runs from that drain to the swap. A single flag is not enough, because with backpressure on the kernel port a snapshot can begin its second pass before the previous one has swapped.
+
+============================== ===== ======================= ==================================================
+Register                       Clock Reset                   Use
+============================== ===== ======================= ==================================================
+u_regs.resend_pulse            aclk  AXI                     KCMD write with bit 0 set, one aclk cycle
+u_regs.status_resend           aclk                          crossing register of STATUS[3]
+u_regs.resend_request          clk                           crossing register of the pulse
+u_regs.resend_seen             clk   core, to 1              edge detector
+u_kernel.resend_pending        clk   core                    request not yet served, read as STATUS[3]
+u_kernel.first_word_due        clk   core                    a stream has started and word 0 is not yet loaded
+u_kernel.second_pass_begun     clk   core                    from the hold mark of pass 2 to the first drain
+u_kernel.set_updating          clk   core                    from the first drain to the swap
+============================== ===== ======================= ==================================================
+
+The patch also changes the stream sequencer's start (stream_issuing, stream_busy and stream_address now load on a swap or a resend start), the write response, which gives SLVERR for a resend during a core reset, and the STATUS read multiplexer.
+
+The figures below were measured on the RTL with the snapshot bus always valid and kern_ready at 1. Cycles count clk edges, from the first accepted beat of the snapshot or from the edge at which the request reaches clk.
+
+================================================================ ================================
+Event                                                            Cycles
+================================================================ ================================
+word 0 of a resend stream on an idle block, after the request    6
+last request that repeats the current set before the next swap   about 517 after the first beat
+latest kern_last of such a stream                                785 after the first beat
+snapshot_cycles with one resend at any offset                    884, as without resends
+================================================================ ================================
+
+Trial synthesis of the patched top gives 8,952 cells against 8,905 for release 1.0.1, of which 3,355 are registers against 3,347.

@@ -71,6 +71,7 @@ $(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc: \
     $(HANDOFF_WORK)/$(1)/$(1)_$(HANDOFF_RC_$(3)).spef $(BUILD)/$(1)/final/final.v $(SDC_$(1)) \
     flow/handoff_sdc.tcl flow/$(1)/settings.tcl $(call handoff_macro_views,$(1),$(2))
 	@echo "== $(1) hand-off constraints, $(2) $(3)"
+	@mkdir -p $$(@D)
 	XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$(BUILD)/$(1)/final/final.v XTE_SDC=$(SDC_$(1)) \
 	  XTE_CORNER=$(3) XTE_MODE=$(2) XTE_PARASITICS=$(HANDOFF_WORK)/$(1) $(call handoff_macro_env,$(1),$(2)) \
 	  $$(call handoff_timer,flow/handoff_sdc.tcl,$$(@D)/sdc_$(3).log)

@@ -218,14 +218,6 @@ clean-flow:
 
 FORCE:
 
-# Flat timing of the top, with every tile's netlist and parasitics
-# It times the final stage of both levels, which writes the netlist and parasitics, and builds it
-# where it is missing or out of date. FLAT_ARGS go to each session, for example
-# -tile_parasitics build/signoff/xte_tile/parasitics.
-.PHONY: flat-timing
-flat-timing: $(BUILD)/xte_tile/final/final.v $(TOP_DIR)/final/final.v
-	bash scripts/flat_timing.sh $(FLAT_ARGS)
-
 # Scan shift and reset X checks on the routed netlists
 # They read the netlists that the layout left and rebuild no layout, so run make tile-final and
 # make top-final first.
@@ -236,8 +228,6 @@ SRAM_MODEL := rtl/macros/fakeram_256x64.sv
 SCAN_NETLIST_xte_tile := $(SCAN_DIR)/xte_tile/netlist.v
 SCAN_NETLIST_xte_top := $(SCAN_DIR)/xte_top/netlist.v
 SIM_SOURCES_xte_tile = $(abspath $(CELL_MODELS) $(SCAN_NETLIST_xte_tile))
-SIM_SOURCES_xte_top = +define+XTE_TOP $(abspath $(CELL_MODELS) $(SCAN_NETLIST_xte_tile) $(SCAN_NETLIST_xte_top) \
-  $(SRAM_MODEL))
 
 # Drop fill, tap and decap cells, which hold no logic
 strip_physical = grep -vE '^ *(FILLER|FILLERxp5|TAPCELL|DECAPx[0-9]+)_ASAP7_75t_[RL] +[^ ]+ +\(\);$$' $(1) > $(2)
@@ -249,16 +239,8 @@ $(SCAN_NETLIST_xte_tile): $(BUILD)/xte_tile/final/final.v
 	@mkdir -p $(@D)
 	$(call strip_physical,$<,$@)
 
-$(SCAN_NETLIST_xte_top): $(TOP_DIR)/final/final.v
-	@mkdir -p $(@D)
-	$(call strip_physical,$<,$@)
-
 $(SCAN_DIR)/xte_tile/chains.txt: $(SCAN_NETLIST_xte_tile) tests/scan/scan_chains.py
 	python3 tests/scan/scan_chains.py $< --chains 4 --output $@
-
-$(SCAN_DIR)/xte_top/chains.txt: $(SCAN_NETLIST_xte_top) $(SCAN_DIR)/xte_tile/chains.txt tests/scan/scan_chains.py
-	python3 tests/scan/scan_chains.py $< --chains 36 --macro-cell xte_tile \
-	  --macro-table $(SCAN_DIR)/xte_tile/chains.txt --output $@
 
 # Simulate a bench on a netlist: $(call netlist_run,RUN_DIR,SOURCES_AND_PLUSARGS,BENCH_TOP)
 define netlist_run
@@ -274,12 +256,9 @@ define scan_shift
 	  $(SIM_SOURCES_$(1)) $(abspath tests/scan/scan_shift_tb.sv),scan_shift_tb)
 endef
 
-.PHONY: tile-scan-shift top-scan-shift scan-shift-selftest tile-xcheck top-xcheck xcheck-selftest
+.PHONY: tile-scan-shift scan-shift-selftest tile-xcheck xcheck-selftest
 tile-scan-shift: $(CELL_MODELS) $(SCAN_DIR)/xte_tile/chains.txt
 	$(call scan_shift,xte_tile)
-
-top-scan-shift: $(CELL_MODELS) $(SCAN_DIR)/xte_top/chains.txt
-	$(call scan_shift,xte_top)
 
 # Cut one tile chain in a copy of the netlist and expect both the trace and the shift to fail
 SCAN_SELFTEST := $(SCAN_DIR)/selftest
@@ -309,9 +288,6 @@ endef
 
 tile-xcheck: $(CELL_MODELS) $(SCAN_NETLIST_xte_tile)
 	$(call xcheck,xte_tile)
-
-top-xcheck: $(CELL_MODELS) $(SCAN_NETLIST_xte_tile) $(SCAN_NETLIST_xte_top)
-	$(call xcheck,xte_top)
 
 # Cut the AXI reset synchronizer in a copy of the top and expect the AXI outputs to stay unknown
 XCHECK_SELFTEST := $(XCHECK_DIR)/selftest
@@ -388,9 +364,7 @@ eco-access-selftest:
 	@echo "eco-access-selftest: PASS, the stage routed the nets of the pins without access again, then stopped"
 
 # Project checks on the routed layouts
-# The top reads the tile's LEF view for its eight instances.
-TOP_CHECK_ARGS = -def $(TOP_DIR)/final/final.def -lef $(BUILD)/xte_tile/views/xte_tile.lef
-.PHONY: checks tile-checks top-checks
+.PHONY: checks tile-checks
 checks: tile-checks top-checks
 
 tile-checks: tile
@@ -399,28 +373,15 @@ tile-checks: tile
 	scripts/check_fanout.tcl -def $(BUILD)/xte_tile/final/final.def -settings flow/xte_tile/settings.tcl
 	scripts/check_slvt.tcl -def $(BUILD)/xte_tile/final/final.def -settings flow/xte_tile/settings.tcl
 
-top-checks: top
-	scripts/check_slvt.tcl $(TOP_CHECK_ARGS) -limit 25
-	scripts/check_floorplan.tcl -level top $(TOP_CHECK_ARGS) -settings flow/xte_top/settings.tcl \
-	  -limits signoff/xte_top.limits.toml -pin_sides "snap_* notch_vertical kern_* notch_horizontal * bottom" \
-	  -halo 1 -scan_chains 36 -scan_max_length 1200 -aclk_chain 35 -channel_max 12
-
 # Placed cells of both routed levels by class
 # Each level's report reads the final DEF and the DEF of every earlier stage, which tells apart
 # buffers that share a name. The self-test runs first on a copy of the tile's layout with an
 # unnamed cell added, which the count must refuse.
 CELL_CLASS_SELFTEST := $(BUILD)/cell_classes/selftest
 
-.PHONY: cell-classes cell-classes-selftest
-cell-classes: cell-classes-selftest $(BUILD)/xte_tile/cell_classes.rpt $(TOP_DIR)/cell_classes.rpt
-
+.PHONY: cell-classes-selftest
 $(BUILD)/xte_tile/cell_classes.rpt: $(BUILD)/xte_tile/final/final.def scripts/cell_classes.tcl scripts/check_lib.tcl
 	scripts/cell_classes.tcl -level xte_tile -stages $(BUILD)/xte_tile -report $@ | tee $(@:.rpt=.log)
-
-$(TOP_DIR)/cell_classes.rpt: $(TOP_DIR)/final/final.def $(TOP_TILE_VIEWS)/xte_tile.lef scripts/cell_classes.tcl \
-    scripts/check_lib.tcl
-	scripts/cell_classes.tcl -level xte_top -stages $(TOP_DIR) -lef $(TOP_TILE_VIEWS)/xte_tile.lef -report $@ \
-	  | tee $(@:.rpt=.log)
 
 cell-classes-selftest: $(BUILD)/xte_tile/final/final.def
 	@echo "== cell classes self-test on a cell that no rule names"
@@ -443,15 +404,12 @@ SIGNOFF_ARGS ?=
 signoff_level = signoff run signoff/$(1).toml -j 4 --record $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff_$(1).log; \
   tail -1 $(BUILD)/signoff_$(1).log | grep -q '^SIGNOFF PASS '
 
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-tile
 signoff: signoff-top
 	python3 scripts/check_ir_share.py build/signoff/xte_tile/report.json build/signoff/xte_top/report.json
 
 signoff-tile: tile-checks tile-scan-shift tile-xcheck
 	$(call signoff_level,xte_tile)
-
-signoff-top: signoff-tile top-checks top-scan-shift top-xcheck flat-timing top-clock-gap
-	$(call signoff_level,xte_top)
 
 # Static drop of the top at the requirement's SRAM power
 # Sign-off takes each SRAM's power from its Liberty view and can only add to it, so a second run adds 1.67 mW to
@@ -470,14 +428,13 @@ signoff-sram-power:
 release_level = signoff run signoff/$(1).toml -j 4 --release --out $(BUILD)/signoff_release/$(1) 2>&1 \
   | tee $(BUILD)/signoff_release_$(1).log; tail -1 $(BUILD)/signoff_release_$(1).log | grep -q '^SIGNOFF PASS '
 
-.PHONY: signoff-release signoff-release-tile signoff-release-top
+.PHONY: signoff-release signoff-release-tile
 signoff-release: signoff-release-tile signoff-release-top
 signoff-release-tile:
 	$(call release_level,xte_tile)
-signoff-release-top:
-	$(call release_level,xte_top)
 
-# Hand-off of both levels, with the checks of its views
-# The top's LEF and outline come from its abstract step.
-HANDOFF_EXTRA_xte_top = $(TOP_DIR)/views/xte_top.def
+# Hand-off views and their checks
 include flow/handoff.mk
+
+# Views, checks, hand-off and sign-off of each routed top
+include flow/xte_top/routed.mk

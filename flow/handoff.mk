@@ -1,11 +1,17 @@
 # Hand-off views
 
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_LEVELS := xte_tile xte_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS_func := SS TT FF
 HANDOFF_CORNERS_shift := SS FF
+
+# Folders of a hand-off: $(call handoff_dir,NAME) and $(call handoff_work,NAME)
+# A hand-off holds the tile and one routed top, named by the top's short name. The base top's, named top
+# or left unnamed, goes to build/handoff, and another top's to build/handoff_NAME.
+handoff_dir = $(BUILD)/handoff$(if $(filter-out top,$(1)),_$(1))
+handoff_work = $(call handoff_dir,$(1))_work
+HANDOFF_DIR := $(call handoff_dir,top)
+HANDOFF_WORK := $(call handoff_work,top)
 
 # RC corners, as factors on the nominal extraction's resistance and capacitance
 # The kit's extraction rules hold one corner, so maximum and minimum RC are the nominal extraction
@@ -13,27 +19,25 @@ HANDOFF_CORNERS_shift := SS FF
 HANDOFF_RC_MAX := $(shell sed -n 's/^set rc_max {\(.*\)}/\1/p' flow/rc_corners.tcl)
 HANDOFF_RC_MIN := $(shell sed -n 's/^set rc_min {\(.*\)}/\1/p' flow/rc_corners.tcl)
 
-# Parasitics of each corner
+# Parasitics of each corner: $(call handoff_spef,LEVEL,CORNER[,NAME])
 # TT is written and checked with the nominal extraction, which the hand-off ships beside the RC corners.
 HANDOFF_RC_SS := max
 HANDOFF_RC_TT := nominal
 HANDOFF_RC_FF := min
-handoff_spef = $(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_RC_$(2)).spef
+handoff_spef = $(call handoff_dir,$(3))/$(1)/$(1)_$(HANDOFF_RC_$(2)).spef
 
-# Abstracts and extra files of each level
-# Point HANDOFF_LEF_xte_top at the top's abstract, and list its outline DEF in HANDOFF_EXTRA_xte_top,
-# which is copied as it is.
-HANDOFF_LEF_xte_tile ?= $(BUILD)/xte_tile/views/xte_tile.lef
-HANDOFF_LEF_xte_top ?= $(TOP_DIR)/views/xte_top.lef
-HANDOFF_EXTRA_xte_tile ?=
-HANDOFF_EXTRA_xte_top ?=
+# Extra files of each level, in its routed folder
+# The top's LEF and outline DEF come from its abstract step, and the outline is copied as it is.
+HANDOFF_EXTRA_xte_tile :=
+HANDOFF_EXTRA_xte_top := views/xte_top.def
 
 # Python with KLayout's module runs the outline check
 PYTHON_EXE ?= python3
 
 # Outline of each level: the routed layout's DIEAREA, and that of any outline DEF handed off
-handoff_outline_defs = $(BUILD)/$(1)/final/final.def \
-  $(addprefix $(HANDOFF_DIR)/$(1)/,$(notdir $(filter %.def,$(HANDOFF_EXTRA_$(1)))))
+# $(call handoff_outline_defs,LEVEL,NAME,SOURCE), where SOURCE is the level's routed folder
+handoff_outline_defs = $(3)/final/final.def \
+  $(addprefix $(call handoff_dir,$(2))/$(1)/,$(notdir $(filter %.def,$(HANDOFF_EXTRA_$(1)))))
 
 # The top reads the tile's views of the same mode, and its views carry the estimate mark of the SRAMs
 HANDOFF_MACROS_xte_tile :=
@@ -44,87 +48,92 @@ HANDOFF_LIBERTY_CHECK_xte_tile := --clocks clk --constants scan_en
 HANDOFF_LIBERTY_CHECK_xte_top := --clocks "clk aclk" --resets "rst_n aresetn" --constants "scan_en scan_mode" \
   --estimate
 
-# Files of a level
+# Files of a level: $(call handoff_files,LEVEL[,NAME]) and $(call handoff_libs,LEVEL[,NAME])
 handoff_lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
 handoff_corners = $(call handoff_lower,$(HANDOFF_CORNERS_$(2)))
 handoff_libs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(call handoff_corners,$(1),$(mode)),\
-  $(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).lib))
-handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _max.spef _nominal.spef _min.spef) \
+  $(call handoff_dir,$(2))/$(1)/$(1)_$(mode)_$(corner).lib))
+handoff_files = $(addprefix $(call handoff_dir,$(2))/$(1)/$(1),.gds .lef .v _max.spef _nominal.spef _min.spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(call handoff_corners,$(1),$(mode)),\
-    $(addprefix $(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner),.lib .sdc))) \
-  $(addprefix $(HANDOFF_DIR)/$(1)/,$(notdir $(HANDOFF_EXTRA_$(1))))
+    $(addprefix $(call handoff_dir,$(2))/$(1)/$(1)_$(mode)_$(corner),.lib .sdc))) \
+  $(addprefix $(call handoff_dir,$(2))/$(1)/,$(notdir $(HANDOFF_EXTRA_$(1))))
 
 # Views of the macros of a level in one mode, and the variable that points its sessions at them
-handoff_macro_views = $(foreach macro,$(HANDOFF_MACROS_$(1)),$(HANDOFF_WORK)/$(macro)/$(2)/$(macro).lef \
-  $(foreach corner,$(call handoff_corners,$(macro),$(2)),$(HANDOFF_WORK)/$(macro)/$(2)/$(macro)_$(corner).lib))
-handoff_macro_env = $(if $(HANDOFF_MACROS_$(1)),XTE_TILE_VIEWS=$(HANDOFF_WORK)/$(HANDOFF_MACROS_$(1))/$(2))
+# $(call handoff_macro_views,LEVEL,MODE,NAME), and the same arguments for the others but handoff_check_lefs,
+# which takes LEVEL and NAME
+handoff_macro_views = $(foreach macro,$(HANDOFF_MACROS_$(1)),$(call handoff_work,$(3))/$(macro)/$(2)/$(macro).lef \
+  $(foreach corner,$(call handoff_corners,$(macro),$(2)),$(call handoff_work,$(3))/$(macro)/$(2)/$(macro)_$(corner).lib))
+handoff_macro_env = $(if $(HANDOFF_MACROS_$(1)),XTE_TILE_VIEWS=$(call handoff_work,$(3))/$(HANDOFF_MACROS_$(1))/$(2))
 handoff_check_libs = $(if $(HANDOFF_MACROS_$(1)),$(HANDOFF_SRAM_LIB) \
-  $(foreach macro,$(HANDOFF_MACROS_$(1)),$(HANDOFF_DIR)/$(macro)/$(macro)_$(2)_%corner%.lib))
+  $(foreach macro,$(HANDOFF_MACROS_$(1)),$(call handoff_dir,$(3))/$(macro)/$(macro)_$(2)_%corner%.lib))
 handoff_check_lefs = $(if $(HANDOFF_MACROS_$(1)),$(HANDOFF_SRAM_LEF) \
-  $(foreach macro,$(HANDOFF_MACROS_$(1)),$(HANDOFF_DIR)/$(macro)/$(macro).lef))
+  $(foreach macro,$(HANDOFF_MACROS_$(1)),$(call handoff_dir,$(2))/$(macro)/$(macro).lef))
 
-# Constraints, view and check of one mode and corner: $(call handoff_corner_rules,LEVEL,MODE,CORNER)
+# Constraints, view and check of one mode and corner: $(call handoff_corner_rules,LEVEL,MODE,CORNER,NAME,SOURCE)
 # Each file is written in a session with only its corner loaded, so that it names the reference register that the
 # project's constraints take at that corner, and the view of the corner is written from it.
 define handoff_corner_rules
-$(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc: \
-    $(HANDOFF_WORK)/$(1)/$(1)_$(HANDOFF_RC_$(3)).spef $(BUILD)/$(1)/final/final.v $(SDC_$(1)) \
-    flow/handoff_sdc.tcl flow/$(1)/settings.tcl $(call handoff_macro_views,$(1),$(2))
+$(call handoff_work,$(4))/$(1)/$(2)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc: \
+    $(call handoff_work,$(4))/$(1)/$(1)_$(HANDOFF_RC_$(3)).spef $(5)/final/final.v $(SDC_$(1)) \
+    flow/handoff_sdc.tcl flow/$(1)/settings.tcl $(call handoff_macro_views,$(1),$(2),$(4))
 	@echo "== $(1) hand-off constraints, $(2) $(3)"
-	XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$(BUILD)/$(1)/final/final.v XTE_SDC=$(SDC_$(1)) \
-	  XTE_CORNER=$(3) XTE_MODE=$(2) XTE_PARASITICS=$(HANDOFF_WORK)/$(1) $(call handoff_macro_env,$(1),$(2)) \
+	XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$(5)/final/final.v XTE_SDC=$(SDC_$(1)) \
+	  XTE_CORNER=$(3) XTE_MODE=$(2) XTE_PARASITICS=$(call handoff_work,$(4))/$(1) $(call handoff_macro_env,$(1),$(2),$(4)) \
 	  $$(call handoff_timer,flow/handoff_sdc.tcl,$$(@D)/sdc_$(3).log)
 	$$(call check_constraints,$$(@D)/sdc_$(3).log)
 
-$(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(call handoff_lower,$(3)).lib: \
-    $(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc $(BUILD)/$(1)/final/final.odb \
-    flow/handoff_views.tcl flow/load.tcl flow/$(1)/settings.tcl $(call handoff_macro_views,$(1),$(2))
+$(call handoff_work,$(4))/$(1)/$(2)/$(1)_$(call handoff_lower,$(3)).lib: \
+    $(call handoff_work,$(4))/$(1)/$(2)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc $(5)/final/final.odb \
+    flow/handoff_views.tcl flow/load.tcl flow/$(1)/settings.tcl $(call handoff_macro_views,$(1),$(2),$(4))
 	@echo "== $(1) hand-off view, $(2) $(3)"
-	XTE_LEVEL=$(1) XTE_OUT=$(HANDOFF_WORK)/$(1) XTE_INPUT=$(BUILD)/$(1)/final/final.odb XTE_SDC=$$< \
-	  XTE_CORNER=$(3) XTE_MODE=$(2) XTE_PARASITICS=$(HANDOFF_WORK)/$(1) $(call handoff_macro_env,$(1),$(2)) \
+	XTE_LEVEL=$(1) XTE_OUT=$(call handoff_work,$(4))/$(1) XTE_INPUT=$(5)/final/final.odb XTE_SDC=$$< \
+	  XTE_CORNER=$(3) XTE_MODE=$(2) XTE_PARASITICS=$(call handoff_work,$(4))/$(1) $(call handoff_macro_env,$(1),$(2),$(4)) \
 	  $$(call layout,flow/handoff_views.tcl,$$(@D)/views_$(3).log)
 	$$(call check_constraints,$$(@D)/views_$(3).log)
 
-$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc: \
-    $(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc
+$(call handoff_dir,$(4))/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc: \
+    $(call handoff_work,$(4))/$(1)/$(2)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).lib: $(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(call handoff_lower,$(3)).lib
+$(call handoff_dir,$(4))/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).lib: \
+    $(call handoff_work,$(4))/$(1)/$(2)/$(1)_$(call handoff_lower,$(3)).lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # Check that the standalone constraints time as the source constraints do
 # A verdict of FAIL keeps the summary, so that the rest of the hand-off and its README are built, and
 # make handoff fails at the end on it. A check that stops before its verdict fails here.
-$(HANDOFF_WORK)/$(1)/checks/sdc_$(2)_$(call handoff_lower,$(3))/summary.txt: \
-    $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc $(HANDOFF_DIR)/$(1)/$(1).v $(call handoff_spef,$(1),$(3)) \
-    $(if $(HANDOFF_MACROS_$(1)),$(call handoff_libs,$(HANDOFF_MACROS_$(1))) $(call handoff_check_lefs,$(1))) \
+$(call handoff_work,$(4))/$(1)/checks/sdc_$(2)_$(call handoff_lower,$(3))/summary.txt: \
+    $(call handoff_dir,$(4))/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc $(call handoff_dir,$(4))/$(1)/$(1).v \
+    $(call handoff_spef,$(1),$(3),$(4)) \
+    $(if $(HANDOFF_MACROS_$(1)),$(call handoff_libs,$(HANDOFF_MACROS_$(1)),$(4)) $(call handoff_check_lefs,$(1),$(4))) \
     $(SDC_$(1)) scripts/check_sdc.tcl
 	@echo "== $(1) check of the standalone constraints, $(2) $(3)"
 	@mkdir -p $$(@D)
 	rm -f $$@
 	tclsh scripts/check_sdc.tcl -level $(1) -mode $(2) -corner $(3) \
-	  -sdc $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc -netlist $(HANDOFF_DIR)/$(1)/$(1).v \
-	  -spef $(call handoff_spef,$(1),$(3)) -macro_lefs "$(call handoff_check_lefs,$(1))" \
-	  -macro_libs "$(call handoff_check_libs,$(1),$(2))" \
+	  -sdc $(call handoff_dir,$(4))/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc -netlist $(call handoff_dir,$(4))/$(1)/$(1).v \
+	  -spef $(call handoff_spef,$(1),$(3),$(4)) -macro_lefs "$(call handoff_check_lefs,$(1),$(4))" \
+	  -macro_libs "$(call handoff_check_libs,$(1),$(2),$(4))" \
 	  -threads $(THREADS) -out $$(@D) > $$(@D).log 2>&1 || true
 	cat $$(@D).log
 	grep -q -E '^check_sdc: (PASS|FAIL) \(' $$@
 endef
 
-# Files of one mode: $(call handoff_mode_rules,LEVEL,MODE)
+# Files of one mode: $(call handoff_mode_rules,LEVEL,MODE,NAME,SOURCE)
 define handoff_mode_rules
-$(foreach corner,$(HANDOFF_CORNERS_$(2)),$(eval $(call handoff_corner_rules,$(1),$(2),$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS_$(2)),$(eval $(call handoff_corner_rules,$(1),$(2),$(corner),$(3),$(4))))
 
-$(HANDOFF_WORK)/$(1)/$(2)/$(1).lef: $(HANDOFF_LEF_$(1))
+$(call handoff_work,$(3))/$(1)/$(2)/$(1).lef: $(4)/views/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
 
-# Parasitics, copies and checks of one level: $(call handoff_level_rules,LEVEL)
+# Parasitics, copies and checks of one level: $(call handoff_level_rules,LEVEL,NAME,SOURCE)
+# NAME is the hand-off's and SOURCE the level's routed folder, which holds its final stage and views.
 define handoff_level_rules
-$(HANDOFF_WORK)/$(1)/$(1)_max.spef: $(BUILD)/$(1)/final/final.odb flow/handoff_parasitics.tcl flow/load.tcl \
+$(call handoff_work,$(2))/$(1)/$(1)_max.spef: $(3)/final/final.odb flow/handoff_parasitics.tcl flow/load.tcl \
     flow/parasitics.tcl flow/extract.tcl flow/rc_corners.tcl \
     flow/$(1)/settings.tcl
 	@echo "== $(1) hand-off parasitics"
@@ -132,78 +141,82 @@ $(HANDOFF_WORK)/$(1)/$(1)_max.spef: $(BUILD)/$(1)/final/final.odb flow/handoff_p
 	XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$$< XTE_SDC=/dev/null XTE_RC_MAX="$(HANDOFF_RC_MAX)" \
 	  XTE_RC_MIN="$(HANDOFF_RC_MIN)" $$(call layout,flow/handoff_parasitics.tcl,$$(@D)/parasitics.log)
 
-$(HANDOFF_WORK)/$(1)/$(1)_min.spef $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef: $(HANDOFF_WORK)/$(1)/$(1)_max.spef
+$(call handoff_work,$(2))/$(1)/$(1)_min.spef $(call handoff_work,$(2))/$(1)/$(1)_nominal.spef: \
+    $(call handoff_work,$(2))/$(1)/$(1)_max.spef
 	test -s $$@
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rules,$(1),$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rules,$(1),$(mode),$(2),$(3))))
 
 # Copy the layout and the parasitics
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final/final.gds
+$(call handoff_dir,$(2))/$(1)/$(1).gds: $(3)/final/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).v: $(BUILD)/$(1)/final/final.v
+$(call handoff_dir,$(2))/$(1)/$(1).v: $(3)/final/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_LEF_$(1))
+$(call handoff_dir,$(2))/$(1)/$(1).lef: $(3)/views/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_max.spef $(HANDOFF_DIR)/$(1)/$(1)_nominal.spef $(HANDOFF_DIR)/$(1)/$(1)_min.spef: \
-    $(HANDOFF_DIR)/$(1)/$(1)_%.spef: \
-    $(HANDOFF_WORK)/$(1)/$(1)_%.spef
+$(addprefix $(call handoff_dir,$(2))/$(1)/$(1),_max.spef _nominal.spef _min.spef): \
+    $(call handoff_dir,$(2))/$(1)/$(1)_%.spef: \
+    $(call handoff_work,$(2))/$(1)/$(1)_%.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(foreach extra,$(HANDOFF_EXTRA_$(1)),$(eval $(HANDOFF_DIR)/$(1)/$(notdir $(extra)): $(extra) ; @mkdir -p $$(@D) && cp $$< $$@))
+$(foreach extra,$(addprefix $(3)/,$(HANDOFF_EXTRA_$(1))),\
+  $(eval $(call handoff_dir,$(2))/$(1)/$(notdir $(extra)): $(extra) ; @mkdir -p $$(@D) && cp $$< $$@))
 
 # Check the Liberty views and the parasitics
-$(HANDOFF_WORK)/$(1)/checks/liberty.log: $(call handoff_libs,$(1)) $(HANDOFF_DIR)/$(1)/$(1).v scripts/check_liberty.py
+$(call handoff_work,$(2))/$(1)/checks/liberty.log: $(call handoff_libs,$(1),$(2)) $(call handoff_dir,$(2))/$(1)/$(1).v \
+    scripts/check_liberty.py
 	@echo "== $(1) check of the Liberty views"
 	@mkdir -p $$(@D)
-	python3 scripts/check_liberty.py --level $(1) --views $(HANDOFF_DIR)/$(1) --netlist $(HANDOFF_DIR)/$(1)/$(1).v \
+	python3 scripts/check_liberty.py --level $(1) --views $(call handoff_dir,$(2))/$(1) --netlist $(call handoff_dir,$(2))/$(1)/$(1).v \
 	  $(HANDOFF_LIBERTY_CHECK_$(1)) 2>&1 | tee $$@.partial
 	mv $$@.partial $$@
 
-$(HANDOFF_WORK)/$(1)/checks/spef.log: $(addprefix $(HANDOFF_DIR)/$(1)/$(1),_max.spef _min.spef .v) \
-    $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef $(if $(HANDOFF_MACROS_$(1)),$(call handoff_libs,$(HANDOFF_MACROS_$(1)))) \
-    scripts/check_spef.py
+$(call handoff_work,$(2))/$(1)/checks/spef.log: $(addprefix $(call handoff_dir,$(2))/$(1)/$(1),_max.spef _min.spef .v) \
+    $(call handoff_work,$(2))/$(1)/$(1)_nominal.spef \
+    $(if $(HANDOFF_MACROS_$(1)),$(call handoff_libs,$(HANDOFF_MACROS_$(1)),$(2))) scripts/check_spef.py
 	@echo "== $(1) check of the parasitics"
 	@mkdir -p $$(@D)
-	python3 scripts/check_spef.py --level $(1) --netlist $(HANDOFF_DIR)/$(1)/$(1).v \
-	  --nominal $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef --max $(HANDOFF_DIR)/$(1)/$(1)_max.spef \
-	  --min $(HANDOFF_DIR)/$(1)/$(1)_min.spef --rc-max "$(HANDOFF_RC_MAX)" --rc-min "$(HANDOFF_RC_MIN)" \
-	  --macro-libs "$(call handoff_check_libs,$(1),func)" 2>&1 | tee $$@.partial
+	python3 scripts/check_spef.py --level $(1) --netlist $(call handoff_dir,$(2))/$(1)/$(1).v \
+	  --nominal $(call handoff_work,$(2))/$(1)/$(1)_nominal.spef --max $(call handoff_dir,$(2))/$(1)/$(1)_max.spef \
+	  --min $(call handoff_dir,$(2))/$(1)/$(1)_min.spef --rc-max "$(HANDOFF_RC_MAX)" --rc-min "$(HANDOFF_RC_MIN)" \
+	  --macro-libs "$(call handoff_check_libs,$(1),func,$(2))" 2>&1 | tee $$@.partial
 	mv $$@.partial $$@
 
 # Check that every shape of the GDS and the LEF lies inside the outline
 # A FAIL keeps the log, and make handoff fails at the end on it. A check that stops before its verdict fails here.
-$(HANDOFF_WORK)/$(1)/checks/outline.log: $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef) \
-    $(call handoff_outline_defs,$(1)) scripts/check_outline.py
+$(call handoff_work,$(2))/$(1)/checks/outline.log: $(addprefix $(call handoff_dir,$(2))/$(1)/$(1),.gds .lef) \
+    $(call handoff_outline_defs,$(1),$(2),$(3)) scripts/check_outline.py
 	@echo "== $(1) check of the outline"
 	@mkdir -p $$(@D)
 	rm -f $$@
-	$(PYTHON_EXE) scripts/check_outline.py --level $(1) --def $(call handoff_outline_defs,$(1)) \
-	  --lef $(HANDOFF_DIR)/$(1)/$(1).lef --gds $(HANDOFF_DIR)/$(1)/$(1).gds \
+	$(PYTHON_EXE) scripts/check_outline.py --level $(1) --def $(call handoff_outline_defs,$(1),$(2),$(3)) \
+	  --lef $(call handoff_dir,$(2))/$(1)/$(1).lef --gds $(call handoff_dir,$(2))/$(1)/$(1).gds \
 	  --layer-names $(PLATFORM)/KLayout/asap7.lyp > $$@.partial 2>&1 || true
 	cat $$@.partial
 	tail -1 $$@.partial | grep -q -E '^check_outline: (PASS|FAIL) \('
 	mv $$@.partial $$@
 
-HANDOFF_SDC_CHECKS_$(1) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(call handoff_corners,$(1),$(mode)),\
-  $(HANDOFF_WORK)/$(1)/checks/sdc_$(mode)_$(corner)/summary.txt))
-HANDOFF_CHECKS_$(1) := $(HANDOFF_WORK)/$(1)/checks/liberty.log $(HANDOFF_WORK)/$(1)/checks/spef.log \
-  $(HANDOFF_WORK)/$(1)/checks/outline.log $$(HANDOFF_SDC_CHECKS_$(1))
+HANDOFF_SDC_CHECKS_$(2)_$(1) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(call handoff_corners,$(1),$(mode)),\
+  $(call handoff_work,$(2))/$(1)/checks/sdc_$(mode)_$(corner)/summary.txt))
+HANDOFF_CHECKS_$(2)_$(1) := $(addprefix $(call handoff_work,$(2))/$(1)/checks/,liberty.log spef.log outline.log) \
+  $$(HANDOFF_SDC_CHECKS_$(2)_$(1))
 
 # Describe the level
-$(HANDOFF_DIR)/$(1)/README: $(call handoff_files,$(1)) $$(HANDOFF_CHECKS_$(1)) flow/handoff.mk
+$(call handoff_dir,$(2))/$(1)/README: $(call handoff_files,$(1),$(2)) $$(HANDOFF_CHECKS_$(2)_$(1)) flow/handoff.mk
 	$$(file >$$@.partial,$$(call handoff_readme_text,$(1)))
-	{ $$(call handoff_readme_table,$(1)); } >> $$@.partial
+	{ $$(call handoff_readme_table,$(1),$(2)); } >> $$@.partial
 	mv $$@.partial $$@
 endef
 
-# README of a level: $(call handoff_readme_text,LEVEL), then the table of files and the check summaries
+# README of a level: $(call handoff_readme_text,LEVEL), then $(call handoff_readme_table,LEVEL,NAME), the table
+# of files and the check summaries
 HANDOFF_TITLE_xte_tile := xte_tile is the lane tile of Seward-XTE, of which xte_top holds eight.
 HANDOFF_TITLE_xte_top := xte_top is the Seward-XTE hard macro, with eight xte_tile instances and seven SRAMs.
 HANDOFF_NOTE_xte_tile :=
@@ -242,7 +255,7 @@ endef
 
 handoff_readme_table = \
   echo; printf '%-26s %-6s %-7s %s\n' File Mode Corner RC; \
-  for file in $(notdir $(call handoff_files,$(1))); do \
+  for file in $(notdir $(call handoff_files,$(1),$(2))); do \
     case $$file in \
       *_ss.lib|*_ss.sdc) corner=SS; rc=maximum;; \
       *_tt.lib|*_tt.sdc) corner=TT; rc=nominal;; \
@@ -256,30 +269,36 @@ handoff_readme_table = \
     printf '%-26s %-6s %-7s %s\n' $$file "$${mode:--}" $$corner $$rc; \
   done; \
   printf '\n%s\n\n' 'Checks of this hand-off'; \
-  for summary in $(HANDOFF_SDC_CHECKS_$(1)); do cat $$summary; echo; done; \
-  grep -h -E '^check_(liberty|spef|outline): (PASS|FAIL)' $(HANDOFF_WORK)/$(1)/checks/liberty.log \
-    $(HANDOFF_WORK)/$(1)/checks/spef.log $(HANDOFF_WORK)/$(1)/checks/outline.log
+  for summary in $(HANDOFF_SDC_CHECKS_$(2)_$(1)); do cat $$summary; echo; done; \
+  grep -h -E '^check_(liberty|spef|outline): (PASS|FAIL)' $(call handoff_work,$(2))/$(1)/checks/liberty.log \
+    $(call handoff_work,$(2))/$(1)/checks/spef.log $(call handoff_work,$(2))/$(1)/checks/outline.log
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
+# Hand-off of the tile and one routed top, with every check: $(call handoff_set_rules,TOP_DIR,NAME)
+# The base top's goal is make handoff, and another top's make handoff-NAME.
+handoff_goal = handoff$(if $(filter-out top,$(1)),-$(1))
 
-# Hand-off of both levels, with every check
-.PHONY: handoff
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/README)
-	@echo "== handoff"
+define handoff_set_rules
+$(foreach level,$(HANDOFF_LEVELS),\
+  $(eval $(call handoff_level_rules,$(level),$(2),$(if $(filter xte_top,$(level)),$(1),$(BUILD)/$(level)))))
+
+.PHONY: $(call handoff_goal,$(2))
+$(call handoff_goal,$(2)): $(foreach level,$(HANDOFF_LEVELS),$(call handoff_dir,$(2))/$(level)/README)
+	@echo "== $(call handoff_goal,$(2))"
 	@bad=0; \
-	expected=" $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/README) "; \
-	for file in $(HANDOFF_DIR)/* $(HANDOFF_DIR)/*/*; do \
-	  if [ -f $$file ] && [[ $$expected != *" $$file "* ]]; then rm -v $$file; fi; \
+	expected=" $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level),$(2)) $(call handoff_dir,$(2))/$(level)/README) "; \
+	for file in $(call handoff_dir,$(2))/* $(call handoff_dir,$(2))/*/*; do \
+	  if [ -f $$$$file ] && [[ $$$$expected != *" $$$$file "* ]]; then rm -v $$$$file; fi; \
 	done; \
-	for file in $$expected; do \
-	  if [ -s $$file ]; then printf '%12d  %s\n' $$(stat -c %s $$file) $$file; \
-	  else echo "handoff: FAIL $$file is missing or empty"; bad=1; fi; \
+	for file in $$$$expected; do \
+	  if [ -s $$$$file ]; then printf '%12d  %s\n' $$$$(stat -c %s $$$$file) $$$$file; \
+	  else echo "$(call handoff_goal,$(2)): FAIL $$$$file is missing or empty"; bad=1; fi; \
 	done; \
-	for summary in $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECKS_$(level))); do \
-	  if grep -q -E '^check_[a-z]+: FAIL' $$summary; then \
-	    echo "handoff: FAIL $$(grep -h -E '^check_[a-z]+: FAIL \(' $$summary)"; bad=1; fi; \
+	for summary in $(foreach level,$(HANDOFF_LEVELS),$$(HANDOFF_CHECKS_$(2)_$(level))); do \
+	  if grep -q -E '^check_[a-z]+: FAIL' $$$$summary; then \
+	    echo "$(call handoff_goal,$(2)): FAIL $$$$(grep -h -E '^check_[a-z]+: FAIL \(' $$$$summary)"; bad=1; fi; \
 	done; \
-	exit $$bad
+	exit $$$$bad
+endef
 
 # Self-test of the constraints check
 # Move one input budget of a hand-off file by 2 ps, and expect the check to fail on exactly that port.

@@ -77,6 +77,7 @@ $(call handoff_work,$(4))/$(1)/$(2)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc: \
     $(call handoff_work,$(4))/$(1)/$(1)_$(HANDOFF_RC_$(3)).spef $(5)/final/final.v $(SDC_$(1)) \
     flow/handoff_sdc.tcl flow/$(1)/settings.tcl $(call handoff_macro_views,$(1),$(2),$(4))
 	@echo "== $(1) hand-off constraints, $(2) $(3)"
+	@mkdir -p $$(@D)
 	XTE_LEVEL=$(1) XTE_OUT=$$(@D) XTE_INPUT=$(5)/final/final.v XTE_SDC=$(SDC_$(1)) \
 	  XTE_CORNER=$(3) XTE_MODE=$(2) XTE_PARASITICS=$(call handoff_work,$(4))/$(1) $(call handoff_macro_env,$(1),$(2),$(4)) \
 	  $$(call handoff_timer,flow/handoff_sdc.tcl,$$(@D)/sdc_$(3).log)

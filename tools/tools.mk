@@ -31,3 +31,9 @@ picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl
 
 # Four-state netlist simulation from X: $(call netlist_sim,FILE_LIST,TOP,LOG)
 netlist_sim = poppy sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(THREADS) 2>&1 | tee $(3)
+
+# Compare points that differ between two netlists, registers paired by name:
+# $(call equivalence_points,GOLDEN,CANDIDATE,WORK_DIR,OUT,CLOCKS,CONSTANTS,LIBS)
+# A register that only the candidate has is stubbed in the golden, so its readers are listed as differing.
+equivalence_points = python3 tools/equiv_points.py --golden $(1) --candidate $(2) --work $(3) --out $(4) \
+  $(addprefix --clock ,$(5)) $(addprefix --const ,$(6)) $(addprefix --lib ,$(7)) --threads $(THREADS)

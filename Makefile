@@ -154,6 +154,9 @@ $(eval $(call level_rules,xte_tile,tile))
 # have scripts of their own.
 include flow/xte_top/top.mk
 
+# Release 1.1 adds the resend change to the routed top as a functional ECO.
+include flow/xte_top/resend.mk
+
 # Copy the layout pictures into runs/ for a recorded run
 # The flow draws them under build/ only, because the viewer writes other bytes for the same layout on
 # every run, and a build must leave the checkout clean.

@@ -25,6 +25,43 @@ def flops(text):
     return found
 
 
+def run_checker(arguments, work):
+    command = ["eqcheck", "golden.v", "candidate.v", "--top", arguments.top, "--paired",
+               "--report", "report.json", "--log", "eqcheck.log", "--threads", arguments.threads]
+    for lib in arguments.lib:
+        command += ["--lib", str(Path(lib).resolve())]
+    for clock in arguments.clock:
+        command += ["--clock", clock]
+    for constant in arguments.const:
+        command += ["--const", constant]
+    say("running " + " ".join(command[:6]) + " ...")
+    (work / "report.json").unlink(missing_ok=True)
+    result = subprocess.run(command, cwd=work, capture_output=True, text=True)
+    with open(work / "eqcheck.out", "a") as channel:
+        channel.write(result.stdout + result.stderr)
+    for line in (result.stdout + result.stderr).splitlines():
+        if line.startswith(("EQUIVALENT", "NOT-EQUIVALENT", "INCONCLUSIVE", "  first difference", "  diagnosis")):
+            say(line.strip())
+    if result.returncode not in (0, 1):
+        say(f"FAIL the checker exited with {result.returncode}")
+        sys.exit(1)
+    return result, json.loads((work / "report.json").read_text())
+
+
+def tie_data(text, registers):
+    """Tie the data input of each named register to 0."""
+    for register in registers:
+        match = re.search(r"\\" + re.escape(register) + r"\s", text) or re.search(
+            r"(?<![\w.$\\])" + re.escape(register) + r"\s*\(", text)
+        if match is None:
+            say(f"FAIL no register {register} to settle")
+            sys.exit(1)
+        end = text.index(";", match.end())
+        body = re.sub(r"\.D\(\s*(\\\S+\s|[^\s)]+)\s*\)", ".D(1'b0)", text[match.end():end], count=1)
+        text = text[:match.end()] + body + text[end:]
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--golden", required=True)
@@ -62,38 +99,39 @@ def main():
     (work / "golden.v").write_text(golden)
     (work / "candidate.v").write_text(candidate)
 
-    command = ["eqcheck", "golden.v", "candidate.v", "--top", arguments.top, "--paired",
-               "--report", "report.json", "--log", "eqcheck.log", "--threads", arguments.threads]
-    for lib in arguments.lib:
-        command += ["--lib", str(Path(lib).resolve())]
-    for clock in arguments.clock:
-        command += ["--clock", clock]
-    for constant in arguments.const:
-        command += ["--const", constant]
-    say("running " + " ".join(command[:6]) + " ...")
-    result = subprocess.run(command, cwd=work, capture_output=True, text=True)
-    (work / "eqcheck.out").write_text(result.stdout + result.stderr)
-    for line in (result.stdout + result.stderr).splitlines():
-        if line.startswith(("EQUIVALENT", "NOT-EQUIVALENT", "INCONCLUSIVE", "  first difference", "  diagnosis")):
-            say(line.strip())
-    if result.returncode not in (0, 1):
-        say(f"FAIL the checker exited with {result.returncode}")
+    # Run the checker until its list of differences is complete
+    # The checker lists at most 16 differences. Each listed register's data is then tied to 0 in both copies,
+    # which settles that point alone, and the checker runs again.
+    points = []
+    compared = 0
+    for round_number in range(1, 50):
+        result, report = run_checker(arguments, work)
+        comparison = report.get("comparison", {})
+        compared = max(compared, comparison.get("compare_points_compared", 0))
+        if report.get("diagnosis", {}).get("undecided"):
+            say("FAIL the checker left points undecided")
+            sys.exit(1)
+        listed = [difference["candidate"] for difference in comparison.get("differences", [])]
+        points += listed
+        if not comparison.get("differences_truncated"):
+            break
+        registers = [point.rsplit(":", 1)[0] for point in listed if point.endswith(":data")]
+        if len(registers) != len(listed):
+            say("FAIL the checker cut short a list of differences that are not all registers")
+            sys.exit(1)
+        say(f"round {round_number}: {len(listed)} differences listed and the list is cut short, settling them")
+        for name in ("golden.v", "candidate.v"):
+            path = work / name
+            path.write_text(tie_data(path.read_text(), registers))
+    else:
+        say("FAIL the list of differences did not end")
         sys.exit(1)
-    report = json.loads((work / "report.json").read_text())
-    comparison = report.get("comparison", {})
-    if comparison.get("differences_truncated"):
-        say("FAIL the checker cut its list of differences short")
-        sys.exit(1)
-    if report.get("diagnosis", {}).get("undecided"):
-        say("FAIL the checker left points undecided")
-        sys.exit(1)
-    lines = [f"compared {comparison.get('compare_points_compared', 0)}"]
-    for difference in comparison.get("differences", []):
-        point = difference["candidate"]
+    lines = [f"compared {compared}"]
+    for point in points:
         kind = "register" if point.endswith(":data") else "other"
         lines.append(f"{kind} {point.rsplit(':', 1)[0] if kind == 'register' else point}")
     Path(arguments.out).write_text("\n".join(lines) + "\n")
-    say(f"{len(lines) - 1} points differ of {comparison.get('compare_points_compared', 0)}")
+    say(f"{len(lines) - 1} points differ of {compared}")
 
 
 if __name__ == "__main__":

@@ -63,3 +63,30 @@ setup (-60.6 to -33.3 ps), changed 991 cells, routed 2,544 nets again and stoppe
 without access comes in the stage's first marker count, before its routing loop, and the loop
 looks for a different message number, so the nets are never routed again. The run record of
 the ECO stage self-tests (``runs/``) gives the details.
+
+Resend cone comparison
+----------------------
+
+The resend ECO (``flow/xte_top/resend.mk``) copies the cones of the registers whose next state
+differs between the base and the patched synthesis onto the routed top. Its plan
+(``scripts/eco_cones.py``) must stop where register names do not match or where a cone reads a
+leaf that the layout lacks, because either would leave a patch that no longer follows the RTL.
+
+``make resend-selftest`` plans the patch three times against the base layout's netlist, without
+building any layout:
+
+============================== ============================================== ==================
+Input                          Change to the patched netlist                  Expected result
+============================== ============================================== ==================
+good                           none                                           plan passes
+renamed register               first changed register gets a suffix           plan stops
+cut leaf                       that register's D reads an undriven net        plan stops
+============================== ============================================== ==================
+
+It passes only if each bad input stops the plan with its own message. With
+``RESEND_SELFTEST_ARGS=--rename-suffix=`` the renamed copy equals the good one, and the self-test
+fails, which shows that it can. It needs ``make resend-synth`` and the base's ``make top-final``,
+takes about a minute and writes only ``build/xte_top_resend/selftest/``. The fixture patches
+``resend_fixture_rtl.patch`` and ``resend_fixture_tb.patch`` add one register (a KCMD write read
+in STATUS[3]) and stand in for the release patches through ``RESEND_RTL_PATCH`` and
+``RESEND_TB_PATCH``.

@@ -902,12 +902,9 @@ class Plan:
     def sweep(self):
         """Instances that drove something before the patch and drive nothing after it."""
         layout = self.layout
-        moved = {}
-        for (instance, pin), net in self.connections.items():
-            moved[(instance, pin)] = net
         loads = {net: set(entries) for net, entries in layout.loads.items()}
         by_odb = {odb_name(name, self.layout_escaped(name)): name for name in layout.netlist.instances}
-        for (instance, pin), net in moved.items():
+        for (instance, pin), net in self.connections.items():
             original = by_odb.get(instance)
             if original is None:
                 continue
@@ -1050,7 +1047,6 @@ def command_plan(arguments):
     plan.create_registers(new_registers)
     for key, verdict in changed:
         if verdict == "new":
-            instance = patched.registers[key[1]]
             net = plan.map_net(patched_points[key])
             plan.connect(plan.new_registers[key[1]], key[2], net)
         else:

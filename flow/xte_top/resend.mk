@@ -89,7 +89,7 @@ $(RESEND_DIR)/$(1)/$(1).odb: $(RESEND_DIR)/$(1)/inputs.md5
 	$$(call check_constraints,$$(@D)/$(1).log)
 endef
 
-$(eval $(call resend_stage,eco,flow/eco.tcl $(TIMING_SCRIPTS) flow/rc_corners.tcl,$(RESEND_DIR)/patch/patch.odb))
+$(eval $(call resend_stage,eco,flow/xte_top/resend_eco.tcl flow/eco.tcl $(TIMING_SCRIPTS) flow/rc_corners.tcl,$(RESEND_DIR)/patch/patch.odb))
 $(eval $(call resend_stage,final,flow/final.tcl $(TIMING_SCRIPTS),$(RESEND_DIR)/eco/eco.odb))
 
 $(RESEND_DIR)/final/final.def $(RESEND_DIR)/final/final.v: $(RESEND_DIR)/final/final.odb

@@ -60,3 +60,31 @@ S2   A reset asserted asynchronously into a running   High     Both edges of eac
                                                                This revises the fix of R4, which cleared the
                                                                synchronizer asynchronously.
 ==== ================================================ ======== ============================================== ==========================================
+
+Kernel resend change (release 1.1)
+----------------------------------
+
+The plan of the kernel resend change was reviewed against the requirements, the released interface and specification, and the kernel and register RTL. The fixes are in the release 1.1 design, and each case is a directed case of the testbench's resend run.
+
+==== ================================================ ======== ============================================== ==========================================
+Case Failing case                                     Severity Fix                                            Covered by
+==== ================================================ ======== ============================================== ==========================================
+E1   A resend that reaches clk just before the pass-2 High     A resend stream starts only before the first   test=resend, a resend at every aclk
+     drain waits behind the updater, and the swap              feeder read of a snapshot's second pass. Later offset of a one-shot and a continuous
+     waits for its kern_last, so the new set's word            requests are served by the new set's stream.   run, with FIGURE snapshot_cycles
+     0 comes at about 1,055 cycles.
+E2   A resend bit in CTRL rewrites CTRL.continuous,   High     The request has its own write-only register,   test=resend, a resend during a
+     so a continuous run stops.                                KCMD at 0x010, bit 0.                          continuous run that goes on
+E3   With the new RTL in rtl/ and the base rebuilt by Medium   rtl/, tb/ and flow/ stay at release 1.0.1, and sign-off of xte_top-resend, frozen check
+     a reversed patch, the flow lays out the new RTL           the change is a patch in eco/ applied to a     against the rebuilt 1.0.1 database
+     afresh, not the base plus the ECO.                        copy, with its own sign-off configuration.
+E4   A swap inside the request's aclk-to-clk handoff  Low      A request counts from the clk edge at which it test=resend, a resend written at each
+     starts a stream before clk sees the request,              arrives. Within the handoff latency of a swap  aclk edge around a swap, either outcome
+     which then queues one more stream.                        either outcome is allowed, as the interface    accepted
+                                                               says.
+E5   A resend at the start of a pass-1 drain waits    Low      The bound is one drain plus one read-back,     test=resend, a resend at the start of a
+     about 91 cycles for the updater, more than "a             about 92 clk cycles. The design starts no      drain, served within the bound
+     few cycles".                                              resend stream while a drain can run, so word
+                                                               0 of a resend stream waits only for a
+                                                               read-back.
+==== ================================================ ======== ============================================== ==========================================

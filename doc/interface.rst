@@ -125,10 +125,12 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit data. Address bits [1:0
 Address    Name         Access   Reset      Fields
 ========== ============ ======== ========== ===============================================================
 0x000      CTRL         RW       0x0        [0] start, [1] continuous
-0x004      STATUS       RO       0x0        [0] busy, [1] set_valid, [2] core_reset, [15:8] ignored starts,
-                                            [23:16] dropped snapshots, [31:24] sets completed
+0x004      STATUS       RO       0x0        [0] busy, [1] set_valid, [2] core_reset, [3] resend_pending (from
+                                            release 1.1), [15:8] ignored starts, [23:16] dropped snapshots,
+                                            [31:24] sets completed
 0x008      SCALE        RW       0x0000     [15:0] unsigned scale factor
 0x00C      MU           RW       0x0        [2:0] mu
+0x010      KCMD         WO       0x0        [0] resend (from release 1.1), reads 0
 0x800      read-back    RO                  word at 0x800 + 4x: [15:0] coefficient 2x, [31:16] coefficient
 to 0xFFF                                    2x + 1 of the current set
 ========== ============ ======== ========== ===============================================================
@@ -140,16 +142,22 @@ Field              Behaviour
 ================== =====================================================================================
 CTRL.start         writing 1 (with wstrb[0] set) starts a run when the block is idle, reads 0
 CTRL.continuous    1 runs snapshot after snapshot, 0 runs one snapshot, taken from the same write as start
+KCMD.resend        writing 1 (with wstrb[0] set) asks for one more stream of the current set, reads 0
+                   (from release 1.1)
 STATUS.busy        1 from an accepted start until the run's last set has swapped, or until a drop ends a
                    one-shot run
 STATUS.set_valid   1 when a set is current (after the first swap since core reset)
 STATUS.core_reset  1 while the core is in reset
+STATUS[3]          resend_pending, 1 from the clk edge at which a resend request arrives until word 0 of the
+                   stream that serves it is offered (from release 1.1)
 STATUS[15:8]       starts written while busy, saturating at 255
 STATUS[23:16]      dropped snapshots, saturating at 255
 STATUS[31:24]      swaps, wrapping at 256
 ================== =====================================================================================
 
 The three counters live on the clk side and clear on a core reset. A start written during a core reset is answered with SLVERR and is not counted.
+
+In release 1.0 and 1.0.1 the address 0x010 is unmapped, so a write to it is ignored, STATUS[3] reads 0, and both answer OKAY.
 
 AXI4-Lite channels
 ~~~~~~~~~~~~~~~~~~
@@ -171,6 +179,32 @@ Runs
 A start with CTRL.continuous = 0 runs one snapshot and produces one set. A start with CTRL.continuous = 1 starts the next capture each time pass 2 has read its last word and the pending copy is free. Writing CTRL.continuous = 0 lets the running snapshot finish and starts no new capture. A start while busy is ignored and counted.
 
 SCALE and MU are sampled into a pending copy when a capture starts. The pending copy becomes active when that snapshot's first drain begins, and the scalers and the updater use only the active copy, so every set is built with one SCALE and one MU. A new capture waits until the pending copy has become active or has been released by a drop.
+
+Kernel resend
+~~~~~~~~~~~~~
+
+From release 1.1, writing 1 to KCMD.resend (with wstrb[0] set) asks for one more stream of the current set, for example after the subtraction filters have lost their kernel. CTRL is not touched by the write, so a continuous run goes on. The request crosses to the clk side by the same register handoff that carries CTRL.start, and every rule below counts from the clk edge at which it arrives there. STATUS.resend_pending is 1 from that edge until word 0 of the stream that serves the request is offered.
+
+=============================================== ====================================================================
+Situation when the request arrives              Outcome
+=============================================== ====================================================================
+no current set (STATUS.set_valid = 0)           dropped, answered OKAY, nothing is counted
+no stream in progress, and no snapshot between  the current set is streamed again. Word 0 is offered after at most
+the first feeder read of its second pass and    one drain and one read-back, about 92 clk cycles, because the
+its swap                                        updater and a waiting read-back keep their priority on the kernel
+                                                SRAM's read port. No drain runs at such a time, so only a waiting
+                                                read-back can delay word 0, which then comes about 6 clk cycles
+                                                after the request
+a stream in progress                            the request waits, and the current set is streamed again once the
+                                                running stream has transferred kern_last
+a snapshot between the first feeder read of its the request waits, and the stream of that snapshot's new set after
+second pass and its swap                        its swap serves it, also during that snapshot's drains
+a request already pending                       the two merge into one stream
+=============================================== ====================================================================
+
+A resend stream is exactly the current set, 176 words with kern_last on word 175, as after a swap, and it leaves the set unchanged, so the next update still takes it as h. Because a resend stream starts only before the second pass of a snapshot, it has transferred its last word by about cycle 870 of the snapshot with kern_ready at 1, and the snapshot still ends within 1,000 cycles.
+
+During a core reset a write of KCMD.resend is answered with SLVERR and does nothing, as a start is. A core reset abandons a resend stream as it abandons any stream, and clears a pending request. An AXI reset alone leaves a request that has reached the clk side in place.
 
 Resets
 ------
@@ -233,6 +267,10 @@ write of CTRL.start and read of STATUS together           busy may or may not be
 dropped snapshot                                          its pending copy is released, no set, counted as dropped
 read-back outstanding when the core reset is seen         SLVERR with rdata 0
 read-back outstanding at an AXI reset                     abandoned, the clk side is cleared
+resend request within the handoff latency of a swap       served by that swap's stream or by one more stream of the
+(from release 1.1)                                        new set (the choice is free)
+resend request during a stream or a second pass           waits for the next stream, which serves it (from release
+                                                          1.1)
 ========================================================= ==========================================================
 
 Throughput figures

@@ -5,7 +5,7 @@ source [file join [file dirname [file normalize [info script]]] check_lib.tcl]
 check::relaunch [file normalize [info script]]
 
 check::parse_args cell_classes {
-  def "" verilog "" top "" lef {} settings "" level "" stages "" report ""
+  def "" verilog "" top "" lef {} settings "" level "" stages "" report "" eco ""
 }
 set level [check::option level]
 set stages_dir [check::option stages]
@@ -109,6 +109,24 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 puts "read [grouped [dict size $synthesized]] instances from $synth_path"
+
+# Read the registers of a functional ECO's synthesis
+# An ECO copies the cones of its changed registers from its own synthesis, so its new registers keep
+# their names there, and its copied gates are named resend_*.
+set eco_registers [dict create]
+if {[check::option eco] ne ""} {
+  if {![file readable [check::option eco]]} {
+    check::abort "ECO netlist [check::option eco] not found"
+  }
+  set channel [open [check::option eco]]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s+(DFF\w*)\s+\\?(\S+)\s+\($} $line -> master name] && ![dict exists $synthesized $name]} {
+      dict set eco_registers $name $master
+    }
+  }
+  close $channel
+  puts "read [dict size $eco_registers] new registers from [check::option eco]"
+}
 
 # Check the netlist against the floorplan, which adds only taps
 set floorplan [dict filter [def_cells $stages_dir/floorplan/floorplan.def] script {name master} {
@@ -250,6 +268,14 @@ proc classify {inst stage} {
     return {"resized cells" "drive or function changed"}
   }
 
+  # Cells of a functional ECO
+  if {[dict exists $::eco_registers $name]} {
+    return {"ECO cells" "registers of the ECO's synthesis"}
+  }
+  if {[dict size $::eco_registers] && [regexp {^resend_\d+$} $name]} {
+    return {"ECO cells" "resend_* gates copied from the ECO's synthesis"}
+  }
+
   # Cells that the layout added
   if {[regexp {^(clkbuf_|aclk_trunk|aclk_delay|sram_clock)} $name -> prefix]} {
     return [list "clock tree" "${prefix}* buffers"]
@@ -288,6 +314,9 @@ proc classify {inst stage} {
 set class_order {
   "clock tree" "hold buffers" "port buffers" "scan_en tree" "tie cells" "design-rule buffers"
   "timing-repair buffers" "gates rebuilt by repair" "RTL fanout copies" "resized cells" "everything else"
+}
+if {[dict size $eco_registers]} {
+  set class_order [linsert $class_order end-1 "ECO cells"]
 }
 set counts [dict create]
 foreach class $class_order {

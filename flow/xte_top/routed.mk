@@ -24,7 +24,7 @@ TOP_VIEW_TILE_FILES = $(TOP_TILE_VIEWS)/xte_tile.lef $(foreach corner,ss tt ff,$
 define routed_top_rules
 INTEGRATION_DIR_$(2) := $(call routed_folder,integration,$(2))
 TOP_CHECK_ARGS_$(2) := -def $(1)/final/final.def -lef $(TOP_TILE_VIEWS)/xte_tile.lef
-CELL_CLASS_ARGS_$(2) := -stages $(TOP_DIR)$(call for_other_top,$(2), -def $(1)/final/final.def)
+CELL_CLASS_ARGS_$(2) := -stages $(TOP_DIR)$(call for_other_top,$(2), -def $(1)/final/final.def -eco $(1)/synth/synth.v)
 SIM_SOURCES_$(notdir $(1)) = +define+XTE_TOP $(abspath $(CELL_MODELS) $(SCAN_NETLIST_xte_tile) \
   $(SCAN_DIR)/$(notdir $(1))/netlist.v $(SRAM_MODEL))
 

@@ -408,8 +408,9 @@ signoff_level = signoff run signoff/$(1).toml -j 4 --record $(SIGNOFF_ARGS) 2>&1
   tail -1 $(BUILD)/signoff_$(1).log | grep -q '^SIGNOFF PASS '
 
 .PHONY: signoff signoff-tile
-signoff: signoff-top
+signoff: signoff-top signoff-resend
 	python3 scripts/check_ir_share.py build/signoff/xte_tile/report.json build/signoff/xte_top/report.json
+	python3 scripts/check_ir_share.py build/signoff/xte_tile/report.json build/signoff/xte_top-resend/report.json
 
 signoff-tile: tile-checks tile-scan-shift tile-xcheck
 	$(call signoff_level,xte_tile)
@@ -432,7 +433,7 @@ release_level = signoff run signoff/$(1).toml -j 4 --release --out $(BUILD)/sign
   | tee $(BUILD)/signoff_release_$(1).log; tail -1 $(BUILD)/signoff_release_$(1).log | grep -q '^SIGNOFF PASS '
 
 .PHONY: signoff-release signoff-release-tile
-signoff-release: signoff-release-tile signoff-release-top
+signoff-release: signoff-release-tile signoff-release-top signoff-release-resend
 signoff-release-tile:
 	$(call release_level,xte_tile)
 

@@ -154,12 +154,3 @@ endef
 # constraints, so its rules differ from the base top's in their folders only.
 $(eval $(call routed_top_rules,$(TOP_DIR),top,top))
 $(eval $(call routed_top_rules,$(BUILD)/xte_top_resend,resend,tile $(BUILD)/xte_top_resend/final/final.gds))
-
-# Sign-off of both tops
-# make signoff and make signoff-release cover the base top only. These goals add the changed top, whose
-# sign-off writes build/signoff/xte_top-resend.
-.PHONY: signoff-all signoff-release-all
-signoff-all: signoff signoff-resend
-	python3 scripts/check_ir_share.py build/signoff/xte_tile/report.json build/signoff/xte_top-resend/report.json
-
-signoff-release-all: signoff-release signoff-release-resend

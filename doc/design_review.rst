@@ -82,9 +82,10 @@ E4   A swap inside the request's aclk-to-clk handoff  Low      A request counts 
      starts a stream before clk sees the request,              arrives. Within the handoff latency of a swap  aclk edge around a swap, either outcome
      which then queues one more stream.                        either outcome is allowed, as the interface    accepted
                                                                says.
-E5   A resend at the start of a pass-1 drain waits    Low      The bound is one drain plus one read-back,     test=resend, a resend at the start of a
-     about 91 cycles for the updater, more than "a             about 92 clk cycles. The design starts no      drain, served within the bound
-     few cycles".                                              resend stream while a drain can run, so word
-                                                               0 of a resend stream waits only for a
-                                                               read-back.
+E5   A resend at the start of a pass-1 drain waits    Low      The bound is one drain plus one read-back,     test=resend, a resend at every aclk
+     about 91 cycles for the updater, more than "a             about 92 clk cycles. Under the fix of E1 no    offset with a read-back waiting: word 0
+     few cycles".                                              resend stream starts while a drain can run,    of each resend stream within 92 + 4
+                                                               so a request at the start of a drain is        cycles (at most 7 seen), and a request
+                                                               served by the new set, and word 0 of a resend  at a drain's start served by the new set
+                                                               stream waits only for a read-back.
 ==== ================================================ ======== ============================================== ==========================================

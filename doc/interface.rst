@@ -193,8 +193,8 @@ no stream in progress, and no snapshot between  the current set is streamed agai
 the first feeder read of its second pass and    one drain and one read-back, about 92 clk cycles, because the
 its swap                                        updater and a waiting read-back keep their priority on the kernel
                                                 SRAM's read port. No drain runs at such a time, so only a waiting
-                                                read-back can delay word 0, which then comes about 6 clk cycles
-                                                after the request
+                                                read-back can delay word 0, which came at most 7 clk cycles
+                                                after the request in the testbench's resend run
 a stream in progress                            the request waits, and the current set is streamed again once the
                                                 running stream has transferred kern_last
 a snapshot between the first feeder read of its the request waits, and the stream of that snapshot's new set after

@@ -31,15 +31,14 @@ u_kernel.set_updating          clk   core                    from the first drai
 
 The patch also changes the stream sequencer's start (stream_issuing, stream_busy and stream_address now load on a swap or a resend start), the write response, which gives SLVERR for a resend during a core reset, and the STATUS read multiplexer.
 
-The figures below were measured on the RTL with the snapshot bus always valid and kern_ready at 1. Cycles count clk edges, from the first accepted beat of the snapshot or from the edge at which the request reaches clk.
+The testbench's resend run (``+test=resend``, seed 1) measures the change with the snapshot bus always valid and kern_ready at 1. Cycles count clk edges.
 
 ================================================================ ================================
-Event                                                            Cycles
+Figure                                                           Cycles
 ================================================================ ================================
-word 0 of a resend stream on an idle block, after the request    6
-last request that repeats the current set before the next swap   about 517 after the first beat
-latest kern_last of such a stream                                785 after the first beat
-snapshot_cycles with one resend at any offset                    884, as without resends
+request to word 0 of its resend stream, largest                  7, against a bound of 92 + 4
+snapshot_cycles with one resend at every aclk offset of a        885, against 884 without resends
+one-shot and a continuous run
 ================================================================ ================================
 
-Trial synthesis of the patched top gives 8,952 cells against 8,905 for release 1.0.1, of which 3,355 are registers against 3,347.
+Synthesis of the patched top gives 8,952 cells against 8,905 for release 1.0.1, of which 3,355 are registers against 3,347 (``build/xte_top_resend/synth/vt.rpt``).

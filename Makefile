@@ -161,7 +161,7 @@ include flow/xte_top/resend.mk
 # The flow draws them under build/ only, because the viewer writes other bytes for the same layout on
 # every run, and a build must leave the checkout clean.
 RECORD_PICTURES = $(BUILD)/xte_tile/place/xte_tile_place.png $(BUILD)/xte_tile/final/xte_tile.png \
-  $(TOP_DIR)/place/xte_top_place.png $(TOP_DIR)/final/xte_top.png
+  $(TOP_DIR)/place/xte_top_place.png $(TOP_DIR)/final/xte_top.png $(BUILD)/xte_top_resend/final/xte_top_resend.png
 
 .PHONY: record-pictures
 record-pictures: $(RECORD_PICTURES)

@@ -137,3 +137,13 @@ resend-selftest: $(RESEND_DIR)/synth/synth.v $(TOP_DIR)/final/final.v
 	rm -rf $(RESEND_SELFTEST)
 	python3 tests/eco/resend_selftest.py --base $(TOP_DIR)/synth/synth.v --patched $(RESEND_DIR)/synth/synth.v \
 	  --layout $(TOP_DIR)/final/final.v $(RESEND_CONE_VIEWS) --work $(RESEND_SELFTEST) $(RESEND_SELFTEST_ARGS)
+
+# Picture of the changed top, drawn as the base top's
+$(RESEND_DIR)/final/xte_top_resend.png: $(RESEND_DIR)/final/final.odb flow/image.tcl
+	XTE_IMAGE_DEF=$(RESEND_DIR)/final/final.def XTE_IMAGE=$(RESEND_DIR)/final/final_full.png XTE_IMAGE_WIDTH=1600 \
+	  XTE_IMAGE_WIRES=1 $(TOP_IMAGE_LEFS) $(picture)
+	convert $(RESEND_DIR)/final/final_full.png -resize 500x500 -colors 64 PNG8:$@
+	@echo "$@: $$(stat -c %s $@) bytes"
+
+.PHONY: resend-picture
+resend-picture: $(RESEND_DIR)/final/xte_top_resend.png

@@ -28,3 +28,18 @@ xte_top,setup_slack_ns,0.041193
 xte_top,synth_cells,8905
 xte_top,timed_endpoints,17012
 xte_top,wire_length_um,309564
+xte_top-resend,bench_snapshot_cycles,884
+xte_top-resend,bench_stream_cycles,176
+xte_top-resend,cell_area_um2,2555.64
+xte_top-resend,core_area_um2,66441.6
+xte_top-resend,die_area_um2,130119
+xte_top-resend,excepted_endpoints,766
+xte_top-resend,exceptions,6
+xte_top-resend,hold_slack_ns,0.011927
+xte_top-resend,max_delays_ns,5.8889
+xte_top-resend,period_ns,0.8889
+xte_top-resend,power_mw,108.082
+xte_top-resend,setup_slack_ns,0.040285
+xte_top-resend,synth_cells,8952
+xte_top-resend,timed_endpoints,17028
+xte_top-resend,wire_length_um,311707

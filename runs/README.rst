@@ -29,7 +29,7 @@ Run Level    Commit    Stage reached    Setup WNS  TNS   Hold WNS Overflow DRC  
 14  xte_top  8a0fc04   release (PASS)   +41.2      0     +10.4    0        0     2,543   release_1_0_1_run14.rst
 15  xte_tile 341f258   release (PASS)   +49.7      0     +17.3    0        0     3,995   release_1_1.rst
 15  xte_top  341f258   release (PASS)   +41.2      0     +10.4    0        0     2,543   release_1_1.rst
-15  resend   341f258   sign-off (PASS)  +40.3      0     +11.9    0        0     2,556   release_1_1.rst
+15  resend   341f258   release (PASS)   +40.3      0     +11.9    0        0     2,556   release_1_1.rst
 === ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
 
 Run 1 was at TAPS = 12, every later run at TAPS = 11. Run 3 failed only its gate-level runs, which
@@ -88,5 +88,5 @@ the figures and the ``_run14`` files are excerpts of its reports.
 Run 15 is release 1.1: one ``make -j2 signoff`` from a fresh clone of commit 341f258 with an
 empty build folder built xte_tile and the release 1.0.1 top, applied the kernel resend ECO to that
 routed top, and gave SIGNOFF PASS at xte_tile, xte_top and xte_top-resend (row "resend") with
-``--record``. Its tile and base top are byte for byte those of run 14. The release runs gave SIGNOFF PASS at xte_tile (28 checks) and xte_top (30 checks) on the same build; the release run of xte_top-resend had passed 26 checks, among them frozen, equiv, rtl, bench, coverage, gatesim, slack and ir, when this record was written, with mutants and drc still running, so its release verdict is not recorded here.
+``--record``. Its tile and base top are byte for byte those of run 14. The release runs gave SIGNOFF PASS at all three (28, 30 and 31 checks) on the same build.
 ``release_1_1.rst`` gives the ECO's figures and the ``_run15`` files are excerpts of its reports.

@@ -6,7 +6,7 @@ as a functional ECO. Run 15 is one ``make -j2 signoff`` from a fresh clone of co
 an empty build folder. It built xte_tile and the release 1.0.1 top from RTL to GDS, applied the
 ECO to that routed top, ran the project's own checks on both tops, and recorded the sign-off of
 xte_tile, xte_top and xte_top-resend with ``--record``. It gave SIGNOFF PASS at all three (27, 29 and 30 checks) in
-127 minutes, with the project's checks of both tops passing. The release runs gave SIGNOFF PASS at xte_tile (28 checks) and xte_top (30 checks) on the same build; the release run of xte_top-resend had passed 26 checks, among them frozen, equiv, rtl, bench, coverage, gatesim, slack and ir, when this record was written, with mutants and drc still running, so its release verdict is not recorded here. ``make handoff-resend``
+127 minutes, with the project's checks of both tops passing. The release runs gave SIGNOFF PASS at all three (28, 30 and 31 checks) on the same build. ``make handoff-resend``
 built the tile's and the changed top's views with every check passing (16 checks), and
 ``make resend-integration-test`` passed.
 
@@ -114,7 +114,7 @@ request adds a crossing register on clk). The static drop is 0.75% and the IR sh
 0.818% of 3%.
 
 The excerpts ``xte_tile_signoff_run15.txt``, ``xte_top_signoff_run15.txt``,
-``xte_top_resend_signoff_run15.txt`` and the ``_release_run15`` files come from this run's
+``xte_top_resend_signoff_run15.txt`` and the three ``_release_run15`` files come from this run's
 reports. ``xte_top_resend.png`` was drawn in the working build from a final DEF whose md5 equals
 run 15's.
 

@@ -183,7 +183,7 @@ SCALE and MU are sampled into a pending copy when a capture starts. The pending 
 Kernel resend
 ~~~~~~~~~~~~~
 
-From release 1.1, writing 1 to KCMD.resend (with wstrb[0] set) asks for one more stream of the current set, for example after the subtraction filters have lost their kernel. CTRL is not touched by the write, so a continuous run goes on. The request crosses to the clk side by the same register handoff that carries CTRL.start, and every rule below counts from the clk edge at which it arrives there. STATUS.resend_pending is 1 from that edge until word 0 of the stream that serves the request is offered.
+From release 1.1, writing 1 to KCMD.resend (with wstrb[0] set) asks for one more stream of the current set, for example after the subtraction filters have lost their kernel. CTRL is not touched by the write, so a continuous run goes on. The request crosses to the clk side by the same register handoff that carries CTRL.start, and every rule below counts from the clk edge at which it arrives there. STATUS.resend_pending is 1 from that edge until word 0 of the stream that serves the request is offered. Since the request arrives at the edge at which a start written in the same aclk cycle would, and both bits return through the status crossing registers, a STATUS read whose address handshake comes a given number of clk cycles after the KCMD write's handshake shows resend_pending set exactly when a read at that distance after a start to an idle block shows busy set, provided the request is still pending at the read.
 
 =============================================== ====================================================================
 Situation when the request arrives              Outcome

@@ -29,13 +29,14 @@
  
  ============== ==================================================================================== ============
  Run            What it covers                                                                       Review
-@@ -89,8 +91,32 @@
+@@ -89,8 +91,35 @@
  cases          the case files in tests/cases, with exact comparison against the model's sets,       R1, R2
                 one-shot for single, random and extremes, continuous with SCALE and MU written
                 during the previous capture for back_to_back and scale_mu_change
 +resend         KCMD with no set (dropped, no stream, STATUS[3] at 0), KCMD read as 0 with CTRL     E1, E2,
 +               unchanged, a resend with the block idle, KCMD without wstrb[0] or bit 0, a stream    E4, E5
-+               held by kern_ready with two requests merged behind it, an AXI reset with a request
++               held by kern_ready with two requests merged behind it, the request's handoff against
++               the start's (STATUS reads at each offset around the write), an AXI reset with a request
 +               pending, a core reset during a resend stream with a request pending (SLVERR, no
 +               stream after it), and requests at random times in a continuous run with kern_ready
 +               random and read-backs. Then a request in every aclk cycle of a one-shot run, from
@@ -57,17 +58,19 @@
 +with no set to come                     one resend stream, word 0 within 96 clk cycles
 +======================================= ====================================================================
 +
++The handoff check writes CTRL.start to an idle block 17 times and KCMD 17 times behind a stream that kern_ready holds, each time with one STATUS read started 0 to 16 clk cycles after the write, so that the reads fall from before the write's handshake to after the crossing. A request crosses by the start's register handoff and STATUS[3] is 1 from the edge at which it arrives, as STATUS.busy is from an accepted start, and both come back through the status registers (Seward-XTE interface, Kernel resend). So at every offset from the write's handshake that both kinds of read reached, resend_pending must read as busy did, and the reads must include both values, or the check fails. A request that reached clk later than a start, by one aclk cycle, fails it.
++
 +STATUS[3] read after a request must be 1 when the request reached clk at least 6 cycles before the read and the serving stream offers word 0 more than 8 cycles after it, and 0 when word 0 was offered at least 6 cycles before the read. In the two ambiguous rows the STATUS read is not checked. Every snapshot must reach word 0 of its set within 1,000 clk cycles of its first beat.
 +
  Running the testbench
  ---------------------
  
-@@ -102,7 +128,7 @@
+@@ -102,7 +131,7 @@
          tb/xte_ref_pkg.sv tb/xte_tb.sv
      build/bench/Vxte_tb +test=workload +seed=1 +period_ns=0.8889
  
 -Give ``+period_ns`` last. Every run takes well under a second of simulation time in Verilator at this size.
-+Give ``+period_ns`` last. Every run except resend takes well under a second in Verilator at this size. The resend run simulates about 926,000 clk cycles and takes about 17 seconds.
++Give ``+period_ns`` last. Every run except resend takes well under a second in Verilator at this size. The resend run simulates about 952,000 clk cycles and takes about 16 to 20 seconds.
  
  Known misses
  ------------
@@ -394,7 +397,7 @@
        previous = status;
        read_checked_word(5);
        axi_step();
-@@ -1668,6 +1818,453 @@
+@@ -1668,6 +1818,553 @@
      check_status_idle();
    endtask
  
@@ -474,6 +477,102 @@
 +      @(negedge clk);
 +    if (cycle >= deadline)
 +      fail($sformatf("kernel port still busy or %0d requests unserved after %0d cycles", resend_open.size(), limit));
++  endtask
++
++  // Write CTRL.start or KCMD.resend, and read STATUS once, the read starting a given number of clk cycles after
++  // the write. The read channel is idle, so the read's address handshake follows its start at once. The offset
++  // returned counts clk cycles from the write's handshake to the read's, and is negative for a read ahead of it.
++  task automatic probe_status(bit resend_write, int distance, output longint offset, output logic [31:0] status);
++    longint origin;
++    logic [1:0] response;
++    longint address_cycle;
++    origin = cycle;
++    status = 'x;
++    address_cycle = 0;
++    fork
++      begin
++        if (resend_write)
++          resend();
++        else
++          start_run(0);
++      end
++      begin
++        while (cycle < origin + distance)
++          @(negedge clk);
++        axi_read(STATUS_ADDR, status, response, address_cycle);
++        if (response !== OKAY)
++          fail($sformatf("STATUS read %0d cycles after a %s write began: response %b", distance,
++                         resend_write ? "KCMD" : "CTRL", response));
++      end
++    join
++    offset = address_cycle - write_handshake_cycle;
++  endtask
++
++  // A request reaches clk at the edge at which a start written the same way does
++  // Seward-XTE interface, Kernel resend: the request crosses by the start's handoff, and STATUS[3] is 1 from the
++  // edge at which it arrives, as STATUS.busy is from an accepted start. Both cross back by the status registers, so
++  // a STATUS read at a given offset after the write shows busy after a start to an idle block exactly when it shows
++  // resend_pending after a request that waits behind a held stream.
++  task automatic check_resend_handoff();
++    longint offset;
++    logic [31:0] status;
++    longint start_offset [$];
++    bit start_busy [$];
++    longint resend_offset [$];
++    bit resend_seen [$];
++    int compared;
++    int zeros;
++    int ones;
++    longint first_one;
++
++    // Starts of one-shot runs, each on an idle block with a good snapshot
++    kern_mode = 0;
++    for (int distance = 0; distance <= 16; distance++) begin
++      push_good();
++      probe_status(0, distance, offset, status);
++      start_offset.push_back(offset);
++      start_busy.push_back(status[0]);
++      wait_idle();
++    end
++
++    // Requests behind a resend stream that kern_ready holds, each after the held stream's word 0
++    for (int distance = 0; distance <= 16; distance++) begin
++      kern_mode = 3;
++      resend();
++      wait_offer();
++      wait_cycles(8);
++      expect_pending(0, "with the held stream's word 0 offered");
++      probe_status(1, distance, offset, status);
++      resend_offset.push_back(offset);
++      resend_seen.push_back(status[3]);
++      kern_mode = 0;
++      wait_resend_quiet();
++    end
++
++    // Compare at every offset that both kinds of write reached
++    compared = 0;
++    zeros = 0;
++    ones = 0;
++    first_one = -1;
++    foreach (start_offset[i])
++      foreach (resend_offset[j])
++        if (start_offset[i] == resend_offset[j]) begin
++          compared++;
++          if (start_busy[i])
++            ones++;
++          else
++            zeros++;
++          if (start_busy[i] && (first_one < 0 || start_offset[i] < first_one))
++            first_one = start_offset[i];
++          if (resend_seen[j] !== start_busy[i])
++            fail($sformatf("STATUS read %0d cycles after the write: resend_pending %b after a request, busy %b after a start",
++                           start_offset[i], resend_seen[j], start_busy[i]));
++        end
++    if (zeros == 0 || ones == 0)
++      fail($sformatf("the STATUS reads did not straddle the handoff: %0d compared, %0d before it and %0d after it",
++                     compared, zeros, ones));
++    $display("resend: %0d pairs of STATUS reads at equal offsets compared; busy reads 1 from %0d cycles after a start's write handshake",
++             compared, first_one);
 +  endtask
 +
 +  // Write KCMD, then read STATUS once
@@ -734,6 +833,10 @@
 +    if (streams_since(mark) != 0)
 +      fail("stream after a KCMD write without a resend");
 +
++    $display("resend: a request reaches clk at the edge at which a start written the same way does");
++    check_resend_handoff();
++    check_status_idle(0);
++
 +    $display("resend: kern_ready held low, a second and third request merge behind the held stream");
 +    kern_mode = 3;
 +    mark = cycle;
@@ -848,7 +951,7 @@
    // Run selection
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1686,6 +2283,7 @@
+@@ -1686,6 +2383,7 @@
        "reset_min": test_reset_min();
        "handoff": test_handoff();
        "cases": test_cases();

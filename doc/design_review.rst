@@ -80,8 +80,10 @@ E3   With the new RTL in rtl/ and the base rebuilt by Medium   rtl/, tb/ and flo
      afresh, not the base plus the ECO.                        copy, with its own sign-off configuration.
 E4   A swap inside the request's aclk-to-clk handoff  Low      A request counts from the clk edge at which it test=resend, a resend written at each
      starts a stream before clk sees the request,              arrives. Within the handoff latency of a swap  aclk edge around a swap, either outcome
-     which then queues one more stream.                        either outcome is allowed, as the interface    accepted
-                                                               says.
+     which then queues one more stream.                        either outcome is allowed, as the interface    accepted; STATUS reads at 0 to 16 clk
+                                                               says.                                          cycles after a KCMD and a start write
+                                                                                                              show the request arriving at the
+                                                                                                              start's edge
 E5   A resend at the start of a pass-1 drain waits    Low      The bound is one drain plus one read-back,     test=resend, a resend at every aclk
      about 91 cycles for the updater, more than "a             about 92 clk cycles. Under the fix of E1 no    offset with a read-back waiting: word 0
      few cycles".                                              resend stream starts while a drain can run,    of each resend stream within 92 + 4

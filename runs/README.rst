@@ -30,6 +30,9 @@ Run Level    Commit    Stage reached    Setup WNS  TNS   Hold WNS Overflow DRC  
 15  xte_tile 341f258   release (PASS)   +49.7      0     +17.3    0        0     3,995   release_1_1.rst
 15  xte_top  341f258   release (PASS)   +41.2      0     +10.4    0        0     2,543   release_1_1.rst
 15  resend   341f258   release (PASS)   +40.3      0     +11.9    0        0     2,556   release_1_1.rst
+16  xte_tile 54c0bb8   release (PASS)   +49.7      0     +17.3    0        0     3,995   release_1_1.rst
+16  xte_top  54c0bb8   release (PASS)   +41.2      0     +10.4    0        0     2,543   release_1_1.rst
+16  resend   54c0bb8   release (PASS)   +40.3      0     +11.9    0        0     2,556   release_1_1.rst
 === ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
 
 Run 1 was at TAPS = 12, every later run at TAPS = 11. Run 3 failed only its gate-level runs, which
@@ -90,3 +93,10 @@ empty build folder built xte_tile and the release 1.0.1 top, applied the kernel 
 routed top, and gave SIGNOFF PASS at xte_tile, xte_top and xte_top-resend (row "resend") with
 ``--record``. Its tile and base top are byte for byte those of run 14. The release runs gave SIGNOFF PASS at all three (28, 30 and 31 checks) on the same build.
 ``release_1_1.rst`` gives the ECO's figures and the ``_run15`` files are excerpts of its reports.
+
+Run 16 is release 1.1 as released: the same command from a fresh clone of commit 54c0bb8, whose
+testbench patch adds a check of the resend request's handoff against the start's. Its layouts are
+byte for byte those of run 15 and its recorded figures the same; the mutants check now catches the
+u_regs.resend_request mutant that survived run 15 (control mutants 95% at xte_top-resend). The
+release runs gave SIGNOFF PASS at all three on the same build, and ``make handoff-resend`` and
+``make resend-integration-test`` passed. The ``_run16`` files are excerpts of its reports.

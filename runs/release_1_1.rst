@@ -1,14 +1,25 @@
-Run 15, release 1.1
-===================
+Runs 15 and 16, release 1.1
+===========================
 
 Release 1.1 adds the kernel resend (KCMD at 0x010, STATUS[3]) to the routed top of release 1.0.1
-as a functional ECO. Run 15 is one ``make -j2 signoff`` from a fresh clone of commit 341f258 with
-an empty build folder. It built xte_tile and the release 1.0.1 top from RTL to GDS, applied the
-ECO to that routed top, ran the project's own checks on both tops, and recorded the sign-off of
-xte_tile, xte_top and xte_top-resend with ``--record``. It gave SIGNOFF PASS at all three (27, 29 and 30 checks) in
-127 minutes, with the project's checks of both tops passing. The release runs gave SIGNOFF PASS at all three (28, 30 and 31 checks) on the same build. ``make handoff-resend``
-built the tile's and the changed top's views with every check passing (16 checks), and
-``make resend-integration-test`` passed.
+as a functional ECO. It is commit 54c0bb8, recorded as run 16. Run 15 (commit 341f258) was its
+first full record, and left one control mutant of the new logic surviving; commit 54c0bb8 adds the
+test that catches it (below) and changes nothing that make lays out.
+
+Run 16 is one ``make -j2 signoff`` from a fresh clone of commit 54c0bb8 with an empty build
+folder. It built xte_tile and the release 1.0.1 top from RTL to GDS, applied the ECO to that
+routed top, ran the project's own checks on both tops, and recorded the sign-off of xte_tile,
+xte_top and xte_top-resend with ``--record``. It gave SIGNOFF PASS at all three (27, 29 and 30
+checks) in about 126 minutes, with the project's checks of both tops passing. The release runs gave
+SIGNOFF PASS at all three (28, 30 and 31 checks) on the same build. ``make handoff-resend`` built
+the tile's and the changed top's views with every check passing (16 checks), and
+``make resend-integration-test`` passed. The final DEFs of the tile, the base top and the changed
+top are byte for byte those of run 15, and every figure that sign-off recorded is the same, so
+``runs/signoff.csv`` is unchanged; only the mutant figures below differ.
+
+Run 15 was the same command on commit 341f258: SIGNOFF PASS at all three (27, 29 and 30 checks) in
+127 minutes, release runs SIGNOFF PASS (28, 30 and 31 checks), ``make handoff-resend`` and
+``make resend-integration-test`` passing.
 
 The change
 ----------
@@ -90,21 +101,34 @@ registers listed and their reason. Its goals keep every base cell in place and s
 (cells_moved and cells_resized at most 0) and the change small (at most 250 cells added and 40
 removed).
 
-In run 15 the frozen check passed (6 items), equivalence proved the ECO's netlist against the
-patched synthesis, and the rtl check compared it with the patched RTL. Sign-off's timing of the
-changed top equals the flow's final stage: func setup +40.3 ps at SS, hold +11.9 ps at FF, shift
-setup +2,381.3 ps. The bench ran its 12 runs on the patched RTL and netlists, coverage is 100% of
-lines and branches, and the mutants check passed (100% caught, 90% of control mutants) with two
-survivors:
+In runs 15 and 16 the frozen check passed (6 items), equivalence proved the ECO's netlist against
+the patched synthesis, and the rtl check compared it with the patched RTL. Sign-off's timing of
+the changed top equals the flow's final stage: func setup +40.3 ps at SS, hold +11.9 ps at FF,
+shift setup +2,381.3 ps. The bench ran its 12 runs on the patched RTL and netlists, and coverage
+is 100% of lines and branches.
+
+In run 15 the mutants check passed (100% caught, 90% of control mutants) with two survivors:
 
 - u_regs.resend_request inverted. The edge detector then takes a request at the end of its
   one-aclk-cycle pulse instead of its start, so every request reaches the kernel 2 clk cycles
-  later and is served the same way. The interface does not fix this latency, and the resend run
-  accepts either outcome near a swap, so no run within the specification tells the two apart. A
-  better test is still to be written: it needs a bound on the request's latency that the
-  specification gives, for example against the start handoff's.
+  later and is served the same way. The resend run accepted either outcome near a swap and
+  checked STATUS[3] only 6 cycles or more after the request, so none of its checks told the two
+  apart.
 - u_drain.wait_count (the drain's case match for DRAIN_IDLE inverted), the survivor of release
   1.0 that the testbench's known weaknesses explain.
+
+Commit 54c0bb8 answers the first with a better test. The interface says that a request crosses
+by the handoff of CTRL.start and that STATUS[3] is 1 from the edge at which it arrives, as
+STATUS.busy is from an accepted start; it now also states the consequence: a STATUS read at a
+given distance after the KCMD write shows resend_pending exactly when one at that distance after
+a start shows busy (Seward-XTE interface, Kernel resend). The resend run writes CTRL.start to an
+idle block 17 times and KCMD 17 times behind a stream that kern_ready holds, each with one STATUS
+read started 0 to 16 clk cycles after the write, and compares the two at every offset from the
+write's handshake that both reached (33 pairs; busy reads 1 from 6 cycles after the start's
+handshake). Built by hand with the mutation applied to a copy of the patched RTL, the run fails at
+offset 6 (resend_pending 0, busy 1); on the patched RTL it passes, in about 20 s for the whole
+resend run. In run 16 the mutants check drew the same mutant (number 95) and test=resend caught
+it: 100% caught, 95% of control mutants (19 of 20), and one survivor, u_drain.wait_count.
 
 The project's checks of the changed top: floorplan, scan and channel checks PASS, SLVT 0.00% of
 19,830 cells, scan shift 36 chains passed, the reset X check passed, flat timing SS func setup
@@ -113,10 +137,10 @@ smallest handoff slack 32.9 ps (FF, aclk to clk hold; 44.8 ps on the base, since
 request adds a crossing register on clk). The static drop is 0.75% and the IR share with the tile
 0.818% of 3%.
 
-The excerpts ``xte_tile_signoff_run15.txt``, ``xte_top_signoff_run15.txt``,
-``xte_top_resend_signoff_run15.txt`` and the three ``_release_run15`` files come from this run's
-reports. ``xte_top_resend.png`` was drawn in the working build from a final DEF whose md5 equals
-run 15's.
+The excerpts ``xte_tile_signoff_run16.txt``, ``xte_top_signoff_run16.txt``,
+``xte_top_resend_signoff_run16.txt`` and the three ``_release_run16`` files come from run 16's
+reports, and the ``_run15`` files from run 15's. ``xte_top_resend.png`` was drawn in the working
+build from a final DEF whose md5 equals that of runs 15 and 16.
 
 Open
 ----

@@ -125,7 +125,7 @@ a start shows busy (Seward-XTE interface, Kernel resend). The resend run writes 
 idle block 17 times and KCMD 17 times behind a stream that kern_ready holds, each with one STATUS
 read started 0 to 16 clk cycles after the write, and compares the two at every offset from the
 write's handshake that both reached (33 pairs; busy reads 1 from 6 cycles after the start's
-handshake). Built by hand with the mutation applied to a copy of the patched RTL, the run fails at
+handshake). Built outside make with the mutation applied to a copy of the patched RTL, the run fails at
 offset 6 (resend_pending 0, busy 1); on the patched RTL it passes, in about 20 s for the whole
 resend run. In run 16 the mutants check drew the same mutant (number 95) and test=resend caught
 it: 100% caught, 95% of control mutants (19 of 20), and one survivor, u_drain.wait_count.

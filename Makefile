@@ -161,7 +161,7 @@ include flow/xte_top/resend.mk
 # The flow draws them under build/ only, because the viewer writes other bytes for the same layout on
 # every run, and a build must leave the checkout clean.
 RECORD_PICTURES = $(BUILD)/xte_tile/place/xte_tile_place.png $(BUILD)/xte_tile/final/xte_tile.png \
-  $(TOP_DIR)/place/xte_top_place.png $(TOP_DIR)/final/xte_top.png $(BUILD)/xte_top_resend/final/xte_top_resend.png
+  $(TOP_DIR)/place/xte_top_place.png $(TOP_DIR)/final/xte_top.png
 
 .PHONY: record-pictures
 record-pictures: $(RECORD_PICTURES)
@@ -408,9 +408,8 @@ signoff_level = signoff run signoff/$(1).toml -j 4 --record $(SIGNOFF_ARGS) 2>&1
   tail -1 $(BUILD)/signoff_$(1).log | grep -q '^SIGNOFF PASS '
 
 .PHONY: signoff signoff-tile
-signoff: signoff-top signoff-resend
+signoff: signoff-top
 	python3 scripts/check_ir_share.py build/signoff/xte_tile/report.json build/signoff/xte_top/report.json
-	python3 scripts/check_ir_share.py build/signoff/xte_tile/report.json build/signoff/xte_top-resend/report.json
 
 signoff-tile: tile-checks tile-scan-shift tile-xcheck
 	$(call signoff_level,xte_tile)
@@ -433,7 +432,7 @@ release_level = signoff run signoff/$(1).toml -j 4 --release --out $(BUILD)/sign
   | tee $(BUILD)/signoff_release_$(1).log; tail -1 $(BUILD)/signoff_release_$(1).log | grep -q '^SIGNOFF PASS '
 
 .PHONY: signoff-release signoff-release-tile
-signoff-release: signoff-release-tile signoff-release-top signoff-release-resend
+signoff-release: signoff-release-tile signoff-release-top
 signoff-release-tile:
 	$(call release_level,xte_tile)
 

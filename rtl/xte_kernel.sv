@@ -14,6 +14,11 @@ module xte_kernel
   input  logic [MU_W-1:0]        active_mu,
   output logic                   swap,
   output logic                   set_valid,
+  input  logic                   hold_issue,
+  input  logic                   hold_flush,
+  input  logic                   activate,
+  input  logic                   resend_taken,
+  output logic                   resend_pending,
   input  logic                   readback_pending,
   input  logic [SRAM_ADDR_W-1:0] readback_word,
   input  logic                   readback_high,
@@ -296,13 +301,62 @@ module xte_kernel
     return STEP_W'(1) << (mu - 1'b1);
   endfunction
 
+  // Resend barrier, from the first read of a snapshot's second pass to its swap
+  // A resend stream that starts later can hold off the swap past the 1,000-cycle snapshot limit, and the request
+  // then waits for the new set's stream. Under backpressure a second snapshot can begin its second pass before
+  // the first has swapped, which is why the barrier has one flag up to the first drain and one after it.
+  logic second_pass_begun;
+  logic set_updating;
+  logic resend_start;
+  logic first_word_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_pass_begun <= 1'b0;
+      set_updating <= 1'b0;
+    end else begin
+      if (hold_issue && !hold_flush) begin
+        second_pass_begun <= 1'b1;
+      end else if (activate) begin
+        second_pass_begun <= 1'b0;
+      end
+      if (activate) begin
+        set_updating <= 1'b1;
+      end else if (swap) begin
+        set_updating <= 1'b0;
+      end
+    end
+  end
+
+  assign resend_start = resend_pending & ~stream_busy & ~second_pass_begun & ~set_updating;
+
+  // Resend request, served by the first stream whose word 0 is offered after it arrives
+  // A stream starts only after the previous one has left the port, so the next word that the port loads is word 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resend_pending <= 1'b0;
+      first_word_due <= 1'b0;
+    end else begin
+      if (resend_taken && set_valid_q) begin
+        resend_pending <= 1'b1;
+      end else if (first_word_due && available) begin
+        resend_pending <= 1'b0;
+      end
+      if (swap || resend_start) begin
+        first_word_due <= 1'b1;
+      end else if (available) begin
+        first_word_due <= 1'b0;
+      end
+    end
+  end
+
   // Stream sequencing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_issuing <= 1'b0;
       stream_busy <= 1'b0;
       stream_address <= '0;
-    end else if (swap) begin
+    end else if (swap || resend_start) begin
       stream_issuing <= 1'b1;
       stream_busy <= 1'b1;
       stream_address <= '0;
@@ -418,6 +472,8 @@ module xte_kernel
       assert (!(kern_b_ce && kern_b_we && !current_a));
       assert (coef_valid == fetch_valid);
       assert (!(swap && stream_busy));
+      assert (!(swap && resend_start));
+      assert (!(first_word_due && kern_valid_q));
     end
   end
 

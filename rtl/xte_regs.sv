@@ -25,6 +25,7 @@ module xte_regs
   output logic                   s_axi_rvalid,
   input  logic                   s_axi_rready,
   output logic                   start_taken,
+  output logic                   resend_taken,
   output logic                   continuous,
   output logic [SCALE_W-1:0]     scale,
   output logic [MU_W-1:0]        mu,
@@ -35,6 +36,7 @@ module xte_regs
   input  logic [31:0]            readback_data,
   input  logic                   busy,
   input  logic                   set_valid,
+  input  logic                   resend_pending,
   input  logic [7:0]             ignored_starts,
   input  logic [7:0]             dropped_snapshots,
   input  logic [7:0]             sets_completed
@@ -46,6 +48,7 @@ module xte_regs
   localparam logic [9:0] STATUS_WORD = 10'h001;
   localparam logic [9:0] SCALE_WORD = 10'h002;
   localparam logic [9:0] MU_WORD = 10'h003;
+  localparam logic [9:0] KCMD_WORD = 10'h004;
   localparam int READBACK_WORDS = KERNEL_WORDS * 2;
 
   // Input registers
@@ -78,6 +81,7 @@ module xte_regs
   logic        core_reset;
   logic        status_busy;
   logic        status_set_valid;
+  logic        status_resend;
   logic [7:0]  status_ignored;
   logic [7:0]  status_dropped;
   logic [7:0]  status_completed;
@@ -90,6 +94,7 @@ module xte_regs
     core_reset <= ~core_rst_n;
     status_busy <= busy;
     status_set_valid <= set_valid;
+    status_resend <= resend_pending;
     status_ignored <= ignored_starts;
     status_dropped <= dropped_snapshots;
     status_completed <= sets_completed;
@@ -111,12 +116,17 @@ module xte_regs
   logic         start_pulse;
   logic         start_write;
   logic         start_refused;
+  logic         resend_pulse;
+  logic         resend_write;
+  logic         resend_refused;
   logic                 continuous_write;
   logic [SCALE_W-1:0]   scale_write;
   logic [MU_W-1:0]      mu_write;
 
   assign start_write = aw_addr_in[11:2] == CTRL_WORD & w_strb_in[0] & w_data_in[0];
   assign start_refused = start_write & core_reset;
+  assign resend_write = aw_addr_in[11:2] == KCMD_WORD & w_strb_in[0] & w_data_in[0];
+  assign resend_refused = resend_write & core_reset;
 
   always_ff @(posedge aclk) begin
     if (!axi_rst_n) begin
@@ -125,11 +135,13 @@ module xte_regs
       w_ready <= 1'b0;
       s_axi_bresp <= OKAY;
       start_pulse <= 1'b0;
+      resend_pulse <= 1'b0;
       continuous_write <= 1'b0;
       scale_write <= '0;
       mu_write <= '0;
     end else begin
       start_pulse <= 1'b0;
+      resend_pulse <= 1'b0;
       case (write_state)
         WRITE_IDLE: begin
           if (aw_valid_in && w_valid_in) begin
@@ -141,8 +153,9 @@ module xte_regs
         WRITE_ACCEPT: begin
           aw_ready <= 1'b0;
           w_ready <= 1'b0;
-          s_axi_bresp <= start_refused ? SLVERR : OKAY;
+          s_axi_bresp <= start_refused | resend_refused ? SLVERR : OKAY;
           write_state <= WRITE_RESPONSE;
+          resend_pulse <= resend_write & ~core_reset;
           if (aw_addr_in[11:2] == CTRL_WORD && w_strb_in[0] && !start_refused) begin
             continuous_write <= w_data_in[1];
             start_pulse <= w_data_in[0];
@@ -209,8 +222,8 @@ module xte_regs
   always_comb begin
     case (ar_addr_in[11:2])
       CTRL_WORD: register_data = {30'b0, continuous_write, 1'b0};
-      STATUS_WORD: register_data = {status_completed, status_dropped, status_ignored, 5'b0, core_reset, status_set_valid,
-                                     status_busy};
+      STATUS_WORD: register_data = {status_completed, status_dropped, status_ignored, 4'b0, status_resend, core_reset,
+                                     status_set_valid, status_busy};
       SCALE_WORD: register_data = {16'b0, scale_write};
       MU_WORD: register_data = {29'b0, mu_write};
       default: register_data = '0;
@@ -311,12 +324,14 @@ module xte_regs
   // Every signal from the aclk domain is taken by one clk register before any logic, for the same reason as
   // the aclk registers above. The synchronized AXI reset crosses with the request toggle, so the two stay aligned.
   logic                   start_request;
+  logic                   resend_request;
   logic                   request_toggle_core;
   logic [8:0]             readback_index_core;
   logic                   axi_reset_core;
 
   always_ff @(posedge clk) begin
     start_request <= start_pulse;
+    resend_request <= resend_pulse;
     continuous <= continuous_write;
     scale <= scale_write;
     mu <= mu_write;
@@ -337,6 +352,19 @@ module xte_regs
   end
 
   assign start_taken = start_request & ~start_seen;
+
+  // Resend handoff, the same detector as the start
+  logic resend_seen;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      resend_seen <= 1'b1;
+    end else begin
+      resend_seen <= resend_request;
+    end
+  end
+
+  assign resend_taken = resend_request & ~resend_seen;
 
   // Read-back handoff, cleared by either reset
   logic request_seen;

@@ -65,6 +65,8 @@ module xte_top
 
   // Register file and handoff
   logic                   start_taken;
+  logic                   resend_taken;
+  logic                   resend_pending;
   logic                   continuous;
   logic [SCALE_W-1:0]     scale;
   logic [MU_W-1:0]        mu;
@@ -102,6 +104,7 @@ module xte_top
     .s_axi_rvalid      (s_axi_rvalid),
     .s_axi_rready      (s_axi_rready),
     .start_taken       (start_taken),
+    .resend_taken      (resend_taken),
     .continuous        (continuous),
     .scale             (scale),
     .mu                (mu),
@@ -112,6 +115,7 @@ module xte_top
     .readback_data     (readback_data),
     .busy              (busy),
     .set_valid         (set_valid),
+    .resend_pending    (resend_pending),
     .ignored_starts    (ignored_starts),
     .dropped_snapshots (dropped_snapshots),
     .sets_completed    (sets_completed)
@@ -369,6 +373,11 @@ module xte_top
     .active_mu        (active_mu),
     .swap             (swap),
     .set_valid        (set_valid),
+    .hold_issue       (hold_issue),
+    .hold_flush       (hold_flush),
+    .activate         (activate),
+    .resend_taken     (resend_taken),
+    .resend_pending   (resend_pending),
     .readback_pending (readback_pending),
     .readback_word    (readback_word),
     .readback_high    (readback_high),

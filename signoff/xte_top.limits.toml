@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 13,000 cells of the top's own, held at twice that
-cells = 26000
+# planned size 9,000 cells of the top's own, as corrected after the first synthesis, held at twice that
+cells = 18000
 
 [limits]
 # the top's share of the 3% static drop

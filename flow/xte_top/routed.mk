@@ -149,8 +149,5 @@ signoff-release-$(2):
 	$$(call release_level,$(notdir $(1)))
 endef
 
-# Base top and the top with the functional ECO of release 1.1
-# The ECO stage writes the changed top's final stage with the base top's module name, macros, settings and
-# constraints, so its rules differ from the base top's in their folders only.
+# The routed top
 $(eval $(call routed_top_rules,$(TOP_DIR),top,top))
-$(eval $(call routed_top_rules,$(BUILD)/xte_top_resend,resend,tile $(BUILD)/xte_top_resend/final/final.gds))

@@ -1,14 +1,12 @@
-Seward-XTE kernel resend ECO
-============================
+Seward-XTE kernel resend
+========================
 
-Release 1.1 lets firmware stream the current kernel set again, for subtraction filters that have lost their kernel. The change is made as a functional ECO on the routed top of release 1.0.1. The folders rtl/, tb/ and flow/ therefore stay at release 1.0.1, and the change is kept here as patches. You apply a patch from the root of a copy of the repository, never to the checkout itself::
+Release 1.1 lets firmware stream the current kernel set again, for subtraction filters that have lost their kernel. Release 1.1 made the change as a functional ECO on the routed top of release 1.0.1, with the RTL and testbench changes kept as patches (commit 54c0bb8 still builds it). From release 1.2 the change is part of rtl/ and tb/, with the same content, and its eight registers are on the top's scan chains like every other register of the top.
 
-    patch -p1 < eco/resend_rtl.patch
+RTL change
+----------
 
-RTL patch
----------
-
-``resend_rtl.patch`` changes xte_regs, xte_kernel and the wiring in xte_top. The tile, the ports of xte_top, the clocks, the clock gates, the SRAMs and the constraints are unchanged, and every existing register keeps its name and its place in the hierarchy.
+The change touches xte_regs, xte_kernel and the wiring in xte_top. The tile, the ports of xte_top, the clocks, the clock gates, the SRAMs and the constraints are unchanged, and every existing register keeps its name and its place in the hierarchy.
 
 A write to KCMD (0x010) with wdata[0] and wstrb[0] set becomes a pulse of one aclk cycle. The pulse reaches clk through a crossing register and an edge detector built like those of CTRL.start, and the detector also resets to the taken state. During a core reset the write is answered with SLVERR and no pulse is sent. On clk the request sets a pending flag in the kernel unit when a set is current and is dropped otherwise. The flag clears when the kernel port register loads word 0 of the stream that serves it, and STATUS[3] reads the flag through a crossing register on aclk.
 
@@ -29,7 +27,7 @@ u_kernel.second_pass_begun     clk   core                    from the hold mark 
 u_kernel.set_updating          clk   core                    from the first drain to the swap
 ============================== ===== ======================= ==================================================
 
-The patch also changes the stream sequencer's start (stream_issuing, stream_busy and stream_address now load on a swap or a resend start), the write response, which gives SLVERR for a resend during a core reset, and the STATUS read multiplexer.
+The change also touches the stream sequencer's start (stream_issuing, stream_busy and stream_address now load on a swap or a resend start), the write response, which gives SLVERR for a resend during a core reset, and the STATUS read multiplexer.
 
 The testbench's resend run (``+test=resend``, seed 1) measures the change with the snapshot bus always valid and kern_ready at 1. Cycles count clk edges.
 
@@ -41,4 +39,4 @@ snapshot_cycles with one resend at every aclk offset of a        885, against 88
 one-shot and a continuous run
 ================================================================ ================================
 
-Synthesis of the patched top gives 8,952 cells against 8,905 for release 1.0.1, of which 3,355 are registers against 3,347 (``build/xte_top_resend/synth/vt.rpt``).
+At release 1.1, synthesis of the changed top gave 8,952 cells against 8,905 for release 1.0.1, of which 3,355 are registers against 3,347 (run 16).

@@ -4,7 +4,8 @@ Runs
 Each row is a run that decided something. Setup WNS is read at SS and hold at FF, in functional
 mode, in ps. Overflow is the global router's, and DRC counts the router's markers and, for a
 sign-off run, the deck's markers beyond those that stock blocks also break. Area is the standard
-cell area without fill, in um2. The records beside this table give the paths, causes and fixes.
+cell area without fill, in um2. The records beside this table give the paths, causes and fixes,
+and ``releases.rst`` lists the releases and what each changed.
 
 === ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
 Run Level    Commit    Stage reached    Setup WNS  TNS   Hold WNS Overflow DRC   Area    Record

@@ -5,7 +5,7 @@ source [file join [file dirname [file normalize [info script]]] check_lib.tcl]
 check::relaunch [file normalize [info script]]
 
 check::parse_args cell_classes {
-  def "" verilog "" top "" lef {} settings "" level "" stages "" report "" eco ""
+  def "" verilog "" top "" lef {} settings "" level "" stages "" report "" eco "" cells ""
 }
 set level [check::option level]
 set stages_dir [check::option stages]
@@ -418,18 +418,39 @@ proc fed_from_port {inst} {
   return 0
 }
 
+# Return the pad group of a hold buffer from its endpoints
+# A buffer fed from an input port counts there whatever it pads, and an SRAM data pin outranks
+# a scan input, so each buffer is in exactly one group.
+set hold_groups {"input ports" "SRAM data pins" "scan inputs (SI)" "other paths"}
+proc hold_group {from_port pins} {
+  if {$from_port} {
+    return "input ports"
+  }
+  if {[lsearch -regexp $pins {^SRAM pin wd_in}] >= 0} {
+    return "SRAM data pins"
+  }
+  if {[lsearch -glob $pins "scan input SI *"] >= 0} {
+    return "scan inputs (SI)"
+  }
+  return "other paths"
+}
+
 # Find the endpoints that each hold buffer pads
 # The walk goes on through added buffers and inverters, which can stand between a hold buffer and its
 # endpoint. A hold buffer in front of several kinds of endpoint is counted once, in a row that names them
 # all, and a row marks the buffers that an input port feeds through buffers alone.
 set hold_buffers [dict create]
 set hold_endpoints [dict create]
+set hold_group_counts [dict create]
+set hold_group_endpoints [dict create]
+set hold_group_of [dict create]
 foreach inst $placed {
   if {[dict get $cell_class [$inst getName]] ne "hold buffers"} {
     continue
   }
   set stage [first_stage [plain_name [$inst getName]]]
   set kinds {}
+  set pins {}
   set endpoints {}
   set pending [output_nets $inst]
   set seen [dict create]
@@ -453,6 +474,7 @@ foreach inst $placed {
       }
       set kind [endpoint_kind $iterm]
       lappend kinds $kind
+      lappend pins "$kind [[$iterm getMTerm] getName]"
       lappend endpoints "[$sink getName]/[[$iterm getMTerm] getName]"
     }
   }
@@ -461,12 +483,21 @@ foreach inst $placed {
     set kinds {"no endpoint"}
   }
   set row [join $kinds " + "]
-  if {[fed_from_port $inst]} {
+  set from_port [fed_from_port $inst]
+  if {$from_port} {
     append row ", from an input port"
   }
   dict incr hold_buffers [list $row $stage]
   foreach endpoint $endpoints {
     dict set hold_endpoints $row $endpoint 1
+  }
+
+  # Count the buffer in its pad group
+  set group [hold_group $from_port $pins]
+  dict set hold_group_of [$inst getName] $group
+  dict incr hold_group_counts [list $group $stage]
+  foreach endpoint $endpoints {
+    dict set hold_group_endpoints $group $endpoint 1
   }
 }
 
@@ -572,6 +603,35 @@ foreach stage [concat $hold_columns total] {
 }
 lappend lines $row
 
+# Hold buffer table by pad group and stage
+lappend lines ""
+lappend lines "Hold buffers by the path that they pad, in the order tried, and by the stage that added them"
+set width [tcl::mathfunc::max 16 {*}[lmap group $hold_groups {string length $group}]]
+set row [format "%-*s" $width group]
+foreach stage [concat $hold_columns total] {
+  append row [format " %7s" $stage]
+}
+append row [format " %9s" endpoints]
+lappend lines $row
+foreach group $hold_groups {
+  set row [format "%-*s" $width $group]
+  foreach stage [concat $hold_columns total] {
+    append row [format " %7s" [grouped [count_of $hold_group_counts [list $group] $stage]]]
+  }
+  set padded [expr {[dict exists $hold_group_endpoints $group] ? [dict size [dict get $hold_group_endpoints $group]] : 0}]
+  append row [format " %9s" [grouped $padded]]
+  lappend lines $row
+}
+set row [format "%-*s" $width "all hold buffers"]
+foreach stage [concat $hold_columns total] {
+  set sum 0
+  foreach group $hold_groups {
+    incr sum [count_of $hold_group_counts [list $group] $stage]
+  }
+  append row [format " %7s" [grouped $sum]]
+}
+lappend lines $row
+
 # Write the report
 file mkdir [file dirname $report_path]
 set channel [open $report_path w]
@@ -581,4 +641,22 @@ foreach line $lines {
   puts $line
 }
 puts "wrote $report_path"
+
+# Write one line per placed cell
+# Names are written without the escapes of DEF, as the timer's reports give them. A hold buffer
+# carries its pad group in a fourth column.
+if {[check::option cells] ne ""} {
+  set cells_path [check::option cells]
+  file mkdir [file dirname $cells_path]
+  set channel [open $cells_path w]
+  foreach inst $placed {
+    set fields [list [plain_name [$inst getName]] [[$inst getMaster] getName] [dict get $cell_class [$inst getName]]]
+    if {[dict exists $hold_group_of [$inst getName]]} {
+      lappend fields [dict get $hold_group_of [$inst getName]]
+    }
+    puts $channel [join $fields "\t"]
+  }
+  close $channel
+  puts "wrote [grouped [llength $placed]] cells to $cells_path"
+}
 check::finish "[grouped $total] placed cells of $level in [llength $class_order] classes"

@@ -1,93 +1,0 @@
-{
-  "top": "xte_top",
-  "files": [
-    "build/resend/rtl/xte_pkg.sv",
-    "build/resend/rtl/xte_capture.sv",
-    "build/resend/rtl/xte_clock_gate.sv",
-    "build/resend/rtl/xte_control.sv",
-    "build/resend/rtl/xte_drain.sv",
-    "build/resend/rtl/xte_feeder.sv",
-    "build/resend/rtl/xte_hub.sv",
-    "build/resend/rtl/xte_kernel.sv",
-    "build/resend/rtl/xte_regs.sv",
-    "build/resend/rtl/xte_reset_sync.sv",
-    "build/resend/rtl/xte_sram.sv",
-    "build/resend/rtl/xte_tile.sv",
-    "build/resend/rtl/xte_tile_accum.sv",
-    "build/resend/rtl/xte_tile_drain.sv",
-    "build/resend/rtl/xte_tile_products.sv",
-    "build/resend/rtl/xte_tile_window.sv",
-    "build/resend/rtl/xte_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.8889,
-      "target_ns": 0.8889
-    },
-    {
-      "port": "aclk",
-      "period_ns": 1.7778,
-      "target_ns": 1.7778
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "aresetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "xte_tb",
-    "files": [
-      "build/resend/tb/xte_ref_pkg.sv",
-      "build/resend/tb/xte_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "plusargs": [
-      "+test=workload",
-      "+test=backpressure",
-      "+test=stalls",
-      "+test=framing",
-      "+test=extremes",
-      "+test=regs",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=reset_min",
-      "+test=handoff",
-      "+test=cases",
-      "+test=resend"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/xte_model.py",
-  "macros": [
-    "fakeram_256x64",
-    "xte_tile"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/xte_top/settings.tcl",
-    "sdc": [
-      "constraints/xte_top.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_snapshot_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -33,3 +33,16 @@ proc hook_wire_shapes {wire box_command via_command owner} {
 proc hook_estimate_rules {rules} {
   set_extraction_rules_file $rules
 }
+
+# Turn off the cures of nets that switching neighbours throw
+# They need no sign-off aim to act on nets into or over hardened blocks, and the setting is kept in the database.
+proc hook_noise_cures_off {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# Price power against area in sizing, buffering and placement
+# With a price given, repair counts the clock pin power of the registers that it sizes, and placement draws
+# registers together along their clock.
+proc hook_power_price {ratio} {
+  set_opt_config -area_per_power $ratio
+}

@@ -2,7 +2,9 @@
 
 source flow/load.tcl
 source flow/report.tcl
-set_max_fanout $place_max_fanout [current_design]
+if {[info exists place_max_fanout]} {
+  set_max_fanout $place_max_fanout [current_design]
+}
 
 # Build the tree
 set_wire_rc -clock -layer $cts_wire_layer
@@ -15,6 +17,10 @@ set_propagated_clock [all_clocks]
 # The port budgets count from the mean clock arrival, which the constraints find only once the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(XTE_SDC)
+
+# Order the scan chains along the tree
+estimate_parasitics -placement
+source flow/scan_order.tcl
 
 # Repair the clock nets and the design rules
 estimate_parasitics -placement

@@ -1,7 +1,9 @@
 # Placement
 
 source flow/load.tcl
-set_max_fanout $place_max_fanout [current_design]
+if {[info exists place_max_fanout]} {
+  set_max_fanout $place_max_fanout [current_design]
+}
 
 # Spread cells for the scan stitch
 global_placement -density $place_density
@@ -15,14 +17,18 @@ source flow/scan_stitch.tcl
 buffer_ports -inputs -outputs
 
 # Place for timing
-global_placement -timing_driven -density $place_density
+# The placer's own repair passes run on a half-spread placement, and what they add stays, so they are kept
+# virtual here and the design rules are repaired once on the final placement.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 estimate_parasitics -placement
 puts "place: after global placement"
 report_worst_slack -max
 report_tns
 
+# Build the scan enable tree
+source flow/scan_enable_tree.tcl
+
 # Repair slew, capacitance and fanout
-# The fanout limit also holds scan_en, which reaches every scan flop, to a buffer tree.
 repair_design
 detailed_placement
 improve_placement

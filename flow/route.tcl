@@ -3,7 +3,9 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/report.tcl
-set_max_fanout $place_max_fanout [current_design]
+if {[info exists place_max_fanout]} {
+  set_max_fanout $place_max_fanout [current_design]
+}
 set_wire_rc -clock -layer $cts_wire_layer
 set report_dir $out_dir/reports
 file mkdir $report_dir

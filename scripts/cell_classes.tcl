@@ -283,6 +283,9 @@ proc classify {inst stage} {
   if {[regexp {^hold\d+$} $name]} {
     return {"hold buffers" "hold*"}
   }
+  if {[regexp {^input_delay\d*$} $name]} {
+    return {"hold buffers" "input_delay* on snapshot inputs"}
+  }
   if {[regexp {^(input|output)\d+$} $name -> prefix]} {
     return [list "port buffers" "${prefix}* on ports"]
   }

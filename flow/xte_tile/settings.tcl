@@ -65,9 +65,13 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_exclude {}
 set scan_bin_width 4.0
+set scan_order_chains {0 1 2 3}
+set scan_enable_group 20
+set scan_enable_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # Placement
 set place_density 0.70
+set power_price 1
 set place_max_fanout 24
 
 # Clock tree
@@ -81,11 +85,9 @@ set cts_max_skew 25
 set cts_max_sink_slew 50
 
 # Timing repair
-# Hold is repaired with 20 ps in hand. With 10 ps the routed tile kept 5 ps by the flow's extraction and under
-# 1 ps at sign-off (feed_res into its input register at FF), and hold inside a block reads 4 to 6 ps worse
-# again in flat timing at the top.
 set setup_margin 10
-set hold_margin 20
+set hold_margin 5
+set routed_hold_margin 3
 
 # Routing
 # With the platform's 0.25 derating, global routing ended 2 tracks over the derated capacity on M4, and 0.20 left

@@ -3,7 +3,9 @@
 source flow/load.tcl
 source flow/report.tcl
 source flow/xte_top/modes.tcl
-set_max_fanout $place_max_fanout [current_design]
+if {[info exists place_max_fanout]} {
+  set_max_fanout $place_max_fanout [current_design]
+}
 set block [ord::get_db_block]
 
 # Let repair close the ends that it can reach
@@ -31,14 +33,16 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the clock"
 # against the top's registers.
 set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $cts_max_skew
+clock_tree_synthesis -max_skew $cts_max_skew -buf_list $cts_buffers
 
 # Read the constraints again with the tree built
 # The port budgets count from the mean clock arrival, which the constraints find only once the
 # tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(XTE_SDC)
-set_max_fanout $place_max_fanout [current_design]
+if {[info exists place_max_fanout]} {
+  set_max_fanout $place_max_fanout [current_design]
+}
 estimate_parasitics -placement
 report_stage cts_tree $out_dir/reports/tree
 
@@ -300,12 +304,18 @@ foreach entry $sram_buffers {
 }
 report_stage cts_balanced $out_dir/reports/balanced
 
-# Repair the clock nets and design rules, then setup and hold
+# Order the scan chains along the tree
+source flow/scan_order.tcl
+
+# Repair the clock nets and design rules, then setup
 repair_clock_nets
 repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+
+# Delay the snapshot inputs, then repair hold
+source flow/xte_top/input_delay.tcl
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

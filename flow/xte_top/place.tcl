@@ -1,7 +1,9 @@
 # Top placement
 
 source flow/load.tcl
-set_max_fanout $place_max_fanout [current_design]
+if {[info exists place_max_fanout]} {
+  set_max_fanout $place_max_fanout [current_design]
+}
 
 # Spread cells for the scan stitch
 global_placement -skip_io -density $place_density
@@ -26,8 +28,10 @@ set scan_mode_buffer [insert_buffer -buffer_cell $port_buffer_cell -net scan_mod
   -buffer_name scan_mode_buffer -net_name scan_mode_buffered]
 set_dont_touch $scan_mode_buffer
 
-# Repair slew, capacitance and fanout
-# This also builds the buffer tree on scan_en, which reaches every scan flop.
+# Build the scan enable tree
+source flow/scan_enable_tree.tcl
+
+# Repair slew and capacitance
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -194,28 +194,44 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_exclude {*stage_first* *stage_second*}
 set scan_bin_width 6.0
+set scan_order_chains {32 33 34 35}
+set scan_enable_group 20
+set scan_enable_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Only the groups of loads are built and kept. The trunk to them spans the L, and repair buffers it for slew.
+set scan_enable_levels 1
 
 # Placement
+# The top's constraints set no fanout limit, so the flow sets none either.
 set place_density 0.55
-set place_max_fanout 24
 set port_buffer_cell BUFx2_ASAP7_75t_R
+
+# Repair
+# Without a sign-off aim, repair still sharpens the edges of nets into or over the tiles against coupling from
+# switching neighbours, which no limit of the constraints or of sign-off asks for. On global routes that took
+# 4,130 buffers in 4,038 nets, so those cures are turned off.
+set noise_cures 0
 
 # Clock tree
 # The SRAMs and the aclk delay chain are handled in flow/xte_top/cts.tcl. sram_clock_lead sets
 # how far ahead of the clk registers' mean each SRAM is clocked, within sram_clock_reach of its
 # clock pin.
+# The tree takes buffers only, because the aclk trunk copies the clk path cell by cell.
 set cts_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_max_skew 30
 set aclk_delay_cell BUFx4_ASAP7_75t_R
 set aclk_delay_max 40
 set sram_clock_cell BUFx6f_ASAP7_75t_L
-set sram_clock_lead 30
+set sram_clock_lead 50
 set sram_clock_reach 60
 
 # Timing repair
 set setup_margin 10
-set hold_margin 10
-set routed_hold_margin 5
+set hold_margin 5
+set routed_hold_margin 3
+set input_delay_ports {snap_valid snap_last snap_data[*] kern_ready s_axi_*}
+set input_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set input_delay_margin 12
 
 # Routing
 # Signals may use M1 to M7, and over the tiles only M7, which their abstracts leave free. The top's

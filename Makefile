@@ -154,8 +154,8 @@ $(eval $(call level_rules,xte_tile,tile))
 # have scripts of their own.
 include flow/xte_top/top.mk
 
-# Release 1.1 adds the resend change to the routed top as a functional ECO.
-include flow/xte_top/resend.mk
+# Functional ECO of the routed top, from an RTL patch given as ECO_RTL_PATCH
+include flow/xte_top/functional_eco.mk
 
 # Copy the layout pictures into runs/ for a recorded run
 # The flow draws them under build/ only, because the viewer writes other bytes for the same layout on

@@ -112,7 +112,7 @@ puts "read [grouped [dict size $synthesized]] instances from $synth_path"
 
 # Read the registers of a functional ECO's synthesis
 # An ECO copies the cones of its changed registers from its own synthesis, so its new registers keep
-# their names there, and its copied gates are named resend_*.
+# their names there, and its copied gates are named eco_*.
 set eco_registers [dict create]
 if {[check::option eco] ne ""} {
   if {![file readable [check::option eco]]} {
@@ -272,8 +272,8 @@ proc classify {inst stage} {
   if {[dict exists $::eco_registers $name]} {
     return {"ECO cells" "registers of the ECO's synthesis"}
   }
-  if {[dict size $::eco_registers] && [regexp {^resend_\d+$} $name]} {
-    return {"ECO cells" "resend_* gates copied from the ECO's synthesis"}
+  if {[dict size $::eco_registers] && [regexp {^eco_\d+$} $name]} {
+    return {"ECO cells" "eco_* gates copied from the ECO's synthesis"}
   }
 
   # Cells that the layout added

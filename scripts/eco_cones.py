@@ -13,7 +13,7 @@ from collections import defaultdict
 # Cones with at most this many leaves are compared over every input pattern
 EXHAUSTIVE_LEAVES = 22
 RANDOM_PATTERNS = 4096
-NEW_PREFIX = "resend_"
+NEW_PREFIX = "eco_"
 
 
 class EcoError(Exception):

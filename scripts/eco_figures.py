@@ -87,7 +87,7 @@ def main():
     base_timing = read_timing(arguments.base_timing)
     timing = read_timing(arguments.timing)
 
-    lines = ["Resend ECO on the routed top", ""]
+    lines = ["Functional ECO on the routed top", ""]
     lines += cone_lines + [""]
     lines.append(f"{'figure':<34} {'count':>8}")
     for label, count in [("cells added", len(added)), ("cells removed", len(removed)), ("cells resized", len(resized)),

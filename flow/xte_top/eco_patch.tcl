@@ -1,4 +1,4 @@
-# Resend patch of the routed top
+# Functional ECO patch of the routed top
 
 set ::clock_tree_built 1
 source flow/load.tcl
@@ -8,7 +8,7 @@ set db [ord::get_db]
 # Remove the fill
 # The final stage fills the rows again, and the ECO stage after this one needs the free sites for its repair.
 remove_fillers
-puts "resend: [llength [$block getInsts]] cells without fill"
+puts "eco_patch: [llength [$block getInsts]] cells without fill"
 
 # Plan the patch
 # The plan compares the base and patched synthesis and copies the changed cones onto this netlist.
@@ -45,7 +45,7 @@ proc net_pins {block} {
 proc find {kind name} {
   set object [$::block find$kind $name]
   if {$object eq "NULL"} {
-    error "resend: the plan names $kind $name, which the database lacks"
+    error "eco_patch: the plan names $kind $name, which the database lacks"
   }
   return $object
 }
@@ -70,7 +70,7 @@ foreach line [split [read $channel] "\n"] {
   switch $kind {
     net {
       if {[$block findNet [lindex $arguments 0]] ne "NULL"} {
-        error "resend: net [lindex $arguments 0] exists already"
+        error "eco_patch: net [lindex $arguments 0] exists already"
       }
       odb::dbNet_create $block [lindex $arguments 0]
     }
@@ -78,7 +78,7 @@ foreach line [split [read $channel] "\n"] {
       lassign $arguments name master_name
       set master [$db findMaster $master_name]
       if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
-        error "resend: cannot add $name ($master_name)"
+        error "eco_patch: cannot add $name ($master_name)"
       }
       odb::dbInst_create $block $master $name
       lappend added $name
@@ -87,7 +87,7 @@ foreach line [split [read $channel] "\n"] {
       lassign $arguments name pin net_name
       set iterm [[find Inst $name] findITerm $pin]
       if {$iterm eq "NULL"} {
-        error "resend: $name has no pin $pin"
+        error "eco_patch: $name has no pin $pin"
       }
       if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
@@ -109,7 +109,7 @@ foreach line [split [read $channel] "\n"] {
       dict set clocks [lindex $arguments 0] [lrange $arguments 1 end]
     }
     default {
-      error "resend: unread edit $line"
+      error "eco_patch: unread edit $line"
     }
   }
 }
@@ -168,7 +168,7 @@ for {set round 0} {$round < 6} {incr round} {
 }
 dict for {name seed} $seeds {
   if {![llength $seed]} {
-    error "resend: $name connects to no placed cell"
+    error "eco_patch: $name connects to no placed cell"
   }
   set inst [$block findInst $name]
   $inst setLocation {*}$seed
@@ -194,7 +194,7 @@ dict for {name seed} $seeds {
   lassign [[$block findInst $name] getLocation] x y
   set displacement [expr {max($displacement, abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1]))}]
 }
-puts [format "resend: %d cells placed, at most %.2f um from their seeds" [dict size $seeds] \
+puts [format "eco_patch: %d cells placed, at most %.2f um from their seeds" [dict size $seeds] \
   [ord::dbu_to_microns $displacement]]
 
 # Clock each new register from the leaf net of the nearest register of its clock
@@ -212,7 +212,7 @@ dict for {name candidates} $clocks {
   }
   set clock_net [[[find Inst $best] findITerm CLK] getNet]
   [[$block findInst $name] findITerm CLK] connect $clock_net
-  puts [format "resend: %s clocked from %s, the net of %s at %.2f um" $name [$clock_net getName] $best \
+  puts [format "eco_patch: %s clocked from %s, the net of %s at %.2f um" $name [$clock_net getName] $best \
     [ord::dbu_to_microns $best_distance]]
 }
 
@@ -236,7 +236,7 @@ foreach net_name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "resend: [llength $added] cells added, [llength $removed] removed, [dict size $touched] nets to route again"
+puts "eco_patch: [llength $added] cells added, [llength $removed] removed, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
 # Route in detail, again where a pin had no access point
@@ -252,9 +252,9 @@ for {set round 1} {1} {incr round} {
     lindex $match end
   }]]
   if {![llength $stuck] || $round == 4} {
-    error "resend: detailed routing failed: $message"
+    error "eco_patch: detailed routing failed: $message"
   }
-  puts "resend: no access to [llength $stuck] pins, routing their nets again"
+  puts "eco_patch: no access to [llength $stuck] pins, routing their nets again"
   foreach name $stuck {
     set slash [string last / $name]
     set net [[[find Inst [string range $name 0 [expr {$slash - 1}]]] \
@@ -269,7 +269,7 @@ for {set round 1} {1} {incr round} {
 set channel [open $out_dir/drc.rpt r]
 set markers [regexp -all {violation type:} [read $channel]]
 close $channel
-puts "resend: $markers router markers after the patch"
+puts "eco_patch: $markers router markers after the patch"
 
 # Check the patched netlist against the patched synthesis
 write_verilog $out_dir/patch.v

@@ -77,15 +77,25 @@ def main():
     work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
+    # Read the registers of both netlists
+    golden = PHYSICAL_LINE.sub("", Path(arguments.golden).read_text())
+    candidate = PHYSICAL_LINE.sub("", Path(arguments.candidate).read_text())
+    golden_flops = flops(golden)
+    candidate_flops = flops(candidate)
+
+    # Refuse a register of the golden that the candidate lacks
+    # The checker pairs a renamed register by behaviour and then ends undecided on the stub of its new name, so
+    # the old name is reported here instead.
+    missing = sorted(name.lstrip("\\") for name in set(golden_flops) - set(candidate_flops))
+    if missing:
+        say(f"FAIL {len(missing)} registers of the golden are missing from the candidate, such as {missing[0]}")
+        sys.exit(1)
+
     # Give the golden a stub of each register that only the candidate has
     # The checker pairs registers by name and refuses a register without partner. Each stub holds 0, so
     # every point that reads a new register, and the new register's own data, is reported as differing.
-    golden = Path(arguments.golden).read_text()
-    candidate = PHYSICAL_LINE.sub("", Path(arguments.candidate).read_text())
-    golden = PHYSICAL_LINE.sub("", golden)
-    golden_flops = flops(golden)
     stubs = []
-    for index, (name, (master, clock)) in enumerate(sorted(flops(candidate).items())):
+    for index, (name, (master, clock)) in enumerate(sorted(candidate_flops.items())):
         if name in golden_flops:
             continue
         if clock is None or clock not in arguments.clock:

@@ -159,3 +159,52 @@ $(ECO_DIR)/final/xte_top_eco.png: $(ECO_DIR)/final/final.odb flow/image.tcl
 
 .PHONY: eco-picture
 eco-picture: $(ECO_DIR)/final/xte_top_eco.png
+
+# Self-tests on the fixed patches of tests/eco
+# Each input runs the stage in a folder of its own under a second make, on the routed top of this build.
+# The good patch lets a CTRL write set continuous mode while the core is held in reset, which changes the
+# next state of one register of xte_regs and nothing else.
+ECO_SELFTEST_PATCH := tests/eco/continuous_enable.patch
+ECO_SELFTEST_RENAME := tests/eco/continuous_rename.patch
+ECO_SELFTEST_TILE := tests/eco/tile_drain.patch
+ECO_SELFTEST_REGISTER := u_regs.continuous_write
+ECO_SELFTEST_RENAME_MESSAGE = registers of the golden are missing from the candidate, such as $(ECO_SELFTEST_REGISTER)
+ECO_SELFTEST_TILE_MESSAGE = touches the tile's source rtl/xte_tile_drain.sv
+ECO_STAGE_SELFTEST := $(BUILD)/xte_top_eco_selftest
+ECO_CONE_SELFTEST := $(BUILD)/xte_top_eco_cones
+ECO_CONE_VIEWS = $(foreach lib,$(call slow_libs,xte_top),--liberty $(lib)) --lef $(TOP_SRAM_LEF) \
+  --lef $(TOP_TILE_VIEWS)/xte_tile.lef
+eco_selftest_make = $(MAKE) --no-print-directory ECO_DIR=$(2) ECO_RTL_PATCH=$(3) $(1)
+
+# Run the stage on a bad input and expect it to stop with a message: $(call expect_eco_failure,NAME,PATCH,GOAL,MESSAGE)
+define expect_eco_failure
+	@echo "eco-stage-selftest: running the $(1) input ($(or $(2),no patch)), which must stop with: $(4)"
+	if $(call eco_selftest_make,$(3),$(ECO_STAGE_SELFTEST)/$(1),$(2)) > $(ECO_STAGE_SELFTEST)/$(1).log 2>&1; then \
+	  echo "eco-stage-selftest: FAIL the stage passed the $(1) input"; exit 1; fi
+	grep -F "$(4)" $(ECO_STAGE_SELFTEST)/$(1).log || \
+	  { echo "eco-stage-selftest: FAIL the $(1) input stopped for another reason:"; tail -5 $(ECO_STAGE_SELFTEST)/$(1).log; exit 1; }
+endef
+
+.PHONY: eco-stage-selftest eco-cones-selftest
+eco-stage-selftest: $(TOP_DIR)/final/final.odb
+	@echo "== functional ECO stage self-test"
+	rm -rf $(ECO_STAGE_SELFTEST) && mkdir -p $(ECO_STAGE_SELFTEST)
+	$(call eco_selftest_make,eco-equiv eco-figures,$(ECO_STAGE_SELFTEST)/good,$(ECO_SELFTEST_PATCH)) 2>&1 \
+	  | tee $(ECO_STAGE_SELFTEST)/good.log
+	python3 tests/eco/check_eco_stage.py --folder $(ECO_STAGE_SELFTEST)/good --register $(ECO_SELFTEST_REGISTER)
+	$(call expect_eco_failure,rename,$(ECO_SELFTEST_RENAME),eco-patch,$(ECO_SELFTEST_RENAME_MESSAGE))
+	$(call expect_eco_failure,tile,$(ECO_SELFTEST_TILE),eco-src,$(ECO_SELFTEST_TILE_MESSAGE))
+	$(call expect_eco_failure,none,,eco-src,no RTL patch)
+	@echo "eco-stage-selftest: PASS, the good patch changed the layout as synthesized with every base cell in place, and the stage refused the renamed register, the tile patch and a run without patch"
+
+# Self-test of the cone comparison
+# The plan runs on the synthesis of the good patch, on that of the renamed register, and on a copy of the first
+# whose changed register reads a net that nothing drives. It rebuilds no layout.
+eco-cones-selftest: $(TOP_DIR)/final/final.v
+	@echo "== cone comparison self-test"
+	rm -rf $(ECO_CONE_SELFTEST) && mkdir -p $(ECO_CONE_SELFTEST)
+	$(call eco_selftest_make,eco-synth,$(ECO_CONE_SELFTEST)/good,$(ECO_SELFTEST_PATCH)) > $(ECO_CONE_SELFTEST)/good_synth.log
+	$(call eco_selftest_make,eco-synth,$(ECO_CONE_SELFTEST)/rename,$(ECO_SELFTEST_RENAME)) > $(ECO_CONE_SELFTEST)/rename_synth.log
+	python3 tests/eco/cone_selftest.py --base $(TOP_DIR)/synth/synth.v --layout $(TOP_DIR)/final/final.v \
+	  --patched $(ECO_CONE_SELFTEST)/good/synth/synth.v --renamed $(ECO_CONE_SELFTEST)/rename/synth/synth.v \
+	  --register $(ECO_SELFTEST_REGISTER) $(ECO_CONE_VIEWS) --work $(ECO_CONE_SELFTEST) $(ECO_CONE_SELFTEST_ARGS)

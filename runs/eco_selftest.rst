@@ -151,3 +151,118 @@ pins of hold_mark across the die's right edge, the stage counted them as markers
 wires of their three nets and routed them again, and the incremental global route then stopped
 on the pin outside its grid (GRT-0076), so the stage ended with a failing exit. A pin that
 placement has shut in is still not placed again by the stage; that stays open.
+
+Functional ECO stage on the routed top (release 1.2)
+----------------------------------------------------
+
+Release 1.2 holds the kernel resend in ``rtl/``, so the cone-copy stage of release 1.1 had no input
+left. The stage now takes its RTL patch from ``ECO_RTL_PATCH`` and refuses to start without one,
+and its self-tests use fixed patches of the current RTL (``tests/eco/``). Both self-tests ran at
+commit 42c7395 with four threads, on the routed top of release 1.2 (8,952 synthesized cells,
+func setup +80.3 ps at SS and hold +8.6 ps at FF). The stamps of that top and its tile matched
+their inputs, so nothing of the base was rebuilt.
+
+``make eco-stage-selftest`` passed in 3 min 2 s. On the good patch, which lets a CTRL write set
+continuous mode while the core is held in reset, the stage ran as follows:
+
+============================== ==== ==========================================================
+Step                           Time Result
+============================== ==== ==========================================================
+copy, patch and synthesis      5 s  patch applied without fuzz
+base against patched synthesis 1 s  1 of 8,759 points differs, u_regs.continuous_write
+patch                          40 s 12 cells added, 1 removed, 31 nets routed again, 0 markers
+patched layout                 1 s  only scan_out[32] to scan_out[35] differ of 8,759 points
+ECO stage, base locked         77 s 20,647 base cells locked, 3 slew violations repaired
+final stage                    39 s fill and timing
+final layout                   2 s  only scan_out[32] to scan_out[35] differ of 8,759 points
+figures and verdict            12 s no base cell moved or resized
+three bad inputs               4 s  each stopped with its own message
+============================== ==== ==========================================================
+
+The lines below are from the stage's log::
+
+    eco_cones: 5400 endpoints: 1 function differs, 113 proved by the checker, 439 same function, 4847 same structure
+    eco_cones: changed u_regs.continuous_write/D (function differs)
+    eco_patch: 12 cells placed, at most 0.73 um from their seeds
+    eco_patch: 12 cells added, 1 removed, 31 nets to route again
+    eco_locked: 20647 base cells locked for the ECO stage
+    eco: the routed database fails on: slew
+    eco: 15 cells changed, 26 nets to route again
+
+The 113 registers that the checker proved are cones that the patched synthesis built in another
+way. The stage kept them as laid out. The scan outputs differ because the layout stitched the
+chains to them, which the synthesis does not have. The final layout against the base:
+
+=================================== ========= =========
+Figure                              Base      Patched
+=================================== ========= =========
+func setup WNS, SS (ps)             +80.3     +80.3
+func hold WNS, FF (ps)              +8.6      +8.6
+shift setup WNS, SS (ps)            +2,384.9  +2,384.9
+shift hold WNS, FF (ps)             +8.6      +8.6
+cells added                                   27
+cells removed                                 1
+base cells moved or resized                   0
+nets routed again or new                      52
+=================================== ========= =========
+
+The 27 cells are the 12 of the patch and 15 slew buffers of the ECO stage. The bad inputs stopped
+the stage as required:
+
+::
+
+    equiv_points: FAIL 1 registers of the golden are missing from the candidate, such as u_regs.continuous_write$_DFFE_PP_
+    functional-eco: FAIL tests/eco/tile_drain.patch touches the tile's source rtl/xte_tile_drain.sv
+    functional-eco: FAIL no RTL patch, give one as ECO_RTL_PATCH=FILE
+
+``make eco-cones-selftest`` passed in 66 s. The plan accepted the good patch, which it finds
+changed at u_regs.continuous_write with 113 more registers not proved equal without the checker,
+and stopped on the renamed register and on the cut leaf.
+
+The two ECO self-tests of the tile ran again at the same commit on the routed tile of release 1.2
+and passed. ``make eco-selftest`` took func hold at FF from -12.0 to +15.9 ps and func setup at SS
+from -50.3 to -22.7 ps, changed 1,152 cells and routed 2,912 nets again, in 2 min 28 s.
+``make eco-access-selftest`` routed the nets of the pins without access again and stopped, in 3 s.
+
+Faults of the stage
+~~~~~~~~~~~~~~~~~~~
+
+The stage copied the whole of ``rtl/`` but synthesized the top without the tile's files, so a
+change to the tile was dropped. Run with the stage of commit 1dff58f, ``tile_drain.patch``
+applied, the checker found both syntheses equal at all 8,759 points, and the stage stopped only
+in the cone plan with "no endpoint changed, so there is nothing to patch". A patch that also
+changed the top would have lost its tile part without notice. The stage now refuses any patch to
+``rtl/xte_tile*.sv``, ``xte_pkg.sv`` or ``xte_clock_gate.sv`` before it synthesizes.
+
+A renamed register ended the checker undecided on the stub of its new name, and the stage stopped
+with "equiv_points: FAIL the checker exited with 2", after a diagnosis that named only that stub.
+The points script now stops before the checker runs and names the register that the candidate
+lacks.
+
+The final netlist was not compared with the patched synthesis, although the ECO stage buffers after
+the patch. It now is, as the table above shows.
+
+Seen to fail
+~~~~~~~~~~~~
+
+============================================================ ==============================================================
+Bad input                                                    Result
+============================================================ ==============================================================
+``ECO_SELFTEST_TILE=tests/eco/continuous_enable.patch``       eco-stage-selftest: FAIL the stage passed the tile input
+copy of the good run with u_regs.aw_addr_in[10] moved        check_eco_stage: FAIL 1 base cells moved between the base and
+54 nm in its final DEF                                       the patched final DEF
+``ECO_CONE_SELFTEST_ARGS`` with the good netlist as renamed  eco-cones-selftest: FAIL the plan passed a patched netlist
+                                                             whose register was renamed
+good patch with one context line changed                     functional-eco: FAIL ... does not apply to rtl/ without fuzz
+a patch of ``tb/README.rst``                                 functional-eco: FAIL ... changes files outside rtl/
+============================================================ ==============================================================
+
+The moved-cell, fuzz and ``tb/`` cases were run by hand, not by a make goal.
+
+Not checked
+~~~~~~~~~~~
+
+The patched top was not signed off, and its GDS and picture were not made. Timing was read only by
+the flow's final stage. The good patch adds no register, so the clock hook-up of a new register
+was not exercised. A new register would stay off the scan chains. A patch that removes a
+register is refused by the points script and was not tried.

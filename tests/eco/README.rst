@@ -7,10 +7,11 @@ normal build. These self-tests give the unchanged stage a copy of the routed til
 that you can name, through the same ``layout`` command and environment variables as the real
 stage, and judge what it does with it.
 
-Both read ``build/xte_tile/route/route.odb`` as the layout left it and rebuild nothing, so run
-``make tile-route`` first. Each takes about ten seconds and writes only its own folder under
-``build/xte_tile/``. A self-test fails if anything else in the working tree or the build folder
-is newer than its start, so do not run the two at the same time.
+The timing repair and access self-tests read ``build/xte_tile/route/route.odb`` as the layout
+left it and rebuild nothing, so run ``make tile-route`` first. Each takes about ten seconds and
+writes only its own folder under ``build/xte_tile/``. Either fails if anything else in the
+working tree or the build folder is newer than its start, so do not run the two at the same time.
+The functional ECO stage of the routed top has self-tests of its own, described last.
 
 Timing repair
 -------------
@@ -56,37 +57,74 @@ passes only if the stage exits non-zero after it has routed the nets of those pi
 Known result
 ------------
 
-``make eco-selftest`` passes. The stage repaired hold from -10.6 to +18.7 ps, gained 27.3 ps of
-setup (-60.6 to -33.3 ps), changed 991 cells, routed 2,544 nets again and stopped on setup.
+Both pass on the routed tile of release 1.2. ``make eco-selftest`` repaired func hold at FF from
+-12.0 to +15.9 ps, took func setup at SS from -50.3 to -22.7 ps, changed 1,152 cells, routed
+2,912 nets again and stopped on setup. ``make eco-access-selftest`` routed the nets of the three
+pins without access again and stopped. The run record of the ECO stage self-tests (``runs/``)
+gives the history, including the faults that the access self-test found in the stage.
 
-``make eco-access-selftest`` fails at the current stage script. The router's stop on the pins
-without access comes in the stage's first marker count, before its routing loop, and the loop
-looks for a different message number, so the nets are never routed again. The run record of
-the ECO stage self-tests (``runs/``) gives the details.
+Functional ECO stage
+--------------------
 
-Resend cone comparison
-----------------------
+The functional ECO stage (``flow/xte_top/functional_eco.mk``) changes the routed top to follow an
+RTL patch that you give as ``ECO_RTL_PATCH``. It applies the patch to a copy of ``rtl/`` without
+fuzz, synthesizes the copy, copies the cones of the registers whose next state changed onto the
+routed top, runs the ECO stage with every base cell locked, and checks the patched and the final
+layout against the patched synthesis. Its self-tests use three fixed patches, which apply to the
+current RTL:
 
-The resend ECO (``flow/xte_top/resend.mk``) copies the cones of the registers whose next state
-differs between the base and the patched synthesis onto the routed top. Its plan
-(``scripts/eco_cones.py``) must stop where register names do not match or where a cone reads a
-leaf that the layout lacks, because either would leave a patch that no longer follows the RTL.
+=========================== ============================================== ======================
+Patch                       Change                                         Expected result
+=========================== ============================================== ======================
+``continuous_enable.patch`` a CTRL write sets continuous mode also while   the stage passes
+                            the core is held in reset, which changes the
+                            next state of u_regs.continuous_write alone
+``continuous_rename.patch`` u_regs.continuous_write is renamed             the stage stops before
+                            continuous_mode, with the same logic           the patch
+``tile_drain.patch``        drain_valid of the tile's drain port comes one the stage stops before
+                            cycle earlier                                  synthesis
+=========================== ============================================== ======================
 
-``make resend-selftest`` plans the patch three times against the base layout's netlist, without
-building any layout:
+``make eco-stage-selftest`` runs the stage on each input in a folder of its own under
+``build/xte_top_eco_selftest/``, through a second make with ``ECO_DIR`` and ``ECO_RTL_PATCH``
+set, on ``build/xte_top/final/final.odb``. Run ``make top-final`` first, because the self-test
+builds the top where its stamps are out of date. ``check_eco_stage.py`` passes the good input
+only if all of these hold:
 
-============================== ============================================== ==================
-Input                          Change to the patched netlist                  Expected result
-============================== ============================================== ==================
-good                           none                                           plan passes
-renamed register               first changed register gets a suffix           plan stops
-cut leaf                       that register's D reads an undriven net        plan stops
-============================== ============================================== ==================
+- the cone comparison finds u_regs.continuous_write changed,
+- the patch adds or removes at least one cell and leaves no router marker,
+- the ECO stage's log reports the base cells locked,
+- the patched and the final layout each equal the patched synthesis at every compared point but
+  the scan outputs, and at least one point was compared,
+- no cell of the base has another placement or master in the final DEF than in the base's final
+  DEF (fill apart).
 
-It passes only if each bad input stops the plan with its own message. With
-``RESEND_SELFTEST_ARGS=--rename-suffix=`` the renamed copy equals the good one, and the self-test
-fails, which shows that it can. It needs ``make resend-synth`` and the base's ``make top-final``,
-takes about a minute and writes only ``build/xte_top_resend/selftest/``. The fixture patches
-``resend_fixture_rtl.patch`` and ``resend_fixture_tb.patch`` add one register (a KCMD write read
-in STATUS[3]) and stand in for the release patches through ``RESEND_RTL_PATCH`` and
-``RESEND_TB_PATCH``.
+The renamed register must then stop the stage with "registers of the golden are missing from the
+candidate, such as u_regs.continuous_write", the tile patch with "touches the tile's source
+rtl/xte_tile_drain.sv", and a run without ``ECO_RTL_PATCH`` with "no RTL patch". Any other end of
+those runs fails the self-test. With ``ECO_SELFTEST_TILE=tests/eco/continuous_enable.patch`` the
+third run passes and the self-test fails, which shows that it can.
+
+``make eco-cones-selftest`` checks the cone comparison (``scripts/eco_cones.py``) alone and builds
+no layout. It synthesizes the good and the renamed patch under ``build/xte_top_eco_cones/`` and
+plans the patch three times against the routed top's netlist:
+
+================ =============================================== ===============
+Input            Patched netlist                                 Expected result
+================ =============================================== ===============
+good             synthesis of ``continuous_enable.patch``        plan passes
+renamed register synthesis of ``continuous_rename.patch``        plan stops
+cut leaf         the good one, with the D input of               plan stops
+                 u_regs.continuous_write on a net without driver
+================ =============================================== ===============
+
+Each bad input must stop the plan with its own message. With
+``ECO_CONE_SELFTEST_ARGS="--renamed build/xte_top_eco_cones/good/synth/synth.v"`` the renamed
+input equals the good one and the self-test fails.
+
+Without the equivalence checker's proof the plan cannot settle the cones that the patched synthesis
+built in another way, so on the good input it also lists 113 registers as not proved equal. The
+stage hands them to the checker, which proves them equal, and copies only the changed cone.
+
+The stage self-test takes about three minutes and the cone self-test about one. The run record of
+the ECO stage self-tests (``runs/``) gives the figures.

@@ -65,7 +65,8 @@
       "+test=axi_reset",
       "+test=reset_min",
       "+test=handoff",
-      "+test=cases"
+      "+test=cases",
+      "+test=resend"
     ]
   },
   "spec": "doc/specification.rst",

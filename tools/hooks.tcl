@@ -40,9 +40,9 @@ proc hook_noise_cures_off {} {
   set_signoff_parts -noise_cures 0
 }
 
-# Price power against area in sizing, buffering and placement
-# With a price given, repair counts the clock pin power of the registers that it sizes, and placement draws
-# registers together along their clock.
-proc hook_power_price {ratio} {
-  set_opt_config -area_per_power $ratio
+# Options of setup repair on the global routes
+# Without them, setup repair before detailed routing sizes every cell for slack and area, also on paths that
+# meet, which moved 5,380 cells of the tile and cost hold buffers after it. Only failing paths are changed.
+proc hook_routed_setup_options {} {
+  return {-few_cells}
 }

@@ -441,3 +441,6 @@ include flow/handoff.mk
 
 # Views, checks, hand-off and sign-off of each routed top
 include flow/xte_top/routed.mk
+
+# Power of both levels by cell group, from the recorded sign-off runs
+include flow/power_groups.mk

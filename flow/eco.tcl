@@ -309,7 +309,7 @@ if {[dict get $after markers] > 0} {
 
   # Repair design rules, setup and hold
   if {[llength [lsearch -all -regexp $failed {^(slew|capacitance|fanout)$}]]} {
-    repair_design
+    repair_design {*}$repair_design_options
   }
   # Each mode is repaired with the RC corners loaded, setup at SS with maximum RC and hold at FF with minimum, and
   # with the constraints that the timer resolved at that corner.

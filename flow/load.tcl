@@ -61,10 +61,14 @@ if {[info exists estimate_from_rules] && $estimate_from_rules && [info procs hoo
   hook_estimate_rules $platform/rcx_patterns.rules
 }
 set_dont_use $synth_dont_use
+if {[info exists layout_dont_use]} {
+  set_dont_use $layout_dont_use
+}
+set repair_design_options [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
+if {[info exists repair_slew_margin]} {
+  lappend repair_design_options -slew_margin $repair_slew_margin
+}
 if {[info exists noise_cures] && !$noise_cures && [info procs hook_noise_cures_off] ne ""} {
   hook_noise_cures_off
-}
-if {[info exists power_price] && [info procs hook_power_price] ne ""} {
-  hook_power_price $power_price
 }
 puts "stage: $level from $::env(XTE_INPUT) at [join $corners {, }]"

@@ -13,8 +13,10 @@ source flow/scan_stitch.tcl
 
 # Buffer the ports
 # Every switching port needs a cell of its own between it and the logic, which repair adds only where a port
-# has many loads.
-buffer_ports -inputs -outputs
+# has many loads. Left to itself the command picks a delay cell, which suits the inputs, whose minimum delay is
+# 0, but leaves each output too weak for the top's nets.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer_cell
 
 # Place for timing
 # The placer's own repair passes run on a half-spread placement, and what they add stays, so they are kept

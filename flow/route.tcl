@@ -21,9 +21,10 @@ estimate_parasitics -global_routing
 report_stage global_route $report_dir/global
 
 # Repair timing on the global routes
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_design {*}$repair_design_options
+set setup_options [expr {[info procs hook_routed_setup_options] ne "" ? [hook_routed_setup_options] : {}}]
+repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+repair_timing -hold -hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt

@@ -71,15 +71,16 @@ set scan_enable_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_
 
 # Placement
 set place_density 0.70
-set power_price 1
+set output_buffer_cell BUFx4f_ASAP7_75t_R
 set place_max_fanout 24
 
 # Clock tree
-# Clock wires are estimated on M5, where the tree is routed, instead of the platform's mean clock wire, which
-# has nearly three times the resistance. The skew bound keeps the port registers near the mean arrival that the
+# The tree is about a quarter of the tile's power, and a BUFx12f takes half as much again as a BUFx8, so only the
+# root may be a BUFx12f. Clock wires are estimated on M5, where the tree is routed, instead of the platform's mean
+# clock wire, which has nearly three times the resistance. The skew bound keeps the port registers near the mean arrival that the
 # port budgets count from.
 set cts_wire_layer M5
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_max_skew 25
 set cts_max_sink_slew 50

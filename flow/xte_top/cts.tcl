@@ -309,7 +309,7 @@ source flow/scan_order.tcl
 
 # Repair the clock nets and design rules, then setup
 repair_clock_nets
-repair_design
+repair_design {*}$repair_design_options
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

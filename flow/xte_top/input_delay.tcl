@@ -3,7 +3,8 @@
 # The port budgets count from the mean arrival of every clk register, the tiles' included, with a minimum delay
 # of 0, and the aclk window adds up to 40 ps more on the AXI inputs. Each input that misses hold therefore gets
 # its delay once, behind its port buffer and ahead of its fanout, from at most two delay cells, in place of a
-# chain of hold buffers in front of each register. The cells are sized for input_delay_margin, above the flow's
+# chain of hold buffers in front of each register. They are kept from repair, which took them out for setup on
+# the global routes and then padded every input again. The cells are sized for input_delay_margin, above the flow's
 # hold margin, because hold at these inputs fell by up to 7 ps between the tree and the global routes.
 set block [ord::get_db_block]
 set delay_count 0
@@ -20,6 +21,9 @@ foreach port [get_ports $input_delay_ports] {
     continue
   }
   set port_net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$port_net eq "NULL"} {
+    continue
+  }
 
   # Find the port buffer
   set buffer ""
@@ -28,7 +32,10 @@ foreach port [get_ports $input_delay_ports] {
       set buffer [$iterm getInst]
     }
   }
-  if {$buffer eq "" || ![regexp {^input\d+$} [$buffer getName]]} {
+  if {$buffer eq ""} {
+    continue
+  }
+  if {![regexp {^input\d+$} [$buffer getName]]} {
     error "input_delay: [get_full_name $port] has no port buffer"
   }
   set driver_pin [$buffer getName]/Y
@@ -52,6 +59,7 @@ foreach port [get_ports $input_delay_ports] {
         break
       }
     }
+    set_dont_touch [get_cells $delay_name]
     dict incr cell_counts $cell
     incr delay_count
     set driver_pin $delay_name/Y

@@ -32,7 +32,7 @@ set_dont_touch $scan_mode_buffer
 source flow/scan_enable_tree.tcl
 
 # Repair slew and capacitance
-repair_design
+repair_design {*}$repair_design_options
 detailed_placement
 estimate_parasitics -placement
 puts "place: after repair_design"
@@ -46,7 +46,7 @@ repair_timing -setup
 # Setup repair downsizes drivers that have slack, and some then miss the slew limit. The
 # feeder margin lets repair grow a driver ahead of the buffers that it adds, which the
 # minimum-size inverters after the feeder's registers need.
-repair_design -feeder_margin 20
+repair_design -feeder_margin 20 {*}$repair_design_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

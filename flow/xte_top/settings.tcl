@@ -210,6 +210,12 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 # switching neighbours, which no limit of the constraints or of sign-off asks for. On global routes that took
 # 4,130 buffers in 4,038 nets, so those cures are turned off.
 set noise_cures 0
+# The cures also cut long wires, so the limit on wire length is set here instead, at the length that the clock
+# tree's repair takes for these cells and layers.
+set max_wire_length 180
+# Repair keeps 10% of each slew limit in hand, because the routed top read 82 slews over their limit where the
+# global routes read none, most of them on nets that tile outputs drive.
+set repair_slew_margin 10
 
 # Clock tree
 # The SRAMs and the aclk delay chain are handled in flow/xte_top/cts.tcl. sram_clock_lead sets
@@ -225,13 +231,18 @@ set sram_clock_cell BUFx6f_ASAP7_75t_L
 set sram_clock_lead 50
 set sram_clock_reach 60
 
+# Cell choice in repair
+# Larger and LVT scan flops take up to twice the clock pin power of SDFHx1 RVT, so repair may not choose them.
+set layout_dont_use {SDFHx2_* SDFHx3_* SDFHx4_* SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL}
+
 # Timing repair
 set setup_margin 10
-set hold_margin 5
+set hold_margin 10
+set route_hold_margin 3
 set routed_hold_margin 3
 set input_delay_ports {snap_valid snap_last snap_data[*] kern_ready s_axi_*}
 set input_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set input_delay_margin 12
+set input_delay_margin 17
 
 # Routing
 # Signals may use M1 to M7, and over the tiles only M7, which their abstracts leave free. The top's

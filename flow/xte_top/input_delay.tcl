@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set delay_count 0
 set short_count 0
 set cell_counts [dict create]
+set delay_names {}
 
 # Return the worst hold slack behind a pin
 proc hold_slack {pin} {
@@ -59,7 +60,7 @@ foreach port [get_ports $input_delay_ports] {
         break
       }
     }
-    set_dont_touch [get_cells $delay_name]
+    lappend delay_names $delay_name
     dict incr cell_counts $cell
     incr delay_count
     set driver_pin $delay_name/Y
@@ -70,6 +71,9 @@ foreach port [get_ports $input_delay_ports] {
   if {$slack < $input_delay_margin} {
     incr short_count
   }
+}
+if {[llength $delay_names]} {
+  set_dont_touch [get_cells $delay_names]
 }
 set counts [join [lmap {cell count} $cell_counts {format "%d %s" $count $cell}] ", "]
 puts "input_delay: $delay_count delay cells ($counts), $short_count inputs still short of $input_delay_margin ps"

@@ -249,6 +249,36 @@ proc nets_near_markers {block report reach} {
   return [dict values $found]
 }
 
+# Shift each cell named in the router's markers by one site, where the row has room
+proc shift_marker_cells {block report} {
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach name [lsort -unique [lmap match [regexp -all -inline {inst:\S+} $text] {string range $match 5 end}]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set site [[[$inst getMaster] getSite] getWidth]
+    foreach step [list $site [expr {-$site}]] {
+      $inst setLocation [expr {$x + $step}] $y
+      if {![catch {check_placement}]} {
+        break
+      }
+      $inst setLocation $x $y
+    }
+    puts "eco: [$inst getName] moved by [ord::dbu_to_microns [expr {[lindex [$inst getLocation] 0] - $x}]] um"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+
 # Route in detail until the router leaves no markers
 # The router can stop on a pin without an access point, or leave opens where a net finds no track,
 # also on nets that the repair never touched. Those nets lose their wires, with every net within 2 um of a
@@ -274,6 +304,13 @@ proc route_clean {block report} {
         return
       }
       puts "eco: routing [llength $stuck] nets near the router's markers again"
+
+      # Move the cells whose own pins keep a marker
+      # A marker that stays at a cell's pin after its nets were routed again comes from the pin's place, so from
+      # the second round on the cell moves by one site and its nets are routed again too.
+      if {$round > 1} {
+        lappend stuck {*}[shift_marker_cells $block $report]
+      }
     }
     destroy_wires $stuck
     global_route -start_incremental

@@ -12,22 +12,24 @@ proc cell_center {inst} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Split loads along their longer side until each group fits
-proc load_groups {loads size} {
-  if {[llength $loads] <= $size} {
-    return [list $loads]
-  }
+# Split loads along their longer side until each group fits, in count and, where a span is set, in extent
+proc load_groups {loads size {span ""}} {
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wide [expr {$span ne "" && [llength $loads] > 1 && $width + $height > $span}]
+  if {[llength $loads] <= $size && !$wide} {
+    return [list $loads]
+  }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
 
-  # Cut at a multiple of the group size, so that only one group is short
+  # Cut at a multiple of the group size, so that only one group is short; a group that is only too wide is cut
+  # in the middle
   set groups [expr {([llength $loads] + $size - 1) / $size}]
-  set half [expr {(($groups + 1) / 2) * $size}]
-  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [load_groups [lrange $sorted $half end] $size]]
+  set half [expr {$groups > 1 ? (($groups + 1) / 2) * $size : [llength $loads] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [load_groups [lrange $sorted $half end] $size $span]]
 }
 
 # Find the net below the port buffer
@@ -48,12 +50,21 @@ if {$port_buffer ne "" && [regexp {^(BUF|HB)} [[$port_buffer getMaster] getName]
 }
 
 # Collect the loads
+# A hardened block's pin stays on the trunk: it lies on the block's edge, away from the flops, and a group that
+# took it in spanned the distance between them and missed the pin's transition limit.
 set loads {}
+set block_pins 0
 foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend loads [list $iterm {*}[cell_center [$iterm getInst]]]
+  if {![$iterm isInputSignal]} {
+    continue
   }
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    incr block_pins
+    continue
+  }
+  lappend loads [list $iterm {*}[cell_center [$iterm getInst]]]
 }
+set span [expr {[info exists scan_enable_span] ? $scan_enable_span : ""}]
 set load_count [llength $loads]
 
 # Build the levels from the loads up
@@ -66,7 +77,7 @@ while {[llength $loads] > $scan_enable_group && $level < $levels} {
   set master [$db findMaster $cell]
   set next {}
   set index 0
-  foreach group [load_groups $loads $scan_enable_group] {
+  foreach group [load_groups $loads $scan_enable_group [expr {$level == 0 ? $span : ""}]] {
     set name scan_enable_tree_${level}_$index
     set net [odb::dbNet_create $block scan_enable_net_${level}_$index]
     set buffer [odb::dbInst_create $block $master $name]
@@ -105,4 +116,4 @@ if {[llength $loads] <= $scan_enable_group} {
 }
 set_dont_touch [get_nets $tree_nets]
 set_dont_touch [get_cells $tree_cells]
-puts "scan_enable_tree: [llength $tree_cells] buffers in $level levels for $load_count loads of $scan_enable_port"
+puts "scan_enable_tree: [llength $tree_cells] buffers in $level levels for $load_count loads of $scan_enable_port, $block_pins block pins left on the trunk"

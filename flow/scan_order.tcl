@@ -31,6 +31,7 @@ proc scan_loads {net} {
 set passed_buffers {}
 set links_before 0
 set links_after 0
+set kept_tails 0
 foreach chain $scan_order_chains {
   set bit [expr {[info exists scan_first_bit] ? $scan_first_bit + $chain : $chain}]
 
@@ -49,22 +50,37 @@ foreach chain $scan_order_chains {
   set head_net [[[lindex $members 0] findITerm SI] getNet]
 
   # Find the load through which the last flop drives the scan output
+  # The path back from the port may pass a buffer or inverter that also drives the last flop's function, as
+  # when repair hangs the output's inverter behind the flop's own. Only cells whose outputs drive nothing but
+  # the path are the chain's own; where the path passes a shared one, the last flop stays last and its path
+  # to the port stays as it is.
   set tail_load [$block findBTerm "$scan_out_port\[$bit\]"]
   set tail_cell ""
+  set tail_shared 0
+  set path_load $tail_load
   set net [$tail_load getNet]
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver ""
+    set sinks [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } else {
+        incr sinks
       }
     }
     if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
       break
     }
-    set tail_load [$driver findITerm A]
-    set tail_cell $driver
-    set net [$tail_load getNet]
+    if {$sinks != 1} {
+      set tail_shared 1
+    }
+    set path_load [$driver findITerm A]
+    if {!$tail_shared} {
+      set tail_load $path_load
+      set tail_cell $driver
+    }
+    set net [$path_load getNet]
   }
   if {$driver ne [lindex $members end]} {
     error "scan_order: chain $bit does not trace from $scan_in_port\[$bit\] to $scan_out_port\[$bit\]"
@@ -101,6 +117,13 @@ foreach chain $scan_order_chains {
     }
   }
 
+  # Keep the last flop last where its path to the port is shared
+  if {$tail_shared} {
+    set last [lindex $members end]
+    set order [concat [lsearch -all -inline -exact -not $order $last] [list $last]]
+    incr kept_tails
+  }
+
   # Connect the flops in the new order
   set previous_net $head_net
   set previous ""
@@ -114,9 +137,11 @@ foreach chain $scan_order_chains {
     }
     set previous $inst
   }
-  $tail_load disconnect
-  $tail_load connect $previous_net
-  if {$tail_cell ne ""} {
+  if {!$tail_shared} {
+    $tail_load disconnect
+    $tail_load connect $previous_net
+  }
+  if {!$tail_shared && $tail_cell ne ""} {
     set box [[lindex $order end] getBBox]
     $tail_cell setLocation [$box xMin] [$box yMin]
   }
@@ -144,4 +169,4 @@ while {$idle} {
     }
   }
 }
-puts "scan_order: links into a later clock, $links_before before and $links_after after, $removed idle buffers and inverters removed"
+puts "scan_order: links into a later clock, $links_before before and $links_after after, $removed idle buffers and inverters removed, $kept_tails chains kept their last flop"

@@ -289,6 +289,9 @@ proc classify {inst stage} {
   if {[regexp {^(input|output)\d+$} $name -> prefix]} {
     return [list "port buffers" "${prefix}* on ports"]
   }
+  if {[regexp {^output_buffer_\d+$} $name]} {
+    return {"port buffers" "output_buffer_* at outputs that gates drive"}
+  }
   if {[regexp {^(scan_mode_buffer|scan_out_driver_)} $name -> prefix]} {
     return [list "port buffers" "${prefix}* of the scan scripts"]
   }

@@ -28,6 +28,46 @@ set scan_mode_buffer [insert_buffer -buffer_cell $port_buffer_cell -net scan_mod
   -buffer_name scan_mode_buffer -net_name scan_mode_buffered]
 set_dont_touch $scan_mode_buffer
 
+# Buffer the outputs that gates drive
+# Sign-off wants a buffer between every output and its logic. Most outputs come from a register or from the
+# inverter after its QN; those that other gates drive get a buffer of their own at the port, kept from repair,
+# which may otherwise remove it on paths with slack.
+set block [ord::get_db_block]
+set output_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isSequential] || [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set name output_buffer_[llength $output_buffers]
+  set logic_net [odb::dbNet_create $block "[$bterm getName]_logic"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] $name]
+  [$buffer findITerm A] connect $logic_net
+  [$buffer findITerm Y] connect $net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend output_buffers $name
+  puts "place: [$bterm getName] gets buffer $name"
+}
+global_connect
+if {[llength $output_buffers]} {
+  set_dont_touch [get_cells $output_buffers]
+}
+
 # Build the scan enable tree
 source flow/scan_enable_tree.tcl
 

@@ -199,6 +199,9 @@ set scan_enable_group 20
 set scan_enable_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # Only the groups of loads are built and kept. The trunk to them spans the L, and repair buffers it for slew.
 set scan_enable_levels 1
+# A group of loads spans at most this half perimeter, in microns. Release 1.2's first routed top had groups that
+# reached from a tile's pin to flops far off, and missed the transition limit by 75 ps at the slow corner.
+set scan_enable_span 60
 
 # Placement
 # The top's constraints set no fanout limit, so the flow sets none either.

@@ -24,7 +24,7 @@ report_tns
 # into a tile. buffer_ports passes over scan_mode, which the constraints hold constant, so
 # that port gets its buffer by hand. Left to itself, buffer_ports picks a delay cell.
 buffer_ports -inputs -buffer_cell $port_buffer_cell
-set scan_mode_buffer [insert_buffer -buffer_cell $port_buffer_cell -net scan_mode \
+set scan_mode_buffer [insert_buffer -buffer_cell $scan_mode_buffer_cell -net scan_mode \
   -buffer_name scan_mode_buffer -net_name scan_mode_buffered]
 set_dont_touch $scan_mode_buffer
 

@@ -207,6 +207,9 @@ set scan_enable_span 60
 # The top's constraints set no fanout limit, so the flow sets none either.
 set place_density 0.55
 set port_buffer_cell BUFx2_ASAP7_75t_R
+# The scan_mode buffer is kept from repair, and its net spans the core's height to gates at both ends. With
+# BUFx2, the gates saw up to 189 ps at SS, against the 160 ps limit, 171 ps of it at the near ones.
+set scan_mode_buffer_cell BUFx4f_ASAP7_75t_R
 
 # Repair
 # Without a sign-off aim, repair still sharpens the edges of nets into or over the tiles against coupling from

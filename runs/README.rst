@@ -101,3 +101,18 @@ byte for byte those of run 15 and its recorded figures the same; the mutants che
 u_regs.resend_request mutant that survived run 15 (control mutants 95% at xte_top-resend). The
 release runs gave SIGNOFF PASS at all three on the same build, and ``make handoff-resend`` and
 ``make resend-integration-test`` passed. The ``_run16`` files are excerpts of its reports.
+
+Run 17 is the first build of release 1.2: one ``make -j2 signoff`` from a fresh clone of commit
+e0b4944 with an empty build folder, with the top built on from its ECO stage at commit d8d9669.
+It gave SIGNOFF PASS at xte_tile with ``--record`` and ``--release``, and SIGNOFF FAIL at xte_top
+(equiv, rtl, gatesim, electrical, power, ir); ``release_1_2.rst`` gives the causes, which commits
+ac2dbc8 and 7a7fb98 fix. Its figures were not written to ``signoff.csv``, and no excerpt of it
+is kept.
+
+Run 18 is release 1.2: one ``make -j2 signoff`` from a fresh clone of commit 7a7fb98 with an
+empty build folder, which gave SIGNOFF PASS at xte_tile (27 checks) and xte_top (29 checks) with
+``--record``; on the same build, the release runs of both levels gave SIGNOFF PASS (28 and 30 checks), ``make
+integration-test`` passed, and ``make handoff`` wrote every view with every check passing but
+the Liberty check of the top's views (one arc, 1.3 ps between modes). ``make signoff-sram-power``
+failed as in run 12. Its tile is byte for byte run 17's. ``release_1_2.rst`` gives the figures
+against release 1.1, and the ``_run18`` files are excerpts of its reports.

@@ -76,7 +76,7 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.md5
 $(call layout_stage,$(1),floorplan,flow/floorplan.tcl,$(BUILD)/$(1)/synth/synth.v)
 $(call layout_stage,$(1),pdn,flow/pdn.tcl,$(BUILD)/$(1)/floorplan/floorplan.odb)
 $(call layout_stage,$(1),scan,flow/scan_swap.tcl,$(BUILD)/$(1)/pdn/pdn.odb)
-$(call layout_stage,$(1),place,flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl,$(BUILD)/$(1)/scan/scan.odb)
+$(call layout_stage,$(1),place,flow/place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl,$(BUILD)/$(1)/scan/scan.odb)
 $(call layout_stage,$(1),cts,flow/cts.tcl flow/report.tcl flow/scan_order.tcl,$(BUILD)/$(1)/place/place.odb,$(TIMING_CORNERS))
 $(call layout_stage,$(1),route,flow/route.tcl flow/report.tcl,$(BUILD)/$(1)/cts/cts.odb,$(TIMING_CORNERS))
 $(call layout_stage,$(1),eco,flow/eco.tcl $(TIMING_SCRIPTS) flow/rc_corners.tcl,$(BUILD)/$(1)/route/route.odb,$(TIMING_CORNERS))

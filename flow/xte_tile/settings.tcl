@@ -69,6 +69,19 @@ set scan_order_chains {0 1 2 3}
 set scan_enable_group 20
 set scan_enable_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
+# Spare cells
+# The kit has no 2:1 mux, so the cluster's mux is an AO22, which takes one of the
+# cluster's inverters on its select.
+set spare_cluster {
+  {flop SDFHx1_ASAP7_75t_R 2} {inv INVx1_ASAP7_75t_R 2} {nand2 NAND2xp5_ASAP7_75t_R 2}
+  {nor2 NOR2xp33_ASAP7_75t_R 2} {aoi21 AOI21xp5_ASAP7_75t_R 1} {aoi22 AOI22xp5_ASAP7_75t_R 1}
+  {mux AO22x1_ASAP7_75t_R 1} {buf BUFx4_ASAP7_75t_R 1}
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_layout grid
+set spare_pitch 20.0
+
 # Placement
 set place_density 0.70
 set output_buffer_cell BUFx4f_ASAP7_75t_R

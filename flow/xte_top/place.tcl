@@ -8,6 +8,9 @@ if {[info exists place_max_fanout]} {
 # Spread cells for the scan stitch
 global_placement -skip_io -density $place_density
 
+# Insert the spare cells
+source flow/spare_cells.tcl
+
 # Stitch scan chains by location
 source flow/xte_top/scan_stitch.tcl
 

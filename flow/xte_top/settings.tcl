@@ -203,6 +203,22 @@ set scan_enable_levels 1
 # reached from a tile's pin to flops far off, and missed the transition limit by 75 ps at the slow corner.
 set scan_enable_span 60
 
+# Spare cells
+# The kit has no 2:1 mux, so the cluster's mux is an AO22, which takes one of the
+# cluster's inverters on its select.
+set spare_cluster {
+  {flop SDFHx1_ASAP7_75t_R 2} {inv INVx1_ASAP7_75t_R 2} {nand2 NAND2xp5_ASAP7_75t_R 2}
+  {nor2 NOR2xp33_ASAP7_75t_R 2} {aoi21 AOI21xp5_ASAP7_75t_R 1} {aoi22 AOI22xp5_ASAP7_75t_R 1}
+  {mux AO22x1_ASAP7_75t_R 1} {buf BUFx4_ASAP7_75t_R 1}
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+# The top's own logic lies in bands along the tiles. Bins of 30 um with 10 cells or more
+# each get a cluster at their centre of gravity.
+set spare_layout bins
+set spare_bin 30.0
+set spare_bin_cells 10
+
 # Placement
 # The top's constraints set no fanout limit, so the flow sets none either.
 set place_density 0.55

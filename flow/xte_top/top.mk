@@ -45,7 +45,7 @@ TOP_FLOORPLAN_SCRIPTS = flow/xte_top/floorplan.tcl flow/xte_top/macros.tcl flow/
 TOP_CTS_SCRIPTS = flow/xte_top/cts.tcl flow/report.tcl flow/xte_top/modes.tcl flow/scan_order.tcl flow/xte_top/input_delay.tcl
 $(eval $(call top_stage,floorplan,$(TOP_FLOORPLAN_SCRIPTS),$(TOP_DIR)/synth/synth.v,$(TOP_TILE_FILES)))
 $(eval $(call top_stage,scan,flow/scan_swap.tcl,$(TOP_DIR)/floorplan/floorplan.odb,$(TOP_TILE_FILES)))
-$(eval $(call top_stage,place,flow/xte_top/place.tcl flow/xte_top/scan_stitch.tcl flow/scan_enable_tree.tcl,$(TOP_DIR)/scan/scan.odb,$(TOP_TILE_FILES)))
+$(eval $(call top_stage,place,flow/xte_top/place.tcl flow/spare_cells.tcl flow/xte_top/scan_stitch.tcl flow/scan_enable_tree.tcl,$(TOP_DIR)/scan/scan.odb,$(TOP_TILE_FILES)))
 $(eval $(call top_stage,cts,$(TOP_CTS_SCRIPTS),$(TOP_DIR)/place/place.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
 $(eval $(call top_stage,route,flow/route.tcl flow/report.tcl,$(TOP_DIR)/cts/cts.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))
 $(eval $(call top_stage,eco,flow/eco.tcl $(TIMING_SCRIPTS) flow/rc_corners.tcl,$(TOP_DIR)/route/route.odb,$(TOP_TILE_CORNER_FILES),$(TIMING_CORNERS)))

@@ -414,17 +414,6 @@ signoff: signoff-top
 signoff-tile: tile-checks tile-scan-shift tile-xcheck
 	$(call signoff_level,xte_tile)
 
-# Static drop of the top at the requirement's SRAM power
-# Sign-off takes each SRAM's power from its Liberty view and can only add to it, so a second run adds 1.67 mW to
-# each SRAM, and the drop at 1.5 mW is read off the line through both runs. It needs make signoff first.
-.PHONY: signoff-sram-power
-signoff-sram-power:
-	signoff run signoff/xte_top_sram_power.toml --only power,ir -j 4 --out $(BUILD)/signoff_sram_power 2>&1 \
-	  | tee $(BUILD)/signoff_sram_power.log
-	grep -q '^SIGNOFF PARTIAL ' $(BUILD)/signoff_sram_power.log
-	python3 scripts/ir_sram_power.py $(BUILD)/signoff/xte_top $(BUILD)/signoff_sram_power \
-	  signoff/xte_top_sram_power.toml | tee $(BUILD)/ir_sram_power.txt
-
 # Release runs of the sign-off command at both levels
 # A release run compares its figures with the record, so it cannot write the record itself: run it after
 # make signoff, in the same checkout, each level in a folder of its own beside the recorded runs.

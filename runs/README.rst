@@ -34,6 +34,10 @@ Run Level    Commit    Stage reached    Setup WNS  TNS   Hold WNS Overflow DRC  
 16  xte_tile 54c0bb8   release (PASS)   +49.7      0     +17.3    0        0     3,995   release_1_1.rst
 16  xte_top  54c0bb8   release (PASS)   +41.2      0     +10.4    0        0     2,543   release_1_1.rst
 16  resend   54c0bb8   release (PASS)   +40.3      0     +11.9    0        0     2,556   release_1_1.rst
+17  xte_tile e0b4944   release (PASS)   +35.3      0     +10.5    0        0     3,799   release_1_2.rst
+17  xte_top  d8d9669   sign-off (FAIL)  n/a        n/a   n/a      0        0     n/a     release_1_2.rst
+18  xte_tile 7a7fb98   release (PASS)   +35.3      0     +10.5    0        0     3,799   release_1_2.rst
+18  xte_top  7a7fb98   release (PASS)   +30.1      0     +12.9    0        0     2,362   release_1_2.rst
 === ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
 
 Run 1 was at TAPS = 12, every later run at TAPS = 11. Run 3 failed only its gate-level runs, which

@@ -12,27 +12,29 @@ Release Commit  Run Levels signed off                 Record
 1.0     745f054 11  xte_tile, xte_top                 Closure on the frozen outline (runs 10 and 11)
 1.0.1   8a0fc04 14  xte_tile, xte_top                 Run 14, release 1.0.1
 1.1     54c0bb8 16  xte_tile, xte_top, xte_top-resend Runs 15 and 16, release 1.1
+1.2     7a7fb98 18  xte_tile, xte_top                 Runs 17 and 18, release 1.2
 ======= ======= === ================================= ==============================================
 
-The tile gives the same sign-off figures in all three releases: setup +49.7 ps at SS, hold
-+17.3 ps at FF and 3,995 um2 of cell area. The top changed from release to release. Its
+The tile gives the same sign-off figures in releases 1.0 to 1.1: setup +49.7 ps at SS, hold
++17.3 ps at FF and 3,995 um2 of cell area. Release 1.2 rebuilt it with +35.3 ps, +10.5 ps and
+3,799 um2. The top changed from release to release. Its
 figures are read at sign-off, with setup at SS and hold at FF:
 
-=================================== ================ ================ ================
-Figure                              1.0, run 11      1.0.1, run 14    1.1, run 16
-                                    xte_top          xte_top          xte_top-resend
-=================================== ================ ================ ================
-func setup, SS                      +9.8 ps          +41.2 ps         +40.3 ps
-func hold, FF                       +9.9 ps          +10.4 ps         +11.9 ps
-func setup, SS, maximum RC          -2.9 ps          +33.8 ps         +34.1 ps
-standalone shift constraints,       1.79 ps (FAIL)   0.00 ps          PASS
+=================================== ================ ================ ================ ================
+Figure                              1.0, run 11      1.0.1, run 14    1.1, run 16      1.2, run 18
+                                    xte_top          xte_top          xte_top-resend   xte_top
+=================================== ================ ================ ================ ================
+func setup, SS                      +9.8 ps          +41.2 ps         +40.3 ps         +30.1 ps
+func hold, FF                       +9.9 ps          +10.4 ps         +11.9 ps         +12.9 ps
+func setup, SS, maximum RC          -2.9 ps          +33.8 ps         +34.1 ps         +20.3 ps
+standalone shift constraints,       1.79 ps (FAIL)   0.00 ps          PASS             PASS
 largest difference (limit 1 ps)
-shapes outside the outline          210 LEF, 7,685   none             none
+shapes outside the outline          210 LEF, 7,685   none             none             none
                                     GDS
-smallest handoff slack              30.6 ps          44.8 ps          32.9 ps
-static drop                         0.64%            0.75%            0.75%
-control mutants caught              95%              95%              95%
-=================================== ================ ================ ================
+smallest handoff slack              30.6 ps          44.8 ps          32.9 ps          47.9 ps
+static drop                         0.64%            0.75%            0.75%            0.74%
+control mutants caught              95%              95%              95%              95%
+=================================== ================ ================ ================ ================
 
 At release 1.0 the maximum-RC figure comes from the hand-off's timing, and in the later releases
 from the ECO stage. Both scale the nominal extraction by 1.1. The record of release 1.1 gives its
@@ -129,3 +131,24 @@ With the changed top, all levels place 8 x 31,699 + 19,830 = 273,422 cells and s
 13,000 cells in a comment, beside a limit of 26,000, where the specification had corrected the
 plan to 9,000. Commit 1dff58f, on the way to release 1.2, plans 9,000 cells in that comment and sets
 the limit to 18,000.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 7a7fb98, recorded as run 18. It is a full-layer revision of both levels: the
+kernel resend of release 1.1 moved into the RTL and onto the top's scan chains, and the layout
+recovered area, hold buffers and scan enable buffers at their causes. Both levels gave SIGNOFF
+PASS in the recorded run and with ``--release``, and ``make integration-test`` passed.
+
+The release left open, in ``signoff/pending``:
+
+- four recovery targets: the tile's power (9.311 mW against 8.95), the top's own power
+  (10.793 mW against 9.9), the top's placed cells (16,674 against 16,000) and its hold buffers
+  (1,607 against 1,000).
+- the hand-off's Liberty check, which failed on s_axi_bready's hold from aclk (up to 1.30 ps
+  larger in shift than in func, against 0.5 ps) because the kit's scan flop checks D under
+  ``!SE`` and without condition.
+
+Run 17, the first build of the release, failed at the top on two tile inputs that the scan chain
+order had rewired. ``release_1_2.rst`` gives the cause and the before-and-after tables.
+

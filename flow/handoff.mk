@@ -48,6 +48,14 @@ HANDOFF_LIBERTY_CHECK_xte_tile := --clocks clk --constants scan_en
 HANDOFF_LIBERTY_CHECK_xte_top := --clocks "clk aclk" --resets "rst_n aresetn" --constants "scan_en scan_mode" \
   --estimate
 
+# Liberty check of a level's views: $(call handoff_liberty_check,LEVEL,NAME,VIEWS[,MODES])
+# The check reads the kit's libraries and the level's parasitics to find the ports that end at scan flops.
+HANDOFF_LIBERTY_RC = $(foreach corner,SS TT FF,$(call handoff_lower,$(corner)):$(HANDOFF_RC_$(corner)))
+handoff_liberty_check = python3 scripts/check_liberty.py --level $(1) --views $(3) \
+  --netlist $(call handoff_dir,$(2))/$(1)/$(1).v $(HANDOFF_LIBERTY_CHECK_$(1)) --kit $(PLATFORM)/lib/NLDM \
+  --parasitics "$(HANDOFF_LIBERTY_RC)" --macro-libs "$(call handoff_check_libs,$(1),func,$(2))" \
+  $(if $(4),--modes "$(4)")
+
 # Files of a level: $(call handoff_files,LEVEL[,NAME]) and $(call handoff_libs,LEVEL[,NAME])
 handoff_lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
 handoff_corners = $(call handoff_lower,$(HANDOFF_CORNERS_$(2)))
@@ -172,11 +180,11 @@ $(foreach extra,$(addprefix $(3)/,$(HANDOFF_EXTRA_$(1))),\
 
 # Check the Liberty views and the parasitics
 $(call handoff_work,$(2))/$(1)/checks/liberty.log: $(call handoff_libs,$(1),$(2)) $(call handoff_dir,$(2))/$(1)/$(1).v \
-    scripts/check_liberty.py
+    $(call handoff_spef,$(1),SS,$(2)) $(call handoff_spef,$(1),FF,$(2)) \
+    $(if $(HANDOFF_MACROS_$(1)),$(call handoff_libs,$(HANDOFF_MACROS_$(1)),$(2))) scripts/check_liberty.py
 	@echo "== $(1) check of the Liberty views"
 	@mkdir -p $$(@D)
-	python3 scripts/check_liberty.py --level $(1) --views $(call handoff_dir,$(2))/$(1) --netlist $(call handoff_dir,$(2))/$(1)/$(1).v \
-	  $(HANDOFF_LIBERTY_CHECK_$(1)) 2>&1 | tee $$@.partial
+	$(call handoff_liberty_check,$(1),$(2),$(call handoff_dir,$(2))/$(1)) 2>&1 | tee $$@.partial
 	mv $$@.partial $$@
 
 $(call handoff_work,$(2))/$(1)/checks/spef.log: $(addprefix $(call handoff_dir,$(2))/$(1)/$(1),_max.spef _min.spef .v) \

@@ -333,6 +333,58 @@ handoff-sdc-selftest: $(HANDOFF_SELFTEST_SDC) $(HANDOFF_DIR)/xte_tile/xte_tile.v
 	  grep -q -E 'change -2\.00$$'
 	@echo "handoff-sdc-selftest: PASS, the check failed on the 2 ps at $(HANDOFF_SELFTEST_PORT)"
 
+# Self-test of the Liberty check
+# The check must pass the top's views. A copy whose FF shift view moves the hold of a port into a scan flop 0.1 ps
+# past the bound that the check gave it must fail on that arc, and so must a copy that moves the hold of a port
+# into a tile by 0.6 ps. The copies hold only the FF views, so that the check times one corner. The self-test
+# reads the hand-off as it is and does not build it, as the ECO self-tests read the routed tile.
+LIBERTY_SELFTEST := $(HANDOFF_WORK)/liberty_selftest
+LIBERTY_SELFTEST_VIEWS := $(HANDOFF_DIR)/xte_top
+LIBERTY_SELFTEST_INPUTS := $(call handoff_libs,xte_top) $(call handoff_libs,xte_tile) $(HANDOFF_DIR)/xte_top/xte_top.v \
+  $(call handoff_spef,xte_top,SS) $(call handoff_spef,xte_top,FF)
+LIBERTY_SELFTEST_SCAN_PORT := s_axi_bready
+LIBERTY_SELFTEST_PORT := scan_in[0]
+liberty_selftest_copy = mkdir -p $(LIBERTY_SELFTEST)/$(1) && \
+  cp $(LIBERTY_SELFTEST_VIEWS)/xte_top_func_ff.lib $(LIBERTY_SELFTEST)/$(1)/ && \
+  ln -sfn $(abspath $(call handoff_spef,xte_top,FF)) $(LIBERTY_SELFTEST)/$(1)/ && \
+  python3 tests/liberty/move_arc.py $(LIBERTY_SELFTEST_VIEWS)/xte_top_shift_ff.lib \
+    $(LIBERTY_SELFTEST)/$(1)/xte_top_shift_ff.lib --pin '$(2)' --type hold_rising --by $(3)
+liberty_selftest_case = $(call handoff_liberty_check,xte_top,top,$(LIBERTY_SELFTEST)/$(1),func:ff shift:ff) \
+  > $(LIBERTY_SELFTEST)/$(1).log 2>&1
+
+.PHONY: handoff-liberty-selftest
+handoff-liberty-selftest: scripts/check_liberty.py tests/liberty/move_arc.py
+	@echo "== Liberty check of the top's views"
+	@for file in $(LIBERTY_SELFTEST_INPUTS); do \
+	  test -s $$file || { echo "handoff-liberty-selftest: FAIL no $$file, run make handoff"; exit 1; }; done
+	rm -rf $(LIBERTY_SELFTEST)
+	@mkdir -p $(LIBERTY_SELFTEST)
+	if ! $(call handoff_liberty_check,xte_top,top,$(LIBERTY_SELFTEST_VIEWS)) > $(LIBERTY_SELFTEST)/good.log 2>&1; then \
+	  cat $(LIBERTY_SELFTEST)/good.log; echo "handoff-liberty-selftest: FAIL the check failed the top's views"; exit 1; fi
+	grep -F 'FF: $(LIBERTY_SELFTEST_SCAN_PORT) hold_rising from' $(LIBERTY_SELFTEST)/good.log
+	tail -1 $(LIBERTY_SELFTEST)/good.log
+	@echo "== Liberty check of a scan flop arc moved 0.1 ps past its bound"
+	figures=$$(sed -n 's/^check_liberty: FF: $(LIBERTY_SELFTEST_SCAN_PORT) hold_rising from [^ ]* moves \([0-9.]*\) ps, bound \([0-9.]*\) ps .*/\1 \2/p' \
+	  $(LIBERTY_SELFTEST)/good.log); \
+	test -n "$$figures" || { echo "handoff-liberty-selftest: FAIL no bound for $(LIBERTY_SELFTEST_SCAN_PORT)"; exit 1; }; \
+	set -- $$figures; \
+	raise=$$(awk -v moved=$$1 -v bound=$$2 'BEGIN { printf "%.2f", bound - moved + 0.1 }'); \
+	$(call liberty_selftest_copy,scan,$(LIBERTY_SELFTEST_SCAN_PORT),$$raise); \
+	if $(call liberty_selftest_case,scan); then \
+	  cat $(LIBERTY_SELFTEST)/scan.log; echo "handoff-liberty-selftest: FAIL the check passed an arc past its bound"; exit 1; fi; \
+	grep FAIL $(LIBERTY_SELFTEST)/scan.log; \
+	grep -q -F "FAIL: FF: $(LIBERTY_SELFTEST_SCAN_PORT) hold_rising from aclk moves" $(LIBERTY_SELFTEST)/scan.log; \
+	grep -q -F "over the $$2 ps that its scan flops allow" $(LIBERTY_SELFTEST)/scan.log; \
+	tail -1 $(LIBERTY_SELFTEST)/scan.log | grep -q -F 'check_liberty: FAIL (xte_top, 1 problems)'
+	@echo "== Liberty check of a tile input's arc moved 0.6 ps"
+	$(call liberty_selftest_copy,port,$(LIBERTY_SELFTEST_PORT),0.6)
+	if $(call liberty_selftest_case,port); then \
+	  cat $(LIBERTY_SELFTEST)/port.log; echo "handoff-liberty-selftest: FAIL the check passed an arc moved 0.6 ps"; exit 1; fi
+	grep FAIL $(LIBERTY_SELFTEST)/port.log
+	grep -q -F 'FAIL: FF: $(LIBERTY_SELFTEST_PORT) hold_rising from' $(LIBERTY_SELFTEST)/port.log
+	tail -1 $(LIBERTY_SELFTEST)/port.log | grep -q -F 'check_liberty: FAIL (xte_top, 1 problems)'
+	@echo "handoff-liberty-selftest: PASS, the check passed the top's views and failed $(LIBERTY_SELFTEST_SCAN_PORT) 0.1 ps past its bound and $(LIBERTY_SELFTEST_PORT) moved 0.6 ps"
+
 # Self-test of the outline check
 # A small L block passes, and its copy with one LEF pin and one placed cell moved 0.01 um past the
 # notch edges must fail with exactly those overhangs.

@@ -213,11 +213,13 @@ set spare_cluster {
 }
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 set spare_tie_low TIELOx1_ASAP7_75t_R
-# The top's own logic lies in bands along the tiles. Bins of 30 um with 10 cells or more
-# each get a cluster at their centre of gravity.
+# The top's own logic lies in bands along the tiles. Bins of 28 um with 8 cells or more each
+# get a cluster at their centre of gravity, 58 clusters at most 37 um from their nearest
+# neighbour. Bins of 30 um with 10 cells left the hub's feed registers near the tiles' pins
+# 67 um from the next cluster, and bins of 25 um with 5 cells gave 81 clusters.
 set spare_layout bins
-set spare_bin 30.0
-set spare_bin_cells 10
+set spare_bin 28.0
+set spare_bin_cells 8
 
 # Placement
 # The top's constraints set no fanout limit, so the flow sets none either.

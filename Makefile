@@ -156,6 +156,7 @@ include flow/xte_top/top.mk
 
 # Functional ECO of the routed top, from an RTL patch given as ECO_RTL_PATCH
 include flow/xte_top/functional_eco.mk
+include flow/xte_top/stall.mk
 
 # Copy the layout pictures into runs/ for a recorded run
 # The flow draws them under build/ only, because the viewer writes other bytes for the same layout on

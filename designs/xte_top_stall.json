@@ -1,0 +1,100 @@
+{
+  "top": "xte_top",
+  "files": [
+    "build/stall/rtl/xte_pkg.sv",
+    "build/stall/rtl/xte_capture.sv",
+    "build/stall/rtl/xte_clock_gate.sv",
+    "build/stall/rtl/xte_control.sv",
+    "build/stall/rtl/xte_drain.sv",
+    "build/stall/rtl/xte_feeder.sv",
+    "build/stall/rtl/xte_hub.sv",
+    "build/stall/rtl/xte_kernel.sv",
+    "build/stall/rtl/xte_regs.sv",
+    "build/stall/rtl/xte_reset_sync.sv",
+    "build/stall/rtl/xte_sram.sv",
+    "build/stall/rtl/xte_tile.sv",
+    "build/stall/rtl/xte_tile_accum.sv",
+    "build/stall/rtl/xte_tile_drain.sv",
+    "build/stall/rtl/xte_tile_products.sv",
+    "build/stall/rtl/xte_tile_window.sv",
+    "build/stall/rtl/xte_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.7778,
+      "target_ns": 1.7778
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "xte_tb",
+    "files": [
+      "build/stall/tb/xte_ref_pkg.sv",
+      "build/stall/tb/xte_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=stalls",
+      "+test=framing",
+      "+test=extremes",
+      "+test=regs",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=reset_min",
+      "+test=handoff",
+      "+test=cases",
+      "+test=resend",
+      "+test=stall_set",
+      "+test=stall_clear",
+      "+test=stall_shared_edge",
+      "+test=stall_before_start",
+      "+test=stall_core_reset",
+      "+test=stall_axi_reset",
+      "+test=stall_address_map"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/xte_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "xte_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/xte_top/settings.tcl",
+    "sdc": [
+      "constraints/xte_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_snapshot_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Floorplan and scan check
+# Floorplan, scan and spare cell check
 
 set script [file normalize [info script]]
 source [file join [file dirname $script] check_lib.tcl]
@@ -11,6 +11,8 @@ check::parse_args check_floorplan {
   halo "" scan_chains "" scan_max_length "" aclk_chain "" aclk_port aclk
   scan_port_in scan_in scan_port_out scan_out scan_enable scan_en
   orientation_exclude "scan_*" tile_master xte_tile channel_max ""
+  spare_cluster "" spare_tie_high "" spare_tie_low "" spare_min_clusters "" spare_max_neighbour ""
+  spare_reach "" spare_regions "" spare_region_reach ""
 }
 check::read_settings [check::option settings]
 set level [check::option level]
@@ -20,9 +22,9 @@ if {$level ni {tile top}} {
 
 # Choose the checks of the level
 if {$level eq "tile"} {
-  set checks {utilization pins scan layers}
+  set checks {utilization pins scan layers spares}
 } else {
-  set checks {keepouts pins orientation scan layers channels}
+  set checks {keepouts pins orientation scan layers channels spares}
 }
 if {[check::option only] ne ""} {
   set checks [check::option only]
@@ -30,8 +32,9 @@ if {[check::option only] ne ""} {
 
 # Run the utilization on the floorplan layout
 #
-# The placed layout holds buffers that placement added, so utilization is
-# measured on the floorplan's own layout in a second openroad run.
+# The placed layout holds buffers and spare cells that placement added, so
+# utilization is measured on the floorplan's own layout in a second openroad
+# run.
 if {"utilization" in $checks && [check::option floorplan_def] ne ""} {
   set path [check::option floorplan_def]
   set arguments [list -level $level -def $path -only utilization \
@@ -147,7 +150,8 @@ proc is_signal {object} {
 # and fails where the netlist would need a larger outline. The frozen core
 # was rounded up to whole sites and rows, which moves the figure by at most
 # one site in width and one row in height. That is the default tolerance,
-# about 0.25 points at the tile's size of some 80 um a side.
+# about 0.25 points at the tile's size of some 80 um a side. Spare cells are
+# left out of the cell area, should a layout with spares be given.
 proc check_utilization {block} {
   set expected [check::expect utilization {floorplan_utilization CORE_UTILIZATION}]
   if {$expected <= 1.0} {
@@ -155,9 +159,14 @@ proc check_utilization {block} {
   }
   set tolerance [check::option utilization_tolerance]
   set cell_area 0.0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![check::is_standard_cell $master] || [check::is_physical_only $master]} {
+      continue
+    }
+    if {[check::is_spare $inst]} {
+      incr spares
       continue
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
@@ -181,6 +190,9 @@ proc check_utilization {block} {
   }
   set message [format "utilization %.2f%% (cell area %.1f um2 over core %.1f um2), target %s%% + %s" \
     $measured [expr {$cell_area / 1e6}] [expr {$core_area / 1e6}] $expected $tolerance]
+  if {$spares > 0} {
+    append message ", $spares spare cells left out"
+  }
   if {$measured - $expected > $tolerance} {
     check::fail "$message: the netlist needs a larger outline"
   } else {
@@ -460,10 +472,14 @@ proc check_scan {block} {
   # Collect scan flops and their clock roots
   set flops [dict create]
   set plain 0
+  set spares {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[check::is_scan_flop $master]} {
       dict set flops $inst ""
+      if {[check::is_spare $inst]} {
+        lappend spares $inst
+      }
       set enable [root_port [$inst findITerm SE]]
       if {$enable ne $enable_port} {
         check::fail "scan flop [$inst getName] has SE from '$enable', not $enable_port"
@@ -472,7 +488,7 @@ proc check_scan {block} {
       incr plain
     }
   }
-  puts "scan flops [dict size $flops], registers without scan $plain"
+  puts "scan flops [dict size $flops] ([llength $spares] spare), registers without scan $plain"
   if {[dict size $flops] == 0} {
     check::fail "scan: no scan flops found"
     return
@@ -563,8 +579,15 @@ proc check_scan {block} {
   if {$loose > 0} {
     check::fail "$loose scan flops are on no chain"
   }
+  set chained_spares 0
+  foreach inst $spares {
+    if {[dict get $flops $inst] ne ""} {
+      incr chained_spares
+    }
+  }
   if {$check::failures == $before} {
-    check::pass "scan: longest chain $longest flops (planned maximum $max_length)"
+    check::pass "scan: longest chain $longest flops (planned maximum $max_length),\
+      $chained_spares of [llength $spares] spare flops on chains"
   }
 }
 
@@ -742,6 +765,326 @@ proc check_channels {block} {
   }
 }
 
+# Spare cell clusters
+#
+# A spare cell is named spare_NN_<role>_<k>, spare_NN_tie_high or spare_NN_tie_low, with NN its
+# cluster. The inputs of inverters and NOR2 gates are tied high and every other gate input low.
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc net_name {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# Nearest point of a list as {distance index}
+proc nearest {point points} {
+  set best ""
+  set best_index -1
+  set index 0
+  foreach other $points {
+    set distance [manhattan $point $other]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set best_index $index
+    }
+    incr index
+  }
+  return [list $best $best_index]
+}
+
+proc check_spares {block level} {
+  set before $check::failures
+  set enable_port [check::option scan_enable]
+  set min_clusters [check::expect spare_min_clusters spare_min_clusters]
+  set max_neighbour [ord::microns_to_dbu [check::expect spare_max_neighbour spare_max_neighbour]]
+  set reach [ord::microns_to_dbu [check::expect spare_reach spare_reach]]
+
+  # Expected cells of a cluster
+  set expected [dict create]
+  foreach entry [check::expect spare_cluster spare_cluster] {
+    lassign $entry role master count
+    dict set expected $role [list $master $count]
+  }
+  dict set expected tie_high [list [check::expect spare_tie_high spare_tie_high] 1]
+  dict set expected tie_low [list [check::expect spare_tie_low spare_tie_low] 1]
+  set high_roles {inv nor2}
+
+  # Sort the spare cells into clusters
+  set clusters [dict create]
+  set strays {}
+  foreach inst [$block getInsts] {
+    if {![check::is_spare $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[regexp {^spare_([0-9]{2})_(tie_high|tie_low)$} $name -> number role]} {
+      set index 0
+    } elseif {![regexp {^spare_([0-9]{2})_([a-z0-9]+)_([0-9]+)$} $name -> number role index]} {
+      lappend strays $name
+      continue
+    }
+    if {![dict exists $expected $role] || $index >= [lindex [dict get $expected $role] 1]} {
+      lappend strays $name
+      continue
+    }
+    dict lappend clusters $number [list $inst $role]
+  }
+  foreach name [lrange $strays 0 9] {
+    check::fail "spare cell $name belongs to no cluster position of spare_cluster"
+  }
+  if {[llength $strays] > 10} {
+    check::fail "[llength $strays] spare cells belong to no cluster position"
+  }
+  if {[dict size $clusters] == 0} {
+    check::fail "spares: no spare cells found"
+    return
+  }
+
+  # Check each cluster's contents
+  set complete {}
+  set centres [dict create]
+  set cells 0
+  dict for {number members} $clusters {
+    set found [dict create]
+    set wrong 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign $member inst role
+      set master [[$inst getMaster] getName]
+      if {$master ne [lindex [dict get $expected $role] 0]} {
+        check::fail "spare cell [$inst getName] is $master, not [lindex [dict get $expected $role] 0]"
+        incr wrong
+      }
+      dict incr found $role
+      lassign [cell_centre $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set missing {}
+    dict for {role entry} $expected {
+      set count [expr {[dict exists $found $role] ? [dict get $found $role] : 0}]
+      if {$count != [lindex $entry 1]} {
+        lappend missing "$role $count of [lindex $entry 1]"
+      }
+    }
+    if {[llength $missing]} {
+      check::fail "spare cluster $number is incomplete: [join $missing {, }]"
+      incr wrong
+    }
+    incr cells [llength $members]
+    dict set centres $number [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    if {$wrong == 0} {
+      lappend complete $number
+    }
+  }
+  if {[llength $complete] < $min_clusters} {
+    check::fail "[llength $complete] complete spare clusters, fewer than $min_clusters"
+  }
+
+  # Check the nearest neighbour of each cluster
+  set worst_neighbour 0
+  dict for {number centre} $centres {
+    set others [dict values [dict remove $centres $number]]
+    if {[llength $others] == 0} {
+      check::fail "spare cluster $number has no neighbour"
+      continue
+    }
+    set distance [lindex [nearest $centre $others] 0]
+    set worst_neighbour [expr {max($worst_neighbour, $distance)}]
+    if {$distance > $max_neighbour} {
+      lassign $centre x y
+      check::fail "spare cluster $number at ([check::microns $x], [check::microns $y]) is\
+        [check::microns $distance] um from its nearest neighbour, more than [check::microns $max_neighbour] um"
+    }
+  }
+
+  # Check the tie nets and every spare pin
+  set flops 0
+  set clocks [dict create]
+  foreach number [dict keys $clusters] {
+    set high spare_${number}_high
+    set low spare_${number}_low
+    foreach member [dict get $clusters $number] {
+      lassign $member inst role
+      set name [$inst getName]
+      if {$role in {tie_high tie_low}} {
+        set net [expr {$role eq "tie_high" ? $high : $low}]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [net_name $iterm] ne $net} {
+            check::fail "spare tie $name drives '[net_name $iterm]', not $net"
+          }
+        }
+        continue
+      }
+      if {$role eq "flop"} {
+        incr flops
+        if {[net_name [$inst findITerm D]] ne $low} {
+          check::fail "spare flop $name has D on '[net_name [$inst findITerm D]]', not $low"
+        }
+        set enable [root_port [$inst findITerm SE]]
+        if {$enable ne $enable_port} {
+          check::fail "spare flop $name has SE from '$enable', not $enable_port"
+        }
+        set clock [root_port [$inst findITerm CLK]]
+        if {$clock eq ""} {
+          check::fail "spare flop $name has a clock from no input port"
+        } else {
+          dict incr clocks $clock
+        }
+        continue
+      }
+      set tie [expr {$role in $high_roles ? $high : $low}]
+      foreach iterm [$inst getITerms] {
+        if {![is_signal $iterm]} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && [net_name $iterm] ne $tie} {
+          check::fail "spare gate $name has $pin on '[net_name $iterm]', not $tie"
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          check::fail "spare gate $name drives net [net_name $iterm], so it is no longer spare"
+        }
+      }
+    }
+
+    # Keep the tie nets within their cluster
+    foreach net_name [list $high $low] {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        check::fail "spare cluster $number has no net $net_name"
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![string match spare_${number}_* [[$iterm getInst] getName]]} {
+          check::fail "tie net $net_name reaches [[$iterm getInst] getName], outside its cluster"
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        check::fail "tie net $net_name reaches a port"
+      }
+    }
+  }
+
+  # Check the reach from the level's own cells
+  # Each own cell must lie within the reach of a complete cluster's centre.
+  set complete_points [lmap number $complete {dict get $centres $number}]
+  set own 0
+  set worst_reach 0
+  set far {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![check::is_standard_cell $master] || [check::is_physical_only $master] || [check::is_spare $inst]} {
+      continue
+    }
+    incr own
+    if {[llength $complete_points] == 0} {
+      continue
+    }
+    set distance [lindex [nearest [cell_centre $inst] $complete_points] 0]
+    set worst_reach [expr {max($worst_reach, $distance)}]
+    if {$distance > $reach} {
+      lappend far [list $distance [$inst getName]]
+    }
+  }
+  if {[llength $far]} {
+    set far [lsort -real -decreasing -index 0 $far]
+    foreach entry [lrange $far 0 4] {
+      check::fail "cell [lindex $entry 1] is [check::microns [lindex $entry 0]] um from the nearest spare cluster"
+    }
+    check::fail "[llength $far] of $own own cells lie more than [check::microns $reach] um from a spare cluster"
+  }
+
+  # Check that clusters serve each region of the top
+  set region_text ""
+  if {$level eq "top"} {
+    set region_reach [ord::microns_to_dbu [check::expect spare_region_reach spare_region_reach]]
+    set registers [dict create]
+    foreach inst [$block getInsts] {
+      if {![check::is_register [$inst getMaster]] || [check::is_spare $inst]} {
+        continue
+      }
+      set name [string map {\\ ""} [$inst getName]]
+      dict for {region patterns} [check::expect spare_regions spare_regions] {
+        foreach pattern $patterns {
+          if {[string match $pattern $name]} {
+            dict lappend registers $region [cell_centre $inst]
+            break
+          }
+        }
+      }
+    }
+    set served {}
+    dict for {region patterns} [check::expect spare_regions spare_regions] {
+      if {![dict exists $registers $region]} {
+        check::fail "spare region $region: no register matches $patterns"
+        continue
+      }
+      set serving {}
+      foreach number $complete {
+        if {[lindex [nearest [dict get $centres $number] [dict get $registers $region]] 0] <= $region_reach} {
+          lappend serving $number
+        }
+      }
+      puts "spare region $region: [llength [dict get $registers $region]] registers, clusters [join $serving { }]"
+      if {[llength $serving] < 2} {
+        check::fail "spare region $region is served by [llength $serving] clusters within\
+          [check::microns $region_reach] um of its registers, fewer than 2"
+      }
+      lappend served "$region [llength $serving]"
+    }
+    set region_text ", clusters by region: [join $served {, }]"
+  }
+
+  # Check that the level's own cells use each spare master
+  # Only the routed layout counts, because repair in the later stages chooses drives that
+  # placement does not yet use. The kit has one tie cell of each kind, so ties are left out.
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    set used [dict create]
+    foreach inst [$block getInsts] {
+      if {![check::is_spare $inst]} {
+        dict incr used [[$inst getMaster] getName]
+      }
+    }
+    foreach entry [check::expect spare_cluster spare_cluster] {
+      set master [lindex $entry 1]
+      if {![dict exists $used $master]} {
+        check::fail "spare master $master is used by no other cell of the level"
+      }
+    }
+    set master_text "masters checked against the level's own cells"
+  } else {
+    puts "note: the layout is not routed, so the spare masters' use by other cells was not checked"
+    set master_text "masters not checked before routing"
+  }
+
+  set clock_text [join [lmap {port count} $clocks {string cat "$count on $port"}] ", "]
+  set summary [format "%d of %d clusters complete (minimum %d), %d cells, %d flops (%s), nearest neighbour at most\
+    %s um (limit %s), %s own cells within %s um of a cluster (limit %s)%s, %s" \
+    [llength $complete] [dict size $clusters] $min_clusters $cells $flops $clock_text \
+    [check::microns $worst_neighbour] [check::microns $max_neighbour] $own [check::microns $worst_reach] \
+    [check::microns $reach] $region_text $master_text]
+  if {$check::failures == $before} {
+    check::pass "spares: $summary"
+  } else {
+    puts "spares: $summary"
+  }
+}
+
 foreach name $checks {
   switch -- $name {
     utilization { check_utilization $block }
@@ -751,6 +1094,7 @@ foreach name $checks {
     scan { check_scan $block }
     layers { check_layers $block }
     channels { check_channels $block }
+    spares { check_spares $block $level }
     default { check::abort "unknown check $name" }
   }
 }

@@ -189,6 +189,10 @@ proc check::is_buffer {master} {
   return [regexp {^(BUF|HB[0-9]|INV|CKINV)} [$master getName]]
 }
 
+proc check::is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc check::is_standard_cell {master} {
   return [string match CORE* [$master getType]]
 }

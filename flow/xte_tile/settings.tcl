@@ -116,3 +116,9 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L F
 set MAX_REGISTER_FANOUT 24
 set MAX_SLVT_PERCENT 25
 set SCAN_MAX_LENGTH 1200
+# The spare clusters stand on a grid of four by four points 19.1 um apart over the 76.6 um core, so no cell
+# lies farther than half a pitch each way (19.1 um) from one. The 25 um limits leave about 6 um for the
+# legalization of a cluster's cells.
+set spare_min_clusters 16
+set spare_max_neighbour 25
+set spare_reach 25

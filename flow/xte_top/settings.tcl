@@ -276,3 +276,20 @@ set route_clock_layers {M4 M7}
 set signal_route_layers {M2 M7}
 set route_layer_adjustment 0.15
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+
+# Layout checks
+# The top needs 30 spare clusters or more, each at most 45 um from its nearest neighbour, and every own cell
+# within 45 um of one, so that a register's output reaches a spare buffer within 45 um. A cluster serves a
+# region where one of the region's registers lies within 15 um of its centre, half a 30 um bin, and every
+# region needs two.
+set spare_min_clusters 30
+set spare_max_neighbour 45
+set spare_reach 45
+set spare_regions {
+  registers {u_regs.*}
+  hub {u_hub.* u_control.*}
+  kernel {u_kernel.*}
+  capture {u_capture.*}
+  feeder_drain {u_feeder.* u_drain.*}
+}
+set spare_region_reach 15

@@ -48,7 +48,8 @@ expect slvt_good pass "" $scripts/check_slvt.tcl -def "$layout" -limit 25
 expect slvt_bad fail "SLVT share" $scripts/check_slvt.tcl -def "$layout" -limit 10
 
 # Floorplan and scan
-expect floorplan_good pass "" $scripts/check_floorplan.tcl -level tile -def "$layout" -floorplan_def "$floorplan" -utilization 58 $tile_expect
+# The small layouts hold no spare cells, so the good cases name every other check.
+expect floorplan_good pass "" $scripts/check_floorplan.tcl -level tile -def "$layout" -floorplan_def "$floorplan" -utilization 58 -only "utilization pins scan layers" $tile_expect
 expect utilization_bad fail "needs a larger outline" $scripts/check_floorplan.tcl -level tile -def "$layout" -floorplan_def "$floorplan" -utilization 50 $tile_expect
 expect utilization_missing fail "no floorplan layout" $scripts/check_floorplan.tcl -level tile -def "$layout" -utilization 58 $tile_expect
 expect pin_side_bad fail "pin drain_out[5] is on edge 'right'" $scripts/check_floorplan.tcl -level tile -def "$CHECKS_DIR/tile_bad_pin_side.def" -only pins $tile_expect
@@ -62,7 +63,7 @@ if ! openroad -no_init -exit "$root/tests/scripts/make_top.tcl" > "$CHECKS_DIR/m
 fi
 top_expect="-limits $root/signoff/xte_top.limits.toml -halo 2 -scan_chains 2 -scan_max_length 3 -aclk_chain 1 -tile_master fakeram_256x64 -channel_max 12"
 sides="snap_* notch_vertical kern_* notch_horizontal * bottom"
-expect top_good pass "" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_placed.def" -pin_sides "$sides" $top_expect
+expect top_good pass "" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_placed.def" -pin_sides "$sides" -only "keepouts pins orientation scan layers channels" $top_expect
 expect top_keepout_bad fail "in the keep-out of u_ram0" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_placed.def" -only keepouts $top_expect -halo 5
 expect top_pin_bad fail "pin kern_data is on edge 'top'" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_bad.def" -only pins -pin_sides "$sides" $top_expect
 expect top_orientation_bad fail "macro u_ram1 (MY) has its pins on the right side" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_bad.def" -only orientation $top_expect

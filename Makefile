@@ -198,6 +198,56 @@ ci-checks: $(BUILD)/xte_tile/place/place.odb
 	scripts/check_fanout.tcl $(TILE_CHECK_ARGS)
 	scripts/check_slvt.tcl $(TILE_CHECK_ARGS)
 
+# Spare cell check self-test
+# Copies of the placed tile without one cluster's gates and ties, with one cluster moved 100 um to the right and
+# with a gate input and a flop's D tied high, and a copy of the placed top without the clusters that serve its
+# AXI4-Lite registers, must each fail the check, and the placed tile must pass it. It reads both placed levels
+# and rebuilds neither.
+SPARES_SELFTEST := $(BUILD)/spares_selftest
+SPARES_SELFTEST_CLUSTER := 05
+SPARES_SELFTEST_SHIFT := 100
+SPARES_SELFTEST_REGION := registers
+SPARES_TILE_ARGS = -level tile -only spares -settings flow/xte_tile/settings.tcl
+SPARES_TOP_ARGS = -level top -only spares -settings flow/xte_top/settings.tcl -lef $(TOP_TILE_VIEWS)/xte_tile.lef
+
+# Run the spare check on a bad copy and expect it to fail: $(call spares_fails,NAME,ARGUMENTS)
+define spares_fails
+	@echo "spares-selftest: $(1)"
+	if scripts/check_floorplan.tcl $(2) > $(SPARES_SELFTEST)/$(1).log 2>&1; then \
+	  echo "spares-selftest: FAIL the check passed $(1)"; exit 1; fi
+endef
+
+.PHONY: spares-selftest
+spares-selftest:
+	@echo "== spare cell check self-test"
+	@for file in $(BUILD)/xte_tile/place/place.def $(TOP_DIR)/place/place.def $(TOP_TILE_VIEWS)/xte_tile.lef; do \
+	  test -s $$file || { echo "spares-selftest: FAIL no $$file, run make tile-place top-place"; exit 1; }; done
+	rm -rf $(SPARES_SELFTEST) && mkdir -p $(SPARES_SELFTEST)/tile $(SPARES_SELFTEST)/top
+	SPARES_OUT=$(SPARES_SELFTEST)/tile SPARES_DEF=$(BUILD)/xte_tile/place/place.def \
+	  SPARES_MOVE="$(SPARES_SELFTEST_CLUSTER) $(SPARES_SELFTEST_SHIFT)" SPARES_REWIRE=$(SPARES_SELFTEST_CLUSTER) \
+	  SPARES_REMOVE=$(SPARES_SELFTEST_CLUSTER) \
+	  openroad -no_init -exit tests/spares/make_cases.tcl > $(SPARES_SELFTEST)/tile/make_cases.log 2>&1
+	SPARES_OUT=$(SPARES_SELFTEST)/top SPARES_DEF=$(TOP_DIR)/place/place.def SPARES_LEF=$(TOP_TILE_VIEWS)/xte_tile.lef \
+	  SPARES_SETTINGS=flow/xte_top/settings.tcl SPARES_REGION=$(SPARES_SELFTEST_REGION) \
+	  openroad -no_init -exit tests/spares/make_cases.tcl > $(SPARES_SELFTEST)/top/make_cases.log 2>&1
+	grep -h '^make_cases: ' $(SPARES_SELFTEST)/tile/make_cases.log $(SPARES_SELFTEST)/top/make_cases.log
+	@echo "spares-selftest: placed tile"
+	scripts/check_floorplan.tcl $(SPARES_TILE_ARGS) -def $(BUILD)/xte_tile/place/place.def > $(SPARES_SELFTEST)/tile_good.log 2>&1
+	grep '^ok: spares: ' $(SPARES_SELFTEST)/tile_good.log
+	$(call spares_fails,tile_removed,$(SPARES_TILE_ARGS) -def $(SPARES_SELFTEST)/tile/removed.def)
+	grep -E '^FAIL: spare cluster $(SPARES_SELFTEST_CLUSTER) is incomplete: inv 0 of 2' $(SPARES_SELFTEST)/tile_removed.log
+	grep -E '^FAIL: 15 complete spare clusters' $(SPARES_SELFTEST)/tile_removed.log
+	$(call spares_fails,tile_moved,$(SPARES_TILE_ARGS) -def $(SPARES_SELFTEST)/tile/moved.def)
+	grep -E '^FAIL: spare cluster $(SPARES_SELFTEST_CLUSTER) at .* from its nearest neighbour' $(SPARES_SELFTEST)/tile_moved.log
+	$(call spares_fails,tile_rewired,$(SPARES_TILE_ARGS) -def $(SPARES_SELFTEST)/tile/rewired.def)
+	grep -E '^FAIL: spare gate spare_$(SPARES_SELFTEST_CLUSTER)_nand2_0 has A on .spare_$(SPARES_SELFTEST_CLUSTER)_high' \
+	  $(SPARES_SELFTEST)/tile_rewired.log
+	grep -E '^FAIL: spare flop spare_$(SPARES_SELFTEST_CLUSTER)_flop_0 has D on .spare_$(SPARES_SELFTEST_CLUSTER)_high' \
+	  $(SPARES_SELFTEST)/tile_rewired.log
+	$(call spares_fails,top_region,$(SPARES_TOP_ARGS) -def $(SPARES_SELFTEST)/top/region.def)
+	grep -E '^FAIL: spare region $(SPARES_SELFTEST_REGION) is served by 0 clusters' $(SPARES_SELFTEST)/top_region.log
+	@echo "spares-selftest: PASS, the check refused a missing cluster, a moved one, pins on the wrong tie and a region without clusters"
+
 # Trial synthesis of the tile at other TAPS values
 # Each value gets a copy of the RTL with the package changed, under build/.
 TAPS_VALUES ?= 8 9 10 11 12 13 14 15 16

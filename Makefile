@@ -440,12 +440,12 @@ cell-classes-selftest: $(BUILD)/xte_tile/final/final.def
 	@echo "== cell classes self-test on a cell that no rule names"
 	@mkdir -p $(CELL_CLASS_SELFTEST)
 	awk '/^COMPONENTS [0-9]+ ;$$/ { print "COMPONENTS " $$2 + 1 " ;"; \
-	  print "    - spare_buffer BUFx2_ASAP7_75t_R + PLACED ( 10800 10800 ) N ;"; next } { print }' $< \
+	  print "    - stray_buffer BUFx2_ASAP7_75t_R + PLACED ( 10800 10800 ) N ;"; next } { print }' $< \
 	  > $(CELL_CLASS_SELFTEST)/final.def
 	if scripts/cell_classes.tcl -level xte_tile -stages $(BUILD)/xte_tile -def $(CELL_CLASS_SELFTEST)/final.def \
 	    -report $(CELL_CLASS_SELFTEST)/cell_classes.rpt > $(CELL_CLASS_SELFTEST)/run.log 2>&1; then \
 	  echo "cell-classes-selftest: FAIL the count passed a cell that no rule names"; exit 1; fi
-	grep -F 'placed cells fit no rule, such as spare_buffer' $(CELL_CLASS_SELFTEST)/run.log
+	grep -F 'placed cells fit no rule, such as stray_buffer' $(CELL_CLASS_SELFTEST)/run.log
 	test ! -e $(CELL_CLASS_SELFTEST)/cell_classes.rpt
 	@echo "cell-classes-selftest: PASS, the count refused the unnamed cell"
 

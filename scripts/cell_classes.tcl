@@ -169,7 +169,10 @@ proc first_stage {name} {
 set block [check::read_design]
 
 # Collect the placed cells
+# Spare cells are a class of their own, counted apart from the level's own logic.
 set placed {}
+set spares {}
+set spare_clusters [dict create]
 set macros 0
 set physical 0
 foreach inst [$block getInsts] {
@@ -178,11 +181,17 @@ foreach inst [$block getInsts] {
     incr macros
   } elseif {[check::is_physical_only $master]} {
     incr physical
+  } elseif {[check::is_spare $inst] && ![dict exists $synthesized [plain_name [$inst getName]]]} {
+    lappend spares $inst
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+      dict incr spare_clusters $cluster
+    }
   } else {
     lappend placed $inst
   }
 }
-puts "[grouped [llength $placed]] placed cells, $macros macros, [grouped $physical] taps and fill left out"
+puts "[grouped [llength $placed]] placed cells, [grouped [llength $spares]] spare cells in\
+  [dict size $spare_clusters] clusters, $macros macros, [grouped $physical] taps and fill left out"
 
 proc is_added {inst} {
   return [expr {![dict exists $::synthesized [plain_name [$inst getName]]]}]
@@ -553,6 +562,9 @@ set removed [expr {$synthesized_cells - ($total - $added)}]
 lappend lines "Synthesized cells [grouped $synthesized_cells], of which [grouped [expr {$total - $added}]] are placed\
   and [grouped $removed] were removed by repair. Added cells [grouped $added]."
 lappend lines "Left out: $macros macros and [grouped $physical] taps and fill."
+lappend lines ""
+lappend lines [format "%-24s %8s   %s" "spare cells" [grouped [llength $spares]] \
+  "in [dict size $spare_clusters] clusters, apart from the placed cells and every other class"]
 
 # Rule table by first stage
 set columns [used_stages $rules [concat synthesis $stage_names]]
@@ -655,7 +667,10 @@ if {[check::option cells] ne ""} {
   set cells_path [check::option cells]
   file mkdir [file dirname $cells_path]
   set channel [open $cells_path w]
-  foreach inst $placed {
+  foreach inst $spares {
+    dict set cell_class [$inst getName] "spare cells"
+  }
+  foreach inst [concat $placed $spares] {
     set fields [list [plain_name [$inst getName]] [[$inst getMaster] getName] [dict get $cell_class [$inst getName]]]
     if {[dict exists $hold_group_of [$inst getName]]} {
       lappend fields [dict get $hold_group_of [$inst getName]]
@@ -663,6 +678,7 @@ if {[check::option cells] ne ""} {
     puts $channel [join $fields "\t"]
   }
   close $channel
-  puts "wrote [grouped [llength $placed]] cells to $cells_path"
+  puts "wrote [grouped [expr {[llength $placed] + [llength $spares]}]] cells to $cells_path"
 }
-check::finish "[grouped $total] placed cells of $level in [llength $class_order] classes"
+check::finish "[grouped $total] placed cells of $level in [llength $class_order] classes,\
+  [grouped [llength $spares]] spare cells apart"

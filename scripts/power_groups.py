@@ -25,6 +25,7 @@ OWN_GROUPS = [
     "port buffers",
     "timing-repair buffers",
     "ECO cells",
+    "spare cells",
     "taps, fill and decap",
 ]
 MACRO_GROUPS = ["SRAMs", "tiles"]
@@ -58,6 +59,7 @@ def group_of(cell_class, master):
         "port buffers": "port buffers",
         "timing-repair buffers": "timing-repair buffers",
         "ECO cells": "ECO cells",
+        "spare cells": "spare cells",
     }
     if cell_class not in fixed:
         raise Failure(f"class '{cell_class}' maps to no group")

@@ -91,11 +91,13 @@ printf '%s\n' "instance${tab}cell${tab}internal_w${tab}switching_w${tab}leakage_
   "f0${tab}SDFHx1_ASAP7_75t_R${tab}0.002${tab}0.0001${tab}0.000001${tab}0.002101" \
   "hold1${tab}HB1xp67_ASAP7_75t_R${tab}0.00001${tab}0.00002${tab}0.0${tab}0.00003" \
   "u_ram0${tab}fakeram_256x64${tab}0.003${tab}0.0${tab}0.0001${tab}0.0031" \
+  "spare_00_flop_0${tab}SDFHx1_ASAP7_75t_R${tab}0.0005${tab}0.0${tab}0.000001${tab}0.000501" \
   "FILLER_0_1${tab}FILLER_ASAP7_75t_R${tab}0.0${tab}0.0${tab}0.0${tab}0.0" > "$CHECKS_DIR/power_instances.tsv"
 printf '%s\n' "f0${tab}SDFHx1_ASAP7_75t_R${tab}everything else" \
-  "hold1${tab}HB1xp67_ASAP7_75t_R${tab}hold buffers${tab}scan inputs (SI)" > "$CHECKS_DIR/power_cells.tsv"
-head -1 "$CHECKS_DIR/power_cells.tsv" > "$CHECKS_DIR/power_cells_dropped.tsv"
-sed 's/everything else/spare cells/' "$CHECKS_DIR/power_cells.tsv" > "$CHECKS_DIR/power_cells_unmapped.tsv"
+  "hold1${tab}HB1xp67_ASAP7_75t_R${tab}hold buffers${tab}scan inputs (SI)" \
+  "spare_00_flop_0${tab}SDFHx1_ASAP7_75t_R${tab}spare cells" > "$CHECKS_DIR/power_cells.tsv"
+grep -v '^hold1' "$CHECKS_DIR/power_cells.tsv" > "$CHECKS_DIR/power_cells_dropped.tsv"
+sed 's/everything else/stray cells/' "$CHECKS_DIR/power_cells.tsv" > "$CHECKS_DIR/power_cells_unmapped.tsv"
 sed 's/0\.00003$/thirty/' "$CHECKS_DIR/power_instances.tsv" > "$CHECKS_DIR/power_instances_bad.tsv"
 power_groups() {
   python3 $scripts/power_groups.py --level test --power "$CHECKS_DIR/$1" --cells "$CHECKS_DIR/$2"
@@ -103,7 +105,7 @@ power_groups() {
 expect power_groups_good pass "" power_groups power_instances.tsv power_cells.tsv
 expect power_groups_dropped fail "1 instance of the power table without a class, such as hold1" \
   power_groups power_instances.tsv power_cells_dropped.tsv
-expect power_groups_unmapped fail "class 'spare cells' maps to no group" \
+expect power_groups_unmapped fail "class 'stray cells' maps to no group" \
   power_groups power_instances.tsv power_cells_unmapped.tsv
 expect power_groups_unparsed fail "power_instances_bad.tsv:3: unparsed line" \
   power_groups power_instances_bad.tsv power_cells.tsv

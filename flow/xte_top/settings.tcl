@@ -282,8 +282,8 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L F
 # Layout checks
 # The top needs 30 spare clusters or more, each at most 45 um from its nearest neighbour, and every own cell
 # within 45 um of one, so that a register's output reaches a spare buffer within 45 um. A cluster serves a
-# region where one of the region's registers lies within 15 um of its centre, half a 30 um bin, and every
-# region needs two.
+# region where one of the region's registers lies within 15 um of its centre, about half a spare bin, so that
+# it stands among them, and every region needs two.
 set spare_min_clusters 30
 set spare_max_neighbour 45
 set spare_reach 45

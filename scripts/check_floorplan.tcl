@@ -783,20 +783,16 @@ proc net_name {iterm} {
   return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
 
-# Nearest point of a list as {distance index}
+# Distance to the nearest point of a list
 proc nearest {point points} {
   set best ""
-  set best_index -1
-  set index 0
   foreach other $points {
     set distance [manhattan $point $other]
     if {$best eq "" || $distance < $best} {
       set best $distance
-      set best_index $index
     }
-    incr index
   }
-  return [list $best $best_index]
+  return $best
 }
 
 proc check_spares {block level} {
@@ -897,7 +893,7 @@ proc check_spares {block level} {
       check::fail "spare cluster $number has no neighbour"
       continue
     }
-    set distance [lindex [nearest $centre $others] 0]
+    set distance [nearest $centre $others]
     set worst_neighbour [expr {max($worst_neighbour, $distance)}]
     if {$distance > $max_neighbour} {
       lassign $centre x y
@@ -974,7 +970,6 @@ proc check_spares {block level} {
   }
 
   # Check the reach from the level's own cells
-  # Each own cell must lie within the reach of a complete cluster's centre.
   set complete_points [lmap number $complete {dict get $centres $number}]
   set own 0
   set worst_reach 0
@@ -988,7 +983,7 @@ proc check_spares {block level} {
     if {[llength $complete_points] == 0} {
       continue
     }
-    set distance [lindex [nearest [cell_centre $inst] $complete_points] 0]
+    set distance [nearest [cell_centre $inst] $complete_points]
     set worst_reach [expr {max($worst_reach, $distance)}]
     if {$distance > $reach} {
       lappend far [list $distance [$inst getName]]
@@ -1029,7 +1024,7 @@ proc check_spares {block level} {
       }
       set serving {}
       foreach number $complete {
-        if {[lindex [nearest [dict get $centres $number] [dict get $registers $region]] 0] <= $region_reach} {
+        if {[nearest [dict get $centres $number] [dict get $registers $region]] <= $region_reach} {
           lappend serving $number
         }
       }
@@ -1072,6 +1067,7 @@ proc check_spares {block level} {
     set master_text "masters not checked before routing"
   }
 
+  # Report the summary
   set clock_text [join [lmap {port count} $clocks {string cat "$count on $port"}] ", "]
   set summary [format "%d of %d clusters complete (minimum %d), %d cells, %d flops (%s), nearest neighbour at most\
     %s um (limit %s), %s own cells within %s um of a cluster (limit %s)%s, %s" \

@@ -1040,7 +1040,7 @@ proc check_spares {block level} {
 
   # Check that the level's own cells use each spare master
   # Only the routed layout counts, because repair in the later stages chooses drives that
-  # placement does not yet use. The kit has one tie cell of each kind, so ties are left out.
+  # placement does not yet use. Ties are left out, because the kit has a single drive of each.
   set routed 0
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {

@@ -48,7 +48,8 @@ expect slvt_good pass "" $scripts/check_slvt.tcl -def "$layout" -limit 25
 expect slvt_bad fail "SLVT share" $scripts/check_slvt.tcl -def "$layout" -limit 10
 
 # Floorplan and scan
-expect floorplan_good pass "" $scripts/check_floorplan.tcl -level tile -def "$layout" -floorplan_def "$floorplan" -utilization 58 $tile_expect
+# The small layouts hold no spare cells, so the good cases name every other check.
+expect floorplan_good pass "" $scripts/check_floorplan.tcl -level tile -def "$layout" -floorplan_def "$floorplan" -utilization 58 -only "utilization pins scan layers" $tile_expect
 expect utilization_bad fail "needs a larger outline" $scripts/check_floorplan.tcl -level tile -def "$layout" -floorplan_def "$floorplan" -utilization 50 $tile_expect
 expect utilization_missing fail "no floorplan layout" $scripts/check_floorplan.tcl -level tile -def "$layout" -utilization 58 $tile_expect
 expect pin_side_bad fail "pin drain_out[5] is on edge 'right'" $scripts/check_floorplan.tcl -level tile -def "$CHECKS_DIR/tile_bad_pin_side.def" -only pins $tile_expect
@@ -62,7 +63,7 @@ if ! openroad -no_init -exit "$root/tests/scripts/make_top.tcl" > "$CHECKS_DIR/m
 fi
 top_expect="-limits $root/signoff/xte_top.limits.toml -halo 2 -scan_chains 2 -scan_max_length 3 -aclk_chain 1 -tile_master fakeram_256x64 -channel_max 12"
 sides="snap_* notch_vertical kern_* notch_horizontal * bottom"
-expect top_good pass "" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_placed.def" -pin_sides "$sides" $top_expect
+expect top_good pass "" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_placed.def" -pin_sides "$sides" -only "keepouts pins orientation scan layers channels" $top_expect
 expect top_keepout_bad fail "in the keep-out of u_ram0" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_placed.def" -only keepouts $top_expect -halo 5
 expect top_pin_bad fail "pin kern_data is on edge 'top'" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_bad.def" -only pins -pin_sides "$sides" $top_expect
 expect top_orientation_bad fail "macro u_ram1 (MY) has its pins on the right side" $scripts/check_floorplan.tcl -level top -def "$CHECKS_DIR/top_bad.def" -only orientation $top_expect
@@ -90,11 +91,13 @@ printf '%s\n' "instance${tab}cell${tab}internal_w${tab}switching_w${tab}leakage_
   "f0${tab}SDFHx1_ASAP7_75t_R${tab}0.002${tab}0.0001${tab}0.000001${tab}0.002101" \
   "hold1${tab}HB1xp67_ASAP7_75t_R${tab}0.00001${tab}0.00002${tab}0.0${tab}0.00003" \
   "u_ram0${tab}fakeram_256x64${tab}0.003${tab}0.0${tab}0.0001${tab}0.0031" \
+  "spare_00_flop_0${tab}SDFHx1_ASAP7_75t_R${tab}0.0005${tab}0.0${tab}0.000001${tab}0.000501" \
   "FILLER_0_1${tab}FILLER_ASAP7_75t_R${tab}0.0${tab}0.0${tab}0.0${tab}0.0" > "$CHECKS_DIR/power_instances.tsv"
 printf '%s\n' "f0${tab}SDFHx1_ASAP7_75t_R${tab}everything else" \
-  "hold1${tab}HB1xp67_ASAP7_75t_R${tab}hold buffers${tab}scan inputs (SI)" > "$CHECKS_DIR/power_cells.tsv"
-head -1 "$CHECKS_DIR/power_cells.tsv" > "$CHECKS_DIR/power_cells_dropped.tsv"
-sed 's/everything else/spare cells/' "$CHECKS_DIR/power_cells.tsv" > "$CHECKS_DIR/power_cells_unmapped.tsv"
+  "hold1${tab}HB1xp67_ASAP7_75t_R${tab}hold buffers${tab}scan inputs (SI)" \
+  "spare_00_flop_0${tab}SDFHx1_ASAP7_75t_R${tab}spare cells" > "$CHECKS_DIR/power_cells.tsv"
+grep -v '^hold1' "$CHECKS_DIR/power_cells.tsv" > "$CHECKS_DIR/power_cells_dropped.tsv"
+sed 's/everything else/stray cells/' "$CHECKS_DIR/power_cells.tsv" > "$CHECKS_DIR/power_cells_unmapped.tsv"
 sed 's/0\.00003$/thirty/' "$CHECKS_DIR/power_instances.tsv" > "$CHECKS_DIR/power_instances_bad.tsv"
 power_groups() {
   python3 $scripts/power_groups.py --level test --power "$CHECKS_DIR/$1" --cells "$CHECKS_DIR/$2"
@@ -102,7 +105,7 @@ power_groups() {
 expect power_groups_good pass "" power_groups power_instances.tsv power_cells.tsv
 expect power_groups_dropped fail "1 instance of the power table without a class, such as hold1" \
   power_groups power_instances.tsv power_cells_dropped.tsv
-expect power_groups_unmapped fail "class 'spare cells' maps to no group" \
+expect power_groups_unmapped fail "class 'stray cells' maps to no group" \
   power_groups power_instances.tsv power_cells_unmapped.tsv
 expect power_groups_unparsed fail "power_instances_bad.tsv:3: unparsed line" \
   power_groups power_instances_bad.tsv power_cells.tsv

@@ -459,8 +459,9 @@ signoff_level = signoff run signoff/$(1).toml -j 4 --record $(SIGNOFF_ARGS) 2>&1
   tail -1 $(BUILD)/signoff_$(1).log | grep -q '^SIGNOFF PASS '
 
 .PHONY: signoff signoff-tile
-signoff: signoff-top
+signoff: signoff-top signoff-stall
 	python3 scripts/check_ir_share.py build/signoff/xte_tile/report.json build/signoff/xte_top/report.json
+	python3 scripts/check_ir_share.py build/signoff/xte_tile/report.json build/signoff/xte_top-stall/report.json
 
 signoff-tile: tile-checks tile-scan-shift tile-xcheck
 	$(call signoff_level,xte_tile)
@@ -472,7 +473,7 @@ release_level = signoff run signoff/$(1).toml -j 4 --release --out $(BUILD)/sign
   | tee $(BUILD)/signoff_release_$(1).log; tail -1 $(BUILD)/signoff_release_$(1).log | grep -q '^SIGNOFF PASS '
 
 .PHONY: signoff-release signoff-release-tile
-signoff-release: signoff-release-tile signoff-release-top
+signoff-release: signoff-release-tile signoff-release-top signoff-release-stall
 signoff-release-tile:
 	$(call release_level,xte_tile)
 
@@ -481,6 +482,9 @@ include flow/handoff.mk
 
 # Views, checks, hand-off and sign-off of each routed top
 include flow/xte_top/routed.mk
+
+# make handoff also writes the views of the top with STATUS[4] stream_stalled
+handoff: handoff-stall
 
 # Power of both levels by cell group, from the recorded sign-off runs
 include flow/power_groups.mk

@@ -12,7 +12,7 @@ check::parse_args check_floorplan {
   scan_port_in scan_in scan_port_out scan_out scan_enable scan_en
   orientation_exclude "scan_*" tile_master xte_tile channel_max ""
   spare_cluster "" spare_tie_high "" spare_tie_low "" spare_min_clusters "" spare_max_neighbour ""
-  spare_reach "" spare_regions "" spare_region_reach ""
+  spare_reach "" spare_regions "" spare_region_reach "" spares_used ""
 }
 check::read_settings [check::option settings]
 set level [check::option level]
@@ -902,6 +902,23 @@ proc check_spares {block level} {
     }
   }
 
+  # Read the spares that an ECO has used
+  # Their cells stay in their clusters, but their inputs and outputs may carry the ECO's nets.
+  set used {}
+  if {[check::option spares_used] ne ""} {
+    if {[catch {open [check::option spares_used] r} channel]} {
+      check::fail "spares: cannot read [check::option spares_used]"
+    } else {
+      foreach line [split [read $channel] "\n"] {
+        if {[llength $line]} {
+          dict set used [lindex $line 0] 1
+        }
+      }
+      close $channel
+      puts "spares: [dict size $used] spare cells used by an ECO, their pins not checked against the ties"
+    }
+  }
+
   # Check the tie nets and every spare pin
   set flops 0
   set clocks [dict create]
@@ -922,7 +939,7 @@ proc check_spares {block level} {
       }
       if {$role eq "flop"} {
         incr flops
-        if {[net_name [$inst findITerm D]] ne $low} {
+        if {![dict exists $used $name] && [net_name [$inst findITerm D]] ne $low} {
           check::fail "spare flop $name has D on '[net_name [$inst findITerm D]]', not $low"
         }
         set enable [root_port [$inst findITerm SE]]
@@ -935,6 +952,9 @@ proc check_spares {block level} {
         } else {
           dict incr clocks $clock
         }
+        continue
+      }
+      if {[dict exists $used $name]} {
         continue
       }
       set tie [expr {$role in $high_roles ? $high : $low}]

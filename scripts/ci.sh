@@ -55,6 +55,9 @@ step flow make ci-flow
 step early make ci-early
 step floorplan make ci-checks
 
+# Run the bench of the top with STATUS[4] stream_stalled on its patched copy
+step stall_bench make stall-bench
+
 # Collect the function checks
 wait_step() {
   local name=$1

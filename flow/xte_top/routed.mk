@@ -24,6 +24,7 @@ TOP_VIEW_TILE_FILES = $(TOP_TILE_VIEWS)/xte_tile.lef $(foreach corner,ss tt ff,$
 define routed_top_rules
 INTEGRATION_DIR_$(2) := $(call routed_folder,integration,$(2))
 TOP_CHECK_ARGS_$(2) := -def $(1)/final/final.def -lef $(TOP_TILE_VIEWS)/xte_tile.lef
+SPARES_USED_$(2) := $(call for_other_top,$(2),-spares_used $(1)/final/spares_used.txt)
 CELL_CLASS_ARGS_$(2) := -stages $(TOP_DIR)$(call for_other_top,$(2), -def $(1)/final/final.def -eco $(1)/synth/synth.v)
 SIM_SOURCES_$(notdir $(1)) = +define+XTE_TOP $(abspath $(CELL_MODELS) $(SCAN_NETLIST_xte_tile) \
   $(SCAN_DIR)/$(notdir $(1))/netlist.v $(SRAM_MODEL))
@@ -97,7 +98,7 @@ $(call routed_goal,integration-test,$(2)): $(1)/views/xte_top.lef $(1)/views/xte
 .PHONY: $(2)-checks
 $(2)-checks: $(3)
 	scripts/check_slvt.tcl $$(TOP_CHECK_ARGS_$(2)) -limit 25
-	scripts/check_floorplan.tcl -level top $$(TOP_CHECK_ARGS_$(2)) -settings flow/xte_top/settings.tcl \
+	scripts/check_floorplan.tcl -level top $$(TOP_CHECK_ARGS_$(2)) $$(SPARES_USED_$(2)) -settings flow/xte_top/settings.tcl \
 	  -limits signoff/xte_top.limits.toml -pin_sides "snap_* notch_vertical kern_* notch_horizontal * bottom" \
 	  -halo 1 -scan_chains 36 -scan_max_length 1200 -aclk_chain 35 -channel_max 12
 
@@ -151,3 +152,6 @@ endef
 
 # The routed top
 $(eval $(call routed_top_rules,$(TOP_DIR),top,top))
+
+# The top with STATUS[4] stream_stalled, release 1.3.1
+$(eval $(call routed_top_rules,$(STALL_DIR),stall,tile $(STALL_DIR)/final/final.gds))

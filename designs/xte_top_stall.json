@@ -56,24 +56,17 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
-      "+test=stalls",
-      "+test=framing",
-      "+test=extremes",
-      "+test=regs",
-      "+test=core_reset",
-      "+test=axi_reset",
+      "+test=backpressure,stall_set",
+      "+test=stalls,stall_clear",
+      "+test=framing,stall_shared_edge",
+      "+test=extremes,stall_before_start",
+      "+test=regs,stall_address_map",
+      "+test=core_reset,stall_core_reset",
+      "+test=axi_reset,stall_axi_reset",
       "+test=reset_min",
       "+test=handoff",
       "+test=cases",
-      "+test=resend",
-      "+test=stall_set",
-      "+test=stall_clear",
-      "+test=stall_shared_edge",
-      "+test=stall_before_start",
-      "+test=stall_core_reset",
-      "+test=stall_axi_reset",
-      "+test=stall_address_map"
+      "+test=resend"
     ]
   },
   "spec": "doc/specification.rst",

@@ -91,3 +91,34 @@ E5   A resend at the start of a pass-1 drain waits    Low      The bound is one 
                                                                served by the new set, and word 0 of a resend  at a drain's start served by the new set
                                                                stream waits only for a read-back.
 ==== ================================================ ======== ============================================== ==========================================
+
+Spare cells and the metal-only ECO (releases 1.3 and 1.3.1)
+------------------------------------------------------------
+
+The plan of the spare cells and of the STATUS[4] change was reviewed against the requirements, the released interface and specification, and the routed top of release 1.2. The cases keep the review's own numbers, S1 to S5, in this section. The fixes are in release 1.3 and in the ECO of release 1.3.1.
+
+==== ================================================ ======== ============================================== ==========================================
+Case Failing case                                     Severity Fix                                            Covered by
+==== ================================================ ======== ============================================== ==========================================
+S1   Spare flops with SI and SE tied stay off the     High     Spare flops are stitched into the chains like  the floorplan and scan check (spare flops
+     chains, so the scan check and the scan shift              every other flop, with SE on scan_en and SI    on chains, spares check) and make
+     simulation fail on 32 loose flops a tile and 48           in the chain order, D tied. The ECO reconnects tile-scan-shift, top-scan-shift and
+     at the top, and an ECO would have to cut a chain          only D and the functional loads.               stall-scan-shift, at both levels of
+     in metal.                                                                                                release 1.3 and on the changed top
+S2   Setting the bit from the kern_ready pin breaks   High     The bit is set from the port's sampling        sign-off setup at SS and the ECO stage's
+     the port rule and lands on the top's worst               registers (valid_seen and not ready_seen), one  maximum-RC timing on the changed top;
+     path, which a metal-only change cannot repair.            edge after the stall. A stall at the edge      test=backpressure,stall_set,
+                                                               before a start shows after it.                 test=framing,stall_shared_edge and
+                                                                                                              test=extremes,stall_before_start
+S3   Clusters 80 um apart leave an SDFHx1's QN too    High     58 clusters at the top, nearest neighbours at  the spares check of the floorplan and
+     weak to reach a spare buffer within the 160 ps            most 37 um apart and every own cell within     scan check on the release 1.3 top;
+     slew limit at SS.                                         45 um of one; a base net is tapped on a        sign-off's electrical check on the
+                                                               repeater whose driver has load to spare.       changed top
+S4   The clk-to-aclk crossing of the new bit needs    Medium   The aclk sampling flop sits near the read      the ECO stage's hold read at FF with
+     about 80 ps of early delay at FF, and no hold             data's bit 4, the flag's QN drives a spare     minimum RC on the global routes;
+     buffer can be added.                                      BUFx4 into the long wire, and the hold is read sign-off hold at FF and make
+                                                               on the global routes before detailed routing.  stall-clock-gap on the changed top
+S5   An OR term alone puts the bit on every read,     Low      The term is ANDed with the STATUS read select  equivalence of the changed netlist with
+     because bit 4 carries SCALE[4] and read-back              in an AO22 whose second pair is on tie-high.   the patched synthesis; test=regs,
+     bits at other addresses.                                                                                 stall_address_map
+==== ================================================ ======== ============================================== ==========================================

@@ -1,8 +1,7 @@
-diff --git a/tb/README.rst b/tb/README.rst
-index 9251a37..d95c6f1 100644
+diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -26,6 +26,8 @@ A stream can also be a resend of the current set (Seward-XTE interface, Register
+@@ -26,6 +26,8 @@
  
  Read-back words are compared with every set that was current between the read address handshake and the data handshake, which allows the free choice at a swap. While the core is in reset the window must answer SLVERR with rdata 0.
  
@@ -11,11 +10,11 @@ index 9251a37..d95c6f1 100644
  Assertions
  ----------
  
-@@ -103,6 +105,43 @@ resend         KCMD with no set (dropped, no stream, STATUS[3] at 0), KCMD read
+@@ -103,6 +105,43 @@
                 ``FIGURE snapshot_cycles`` for these two sweeps
  ============== ==================================================================================== ============
  
-+The following runs check STATUS[4] (stream_stalled, from release 1.3.1).
++The following runs check STATUS[4] (stream_stalled, from release 1.3.1). The sign-off command allows twelve runs, so each of them runs in the entry of an existing run, after it in the same simulation (for example ``+test=regs,stall_address_map``). A run may name several tests separated by commas, each of which starts from both resets with its own watchdog.
 +
 +================== ===============================================================================
 +Run                What it covers
@@ -55,7 +54,7 @@ index 9251a37..d95c6f1 100644
  The resend sweeps check each request against the streams around it. The bus is always valid and kern_ready is 1, so the first feeder read of the second pass comes 517 clk cycles after the snapshot's first beat (Seward-XTE specification, Snapshot budget). A request counts from the later of its write handshake and the end of a stream in progress, and it reaches clk within 4 clk cycles.
  
  ======================================= ====================================================================
-@@ -162,6 +201,14 @@ xte_tile, reset of hold_mark,    Each of these registers takes its value only fr
+@@ -162,6 +201,14 @@
  and xte_tile_drain, reset of     the same reset clears, so it is 0 from the second edge of a reset.
  request_product                  The tile's reset is low for several cycles even at the minimum
                                   length of rst_n, so a lost reset on them changes nothing.
@@ -70,11 +69,22 @@ index 9251a37..d95c6f1 100644
  xte_tile_drain, zero read past   The tile reads zeros for a drain_index of 11 to 15. The top's drain
  the last hold word               counter stays within 0 to 10, so no input of the top reaches the
                                   branch, and it is excluded from the top's coverage. It can be
-diff --git a/tb/xte_tb.sv b/tb/xte_tb.sv
-index a52d6b0..f2c76e6 100644
+diff -ruN a/tb/xte_tb.sv b/tb/xte_tb.sv
 --- a/tb/xte_tb.sv
 +++ b/tb/xte_tb.sv
-@@ -275,6 +275,7 @@ module xte_tb;
+@@ -150,9 +150,10 @@
+ 
+   // Watchdog
+   longint watchdog_limit = 40000;
++  longint watchdog_base = 0;
+ 
+   always @(posedge clk)
+-    if (cycle > watchdog_limit) begin
++    if (cycle - watchdog_base > watchdog_limit) begin
+       fail($sformatf("watchdog expired after %0d cycles", cycle));
+       finish_test();
+     end
+@@ -275,6 +276,7 @@
  
    // Kernel port driver
  
@@ -82,7 +92,7 @@ index a52d6b0..f2c76e6 100644
    int kern_mode = 0;
    int kern_stall = 0;
  
-@@ -283,6 +284,7 @@ module xte_tb;
+@@ -283,6 +285,7 @@
        0: kern_ready = 1'b1;
        1: kern_ready = ($urandom_range(99) < 70);
        3: kern_ready = 1'b0;
@@ -90,7 +100,7 @@ index a52d6b0..f2c76e6 100644
        default: begin
          if (kern_stall > 0) begin
            kern_stall--;
-@@ -625,6 +627,146 @@ module xte_tb;
+@@ -625,6 +628,146 @@
        fail($sformatf("read-back of word %0d returned %h, which no set current at the time holds", index, data));
    endfunction
  
@@ -237,7 +247,7 @@ index a52d6b0..f2c76e6 100644
    // AXI4-Lite master
  
    longint write_handshake_cycle = 0;
-@@ -655,6 +797,8 @@ module xte_tb;
+@@ -655,6 +798,8 @@
      read_lock.put(1);
      if (response === DECERR)
        fail($sformatf("read of %h answered DECERR", address));
@@ -246,7 +256,7 @@ index a52d6b0..f2c76e6 100644
    endtask
  
    task automatic axi_write_once(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-@@ -706,8 +850,10 @@ module xte_tb;
+@@ -706,8 +851,10 @@
      end
      handshake = cycle;
      write_handshake_cycle = handshake;
@@ -258,7 +268,7 @@ index a52d6b0..f2c76e6 100644
  
      // A resend with no current set or during a core reset is dropped
      if (address == KCMD_ADDR && strobe[0] && data[0]) begin
-@@ -848,6 +994,10 @@ module xte_tb;
+@@ -848,6 +995,10 @@
  
    task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
      logic [31:0] data;
@@ -269,10 +279,17 @@ index a52d6b0..f2c76e6 100644
      read_register(address, data);
      if ((data & mask) !== (expected & mask))
        fail($sformatf("read of %h returned %h, expected %h (mask %h)", address, data, expected, mask));
-@@ -2365,6 +2515,563 @@ module xte_tb;
+@@ -2365,13 +2516,566 @@
        fail($sformatf("a snapshot took %0d cycles, more than 1000", snapshot_cycles_max));
    endtask
  
+-  // Run selection
+-  initial begin
+-    void'($value$plusargs("test=%s", test_name));
+-    void'($value$plusargs("seed=%d", seed));
+-    void'($urandom(seed));
+-    $display("test %s, seed %0d", test_name, seed);
+-    case (test_name)
 +  // Stream stall flag runs
 +
 +  task automatic expect_stalled(bit value, string when);
@@ -830,13 +847,17 @@ index a52d6b0..f2c76e6 100644
 +    expect_stalled(1, "after the address sweep");
 +  endtask
 +
-   // Run selection
-   initial begin
-     void'($value$plusargs("test=%s", test_name));
-@@ -2384,9 +3091,20 @@ module xte_tb;
++  // Run one test by name
++  task automatic run_test(input string name);
++    case (name)
+       "workload": test_workload();
+       "backpressure": test_backpressure();
+       "stalls": test_stalls();
+@@ -2384,9 +3088,41 @@
        "handoff": test_handoff();
        "cases": test_cases();
        "resend": test_resend();
+-      default: fail($sformatf("unknown test %s", test_name));
 +      "stall_set": test_stall_set();
 +      "stall_clear": test_stall_clear();
 +      "stall_shared_edge": test_stall_shared_edge();
@@ -844,8 +865,29 @@ index a52d6b0..f2c76e6 100644
 +      "stall_core_reset": test_stall_core_reset();
 +      "stall_axi_reset": test_stall_axi_reset();
 +      "stall_address_map": test_stall_address_map();
-       default: fail($sformatf("unknown test %s", test_name));
++      default: fail($sformatf("unknown test %s", name));
      endcase
++  endtask
++
++  // Run selection
++  // A run may name several tests, separated by commas. Each starts from both resets, and its watchdog counts
++  // from its own first cycle.
++  initial begin
++    int first;
++    void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("seed=%d", seed));
++    void'($urandom(seed));
++    $display("test %s, seed %0d", test_name, seed);
++    first = 0;
++    for (int index = 0; index <= test_name.len(); index++) begin
++      if (index == test_name.len() || test_name[index] == ",") begin
++        watchdog_base = cycle;
++        if (first > 0)
++          $display("test %s from cycle %0d", test_name.substr(first, index - 1), cycle);
++        run_test(test_name.substr(first, index - 1));
++        first = index + 1;
++      end
++    end
      $display("%s: %0d sets checked in %0d cycles", test_name, sets_received, cycle);
 +    $display("%s: STATUS[4] checked in %0d STATUS reads, %0d reads fell within a handoff", test_name,
 +             stall_reads_checked, stall_reads_open);

@@ -162,7 +162,15 @@ include flow/xte_top/stall.mk
 # The flow draws them under build/ only, because the viewer writes other bytes for the same layout on
 # every run, and a build must leave the checkout clean.
 RECORD_PICTURES = $(BUILD)/xte_tile/place/xte_tile_place.png $(BUILD)/xte_tile/final/xte_tile.png \
-  $(TOP_DIR)/place/xte_top_place.png $(TOP_DIR)/final/xte_top.png
+  $(TOP_DIR)/place/xte_top_place.png $(TOP_DIR)/final/xte_top.png \
+  $(BUILD)/xte_tile/final/xte_tile_spares.png $(TOP_DIR)/final/xte_top_spares.png
+
+# Pictures of the routed levels with their spare cells marked
+$(BUILD)/xte_tile/final/xte_tile_spares.png: $(BUILD)/xte_tile/final/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $< --size 400 --out $@
+
+$(TOP_DIR)/final/xte_top_spares.png: $(TOP_DIR)/final/final.def $(TOP_TILE_VIEWS)/xte_tile.lef scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $< --lef $(TOP_TILE_VIEWS)/xte_tile.lef --lef $(TOP_SRAM_LEF) --size 700 --out $@
 
 .PHONY: record-pictures
 record-pictures: $(RECORD_PICTURES)

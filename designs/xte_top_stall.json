@@ -57,13 +57,13 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure,stall_set",
-      "+test=stalls,stall_clear",
+      "+test=stalls",
       "+test=framing,stall_shared_edge",
       "+test=extremes,stall_before_start",
       "+test=regs,stall_address_map",
       "+test=core_reset,stall_core_reset",
       "+test=axi_reset,stall_axi_reset",
-      "+test=reset_min",
+      "+test=reset_min,stall_clear",
       "+test=handoff",
       "+test=cases",
       "+test=resend"

@@ -54,10 +54,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  The resend sweeps check each request against the streams around it. The bus is always valid and kern_ready is 1, so the first feeder read of the second pass comes 517 clk cycles after the snapshot's first beat (Seward-XTE specification, Snapshot budget). A request counts from the later of its write handshake and the end of a stream in progress, and it reaches clk within 4 clk cycles.
  
  ======================================= ====================================================================
-@@ -162,6 +201,14 @@
- and xte_tile_drain, reset of     the same reset clears, so it is 0 from the second edge of a reset.
- request_product                  The tile's reset is low for several cycles even at the minimum
-                                  length of rst_n, so a lost reset on them changes nothing.
+@@ -171,6 +210,14 @@
+                                  rst_n. Only a tile reset of a single edge would show a lost reset
+                                  on these registers, and the top reads drain_valid only in a check
+                                  of its own drain unit.
 +stream_stalled, a set and a      A design whose start clear wins over a set at the same edge reads
 +start at the same edge           like one whose start is taken one edge later, except for the state
 +                                 between those two edges. The status register samples the clk side

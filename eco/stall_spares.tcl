@@ -25,14 +25,39 @@ if {$status_select_polarity != 0} {
   error "stall_eco: status_resend's partner is not the inverted read select"
 }
 
+# Build the accepted start near its registers
+# start_request and start_seen sit near the AXI4-Lite registers and running in the control unit, far
+# from the kernel port, and an SDFHx1's QN cannot take a long wire at SS. Each part of the term is therefore
+# built beside its registers, and a spare buffer drives each long wire: request = start_request and not
+# start_seen, accepted = request and not running.
+set seen_gate [spare inv $start_seen]
+set request_gate [spare nor2 $start_seen]
+set request_carry [spare buf $start_seen]
+join_pin $seen_gate A $start_seen_n
+set start_seen_true [new_net $seen_gate Y stall_start_seen]
+join_pin $request_gate A $start_request_n
+join_pin $request_gate B $start_seen_true
+set start_new [new_net $request_gate Y stall_start_new]
+join_pin $request_carry A $start_new
+set start_new_far [new_net $request_carry Y stall_start_new_carry]
+
+set accept_gate [spare nand2 $running]
+set accept_true_gate [spare inv $running]
+set accept_carry [spare buf $running]
+join_pin $accept_gate A $start_new_far
+join_pin $accept_gate B $running_n
+set start_refused [new_net $accept_gate Y stall_start_refused]
+join_pin $accept_true_gate A $start_refused
+set start_accepted_near [new_net $accept_true_gate Y stall_start_accepted]
+join_pin $accept_carry A $start_accepted_near
+set start_accepted [new_net $accept_carry Y stall_start_accepted_carry]
+
 # Build the flag next to the kernel port
-# The flag stores stream_stalled: next = core reset released and (set or (flag and no accepted start)), where
-# set = valid_seen and not ready_seen, and an accepted start = start_request, not start_seen, not running.
+# The flag stores stream_stalled: next = core reset released and (set or (flag and no accepted start)),
+# where set = valid_seen and not ready_seen.
 set flag [spare flop $valid_seen clk]
 set ready_gate [spare inv $flag]
 set set_gate [spare nor2 $flag]
-set busy_gate [spare nand2 $flag]
-set accept_gate [spare nor2 $flag]
 set keep_gate [spare aoi21 $flag]
 set next_gate [spare mux $flag]
 
@@ -41,13 +66,6 @@ set ready_true [new_net $ready_gate Y stall_ready_seen]
 join_pin $set_gate A $valid_seen_n
 join_pin $set_gate B $ready_true
 set stall_set [new_net $set_gate Y stall_set]
-
-join_pin $busy_gate A $start_seen_n
-join_pin $busy_gate B $running_n
-set start_blocked [new_net $busy_gate Y stall_start_blocked]
-join_pin $accept_gate A $start_request_n
-join_pin $accept_gate B $start_blocked
-set start_accepted [new_net $accept_gate Y stall_start_accepted]
 
 set flag_n [pin_net $flag QN]
 join_pin $keep_gate A1 $flag_n

@@ -175,6 +175,15 @@ if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
   fail "no parasitic annotation report"
 }
+
+# Set aside the open outputs of spare gates
+# Every spare gate's output is left without a net until an ECO uses it, so it has no wire to annotate.
+set spare_outputs [regexp -all -line {^\s*(\S+/)?spare_[0-9]+_[a-z0-9]+_[0-9]+/Y$} $annotation]
+if {$spare_outputs > $unannotated} {
+  fail "$spare_outputs spare outputs counted among $unannotated unannotated drivers"
+}
+set unannotated [expr {$unannotated - $spare_outputs}]
+progress "parasitics: $spare_outputs open outputs of spare gates set aside, $unannotated other drivers unannotated"
 if {$unannotated + $partial > $unannotated_limit} {
   fail "$unannotated drivers have no parasitics and $partial only some, more than $unannotated_limit"
 }

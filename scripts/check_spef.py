@@ -42,7 +42,8 @@ def annotation(level, netlist, spef, corner, macro_libs):
                  for vt in ("RVT", "LVT", "SLVT") for group in ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")]
     libraries += [Path(library) for library in macro_libs]
     script = "suppress_msg 1212 198\n" + "".join(f"read_liberty {{{library}}}\n" for library in libraries)
-    script += f"read_verilog {{{netlist}}}\nlink_design {level}\nread_spef {{{spef}}}\nreport_parasitic_annotation\n"
+    script += (f"read_verilog {{{netlist}}}\nlink_design {level}\nread_spef {{{spef}}}\n"
+               "report_parasitic_annotation -report_unannotated\n")
     session = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "/dev/stdin"], input=script,
                              capture_output=True, text=True)
     output = session.stdout + session.stderr
@@ -51,7 +52,14 @@ def annotation(level, netlist, spef, corner, macro_libs):
     errors = [line for line in output.splitlines() if re.search(r"Error|Warning", line)]
     if session.returncode or not found or not partial or errors:
         return None, (errors or output.strip().splitlines() or ["no output"])[-1]
-    return int(found.group(1)) + int(partial.group(1)), None
+
+    # Set aside the open outputs of spare gates, which have no net until an ECO uses them
+    spares = len(re.findall(r"^\s*(?:\S+/)?spare_\d+_[a-z0-9]+_\d+/Y$", output, re.M))
+    unannotated = int(found.group(1)) - spares
+    if unannotated < 0:
+        return None, f"{spares} spare outputs among {found.group(1)} unannotated drivers"
+    print(f"check_spef: {spef}: {spares} open outputs of spare gates set aside", flush=True)
+    return unannotated + int(partial.group(1)), None
 
 
 def main():

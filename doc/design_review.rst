@@ -95,7 +95,7 @@ E5   A resend at the start of a pass-1 drain waits    Low      The bound is one 
 Spare cells and the metal-only ECO (releases 1.3 and 1.3.1)
 ------------------------------------------------------------
 
-The plan of the spare cells and of the STATUS[4] change was reviewed against the requirements, the released interface and specification, and the routed top of release 1.2. The cases keep the review's own numbers, S1 to S5, in this section. The fixes are in release 1.3 and in the ECO of release 1.3.1.
+The plan of the spare cells and of the STATUS[4] change was reviewed against the requirements, the released interface and specification, and the routed top of release 1.2. The cases keep the review's own numbers, S1 to S5, in this section. The fixes are in release 1.3 and in the ECO of release 1.3.1. The checks and runs that cover them ran in run 20 (``runs/release_1_3.rst``).
 
 ==== ================================================ ======== ============================================== ==========================================
 Case Failing case                                     Severity Fix                                            Covered by
@@ -106,9 +106,9 @@ S1   Spare flops with SI and SE tied stay off the     High     Spare flops are s
      at the top, and an ECO would have to cut a chain          only D and the functional loads.               stall-scan-shift, at both levels of
      in metal.                                                                                                release 1.3 and on the changed top
 S2   Setting the bit from the kern_ready pin breaks   High     The bit is set from the port's sampling        sign-off setup at SS and the ECO stage's
-     the port rule and lands on the top's worst               registers (valid_seen and not ready_seen), one  maximum-RC timing on the changed top;
-     path, which a metal-only change cannot repair.            edge after the stall. A stall at the edge      test=backpressure,stall_set,
-                                                               before a start shows after it.                 test=framing,stall_shared_edge and
+     the port rule and lands on the top's worst                registers (valid_seen and not ready_seen),     maximum-RC timing on the changed top;
+     path, which a metal-only change cannot repair.            one edge after the stall. A stall at the       test=backpressure,stall_set,
+                                                               edge before a start shows after it.            test=framing,stall_shared_edge and
                                                                                                               test=extremes,stall_before_start
 S3   Clusters 80 um apart leave an SDFHx1's QN too    High     58 clusters at the top, nearest neighbours at  the spares check of the floorplan and
      weak to reach a spare buffer within the 160 ps            most 37 um apart and every own cell within     scan check on the release 1.3 top;

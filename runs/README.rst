@@ -38,6 +38,12 @@ Run Level    Commit    Stage reached    Setup WNS  TNS   Hold WNS Overflow DRC  
 17  xte_top  d8d9669   sign-off (FAIL)  n/a        n/a   n/a      0        0     n/a     release_1_2.rst
 18  xte_tile 7a7fb98   release (PASS)   +35.3      0     +10.5    0        0     3,799   release_1_2.rst
 18  xte_top  7a7fb98   release (PASS)   +30.1      0     +12.9    0        0     2,362   release_1_2.rst
+19  xte_tile 6e78432   sign-off (PART)  +30.0      0     +11.0    0        0     3,821   release_1_3.rst
+19  xte_top  6e78432   sign-off (PART)  +26.1      0     +13.1    0        0     2,425   release_1_3.rst
+19  stall    d403bd9   sign-off (FAIL)  +27.4      0     +7.8     0        n/a   n/a     release_1_3.rst
+20  xte_tile fe422ee   release (PASS)   +30.0      0     +11.0    0        0     3,821   release_1_3.rst
+20  xte_top  fe422ee   sign-off (PASS)  +26.1      0     +13.1    0        0     2,425   release_1_3.rst
+20  stall    8cc007d   sign-off (run)   +26.0      0     +8.5     0        n/a   n/a     release_1_3.rst
 === ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
 
 Run 1 was at TAPS = 12, every later run at TAPS = 11. Run 3 failed only its gate-level runs, which
@@ -120,3 +126,14 @@ integration-test`` passed, and ``make handoff`` wrote every view with every chec
 the Liberty check of the top's views (one arc, 1.3 ps between modes). ``make signoff-sram-power``
 failed as in run 12. Its tile is byte for byte run 17's. ``release_1_2.rst`` gives the figures
 against release 1.1, and the ``_run18`` files are excerpts of its reports.
+
+Run 19 is the working build of release 1.3 and of the stall ECO. Sign-off ran with ``--only`` of
+the logic, timing, layout and deck groups at both levels, and passed. xte_top-stall's full run at
+commit d403bd9 failed its design check (19 bench runs, where twelve are allowed) and its
+electrical check (16 pins over the slew limit at SS, on three base QN nets that ran to the kernel
+port's cluster). ``release_1_3.rst`` gives the fixes.
+
+Run 20 is releases 1.3 and 1.3.1: one ``make -j3 signoff`` from a fresh clone of commit fe422ee
+with an empty build folder, then the changed top's sign-off at 8cc007d on the same build, the
+release runs and ``make handoff``. The ``_run20`` files are excerpts of its reports.
+

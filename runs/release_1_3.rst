@@ -7,6 +7,38 @@ stream_stalled with those spares. Both are built from commit 7192f2e by one ``ma
 from a fresh clone with an empty build folder (run 20). Run 19 is the working build on which the
 ECO was first signed off, and whose failures changed the commit.
 
+What was run
+------------
+
+Run 20 is one build, from a fresh clone of commit fe422ee with an empty build folder:
+
+- ``make -j3 signoff`` (with ``--record``): SIGNOFF PASS xte_tile (27 checks) and SIGNOFF PASS
+  xte_top (29 checks), with the project's checks on the way (floorplan, spares, fanout, SLVT,
+  scan shift, reset X check, flat timing, clock balance). Its xte_top-stall run stopped at once,
+  because the goal did not build the patched copy and its synthesis that sign-off reads. Commit
+  8cc007d adds them to the goal's prerequisites, and ``make -o signoff-tile signoff-stall`` ran
+  on the same build at that commit, which changes no layout input.
+- ``make signoff-release-tile``: SIGNOFF PASS (28 checks), at fe422ee. ``make
+  signoff-release-top`` ran at 8cc007d (see the verdicts below).
+- ``make handoff`` (both sets, ``build/handoff`` and ``build/handoff_stall``): every view written
+  and every check passed, with ``scripts/check_spef.py`` of commit 69a7aec, which sets the spare
+  gates' open outputs aside (the first hand-off failed on 619 unannotated drivers at the top).
+  ``make handoff-liberty-selftest``, ``make handoff-sdc-selftest`` and ``make integration-test``
+  passed.
+- ``make cell-classes``, ``make power-groups``, ``make stall-figures`` and ``make
+  record-pictures`` for the tables and pictures here.
+
+Between fe422ee and 8cc007d only ``scripts/check_spef.py``, ``flow/xte_top/routed.mk`` and the
+records changed. The ``_run20`` files are excerpts of the sign-off reports
+(``scripts/signoff_excerpt.py``).
+
+Run 19 is the working build: sign-off with ``--only`` of the logic, timing, layout and deck groups
+at both levels (all passed) and a full run of xte_top-stall at commit d403bd9, which failed on
+two checks. Its bench named 19 runs, where sign-off allows twelve, so each stall test now runs in
+the entry of an existing run after it (``+test=regs,stall_address_map``). Its electrical check
+failed as told under the ECO below. Flat timing then stopped on the spares' open outputs
+(1,923 unannotated drivers against a limit of 200), which commit fe422ee sets aside by name.
+
 Spare cells
 -----------
 
@@ -30,7 +62,7 @@ Figure                                       xte_tile          xte_top
 clusters (minimum)                           16 (16)           58 (30)
 spare cells                                  224               812
 spare flops, clk / aclk                      32 / 0            110 / 6
-nearest neighbour, worst (limit)             19.4 um (25)      34.5 um (45)
+nearest neighbour, worst (limit)             19.3 um (25)      34.5 um (45)
 own cells' distance to a cluster, worst      19.1 um (25)      41.1 um (45)
 clusters serving each region                 n/a               registers 7, hub 49, kernel 11,
                                                                capture 10, feeder and drain 34
@@ -75,3 +107,116 @@ That is 2 flops and 12 gates from 5 clusters, against the plan's 6 to 8 gates fr
 is tapped on the repeater net2074 19.4 um from its spare, and the read select on net3202, an HB1
 3.6 um away. The crossing from spare_40_flop_1 to spare_21_flop_0 reads +12.0 ps of hold at FF with
 minimum RC on the global routes, so no spare delay was needed.
+
+Cells by class
+--------------
+
+``make cell-classes`` on run 20 against run 18 (release 1.2). Spares are counted apart from the
+placed cells and from every class.
+
+======================================= ======== ======== ======== ========
+Class                                   Tile 1.2 Tile 1.3 Top 1.2  Top 1.3
+======================================= ======== ======== ======== ========
+everything else, as synthesized         16,100   15,780   6,041    6,217
+resized cells                           7,174    7,451    2,444    2,286
+RTL fanout copies                       657      657      273      273
+design-rule buffers                     1,088    1,039    2,691    2,496
+timing-repair buffers                   1,798    1,845    2,074    2,998
+gates rebuilt by repair                 205      246      253      168
+hold buffers                            383      390      1,607    1,196
+clock tree                              401      367      413      320
+port buffers                            243      243      416      417
+scan_en tree                            236      238      259      252
+tie cells                               1        1        203      203
+placed cells                            28,286   28,257   16,674   16,826
+spare cells (clusters)                  none     224 (16) none     812 (58)
+======================================= ======== ======== ======== ========
+
+The synthesized top counts 8,917 cells in run 20 against 8,944 in run 18 on the same RTL; the
+report does not say which cells differ, and this was not traced. The tile's synthesis is the
+same (24,133).
+
+Hold buffers by the path that they pad:
+
+=================== ======== ======== ======== ========
+Path                Tile 1.2 Tile 1.3 Top 1.2  Top 1.3
+=================== ======== ======== ======== ========
+input ports         258      288      881      675
+SRAM data pins      0        0        54       1
+scan inputs (SI)    83       75       46       32
+other paths         42       27       626      488
+all                 383      390      1,607    1,196
+=================== ======== ======== ======== ========
+
+At the top the SRAM hold buffers fell from 54 to 1 and the route stage's from 614 to 355. The
+spares moved the logic by their footprint, and these counts have swung by hundreds between builds
+before (release 1.2's record), so no cause is claimed for the fall.
+
+Timing
+------
+
+Sign-off of run 20, setup at SS and hold at FF in ps; maximum and minimum RC from the ECO stage
+(the ECO of release 1.3.1 from its own stage, ``flow/xte_top/stall_eco.tcl``).
+
+===================================== ========= ========= ========= ========= ==============
+Figure                                Tile 1.2  Tile 1.3  Top 1.2   Top 1.3   Top 1.3.1
+===================================== ========= ========= ========= ========= ==============
+func setup, SS                        +35.3     +30.0     +30.1     +26.1     +26.0
+func hold, FF                         +10.5     +11.0     +12.9     +13.1     +8.5
+shift setup, SS                       +1,716.9  +1,729.9  +2,432.5  +2,455.9  +2,455.9
+func setup, SS, maximum RC            +27.3     +22.3     +20.3     +18.1     +18.1
+func hold, FF, minimum RC             +10.3     +11.0     +11.1     +12.8     +6.2
+flat timing, setup / hold             n/a       n/a       +32.3     +18.1     +18.8 / +8.5
+                                                          / +10.5   / +11.0
+handoff paths, worst of 3 corners     n/a       n/a       47.9      32.4      8.3
+===================================== ========= ========= ========= ========= ==============
+
+The top's worst setup path is still kern_ready into u_kernel.kern_data at SS. Release 1.3.1's worst
+hold is the new crossing from spare_40_flop_1 (clk) to spare_21_flop_0 (aclk): +12.0 ps at FF with
+minimum RC on the global routes, +8.5 ps routed with nominal RC and +6.2 ps with minimum RC, and
+8.3 ps at FF in make stall-clock-gap. The global routes read it 5.8 ps too well.
+
+Power
+-----
+
+Sign-off's power at TT on the workload, by ``make power-groups``, in mW:
+
+=========================== ========= ========= ========= =========
+Group                       Tile 1.2  Tile 1.3  Top 1.2   Top 1.3
+=========================== ========= ========= ========= =========
+clock tree                  2.103     2.062     3.002     2.939
+registers                   4.964     4.974     4.767     4.721
+logic                       1.284     1.291     0.728     0.682
+hold buffers                0.020     0.018     0.110     0.082
+design-rule buffers         0.622     0.602     1.186     1.105
+timing-repair buffers       0.275     0.303     0.946     1.113
+spare cells                 none      0.044     none      0.154
+own cells                   9.311     9.334     10.793    10.854
+SRAMs                       n/a       n/a       22.193    22.177
+tiles                       n/a       n/a       74.490    74.672
+level total                 9.311     9.334     107.477   107.702
+=========================== ========= ========= ========= =========
+
+The spares draw 0.044 mW in a tile and 0.154 mW at the top, all of it in the spare flops' clock
+pins, as the plan estimated (0.05 mW a tile).
+
+Targets
+-------
+
+Every target of the specification holds at both levels of release 1.3 and at the changed top in
+the runs above, with the verdicts below. Release 1.2's recovery targets stay missed and stand in
+``signoff/pending`` with run 20's figures: tile power 9.334 mW (8.95), the top's own power
+10.854 mW (9.9), the top's placed cells 16,826 (16,000) and its hold buffers 1,196 (1,000). The
+tile's 28,257 placed cells and 390 hold buffers meet theirs.
+
+Left open
+---------
+
+- The review's shared edge (a set and an accepted start at one edge) cannot be told at the ports:
+  a design whose clear wins reads like one whose start is taken an edge later, so the
+  stall_shared_edge run does not tell them apart (Seward-XTE testbench, Known weaknesses). The
+  changed netlist's equivalence with the patched RTL covers the logic itself.
+- The surviving mutants stay: tile 98 and 108 and top 97, for the reasons in the testbench's
+  Known weaknesses. No run was added for them.
+- The synthesized top counts 27 fewer cells than run 18 on the same RTL; not traced.
+- The stall ECO used 12 gates from 5 clusters, where the plan expected 6 to 8 from 2.

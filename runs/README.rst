@@ -42,8 +42,8 @@ Run Level    Commit    Stage reached    Setup WNS  TNS   Hold WNS Overflow DRC  
 19  xte_top  6e78432   sign-off (PART)  +26.1      0     +13.1    0        0     2,425   release_1_3.rst
 19  stall    d403bd9   sign-off (FAIL)  +27.4      0     +7.8     0        n/a   n/a     release_1_3.rst
 20  xte_tile fe422ee   release (PASS)   +30.0      0     +11.0    0        0     3,821   release_1_3.rst
-20  xte_top  fe422ee   sign-off (PASS)  +26.1      0     +13.1    0        0     2,425   release_1_3.rst
-20  stall    8cc007d   sign-off (run)   +26.0      0     +8.5     0        n/a   n/a     release_1_3.rst
+20  xte_top  fe422ee   release (PASS)   +26.1      0     +13.1    0        0     2,425   release_1_3.rst
+20  stall    8cc007d   sign-off (open)  +26.0      0     +8.5     0        n/a   n/a     release_1_3.rst
 === ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
 
 Run 1 was at TAPS = 12, every later run at TAPS = 11. Run 3 failed only its gate-level runs, which

@@ -19,7 +19,10 @@ Run 20 is one build, from a fresh clone of commit fe422ee with an empty build fo
   8cc007d adds them to the goal's prerequisites, and ``make -o signoff-tile signoff-stall`` ran
   on the same build at that commit, which changes no layout input.
 - ``make signoff-release-tile``: SIGNOFF PASS (28 checks), at fe422ee. ``make
-  signoff-release-top`` ran at 8cc007d (see the verdicts below).
+  signoff-release-top``: SIGNOFF PASS (30 checks), at 8cc007d.
+- xte_top-stall's sign-off at 8cc007d had not ended when this record was made: lock, size,
+  structure, design, equiv, frozen, crossings and lvs had passed, and no check had failed. Its
+  release run was not started. Release 1.3.1 is therefore not signed off in run 20.
 - ``make handoff`` (both sets, ``build/handoff`` and ``build/handoff_stall``): every view written
   and every check passed, with ``scripts/check_spef.py`` of commit 69a7aec, which sets the spare
   gates' open outputs aside (the first hand-off failed on 619 unannotated drivers at the top).
@@ -203,8 +206,9 @@ pins, as the plan estimated (0.05 mW a tile).
 Targets
 -------
 
-Every target of the specification holds at both levels of release 1.3 and at the changed top in
-the runs above, with the verdicts below. Release 1.2's recovery targets stay missed and stand in
+Every target of the specification holds at both levels of release 1.3 in run 20. At the changed
+top the ECO stage's timing, run 19's electrical and slack checks and run 20's checks so far hold,
+but its sign-off did not end in this run. Release 1.2's recovery targets stay missed and stand in
 ``signoff/pending`` with run 20's figures: tile power 9.334 mW (8.95), the top's own power
 10.854 mW (9.9), the top's placed cells 16,826 (16,000) and its hold buffers 1,196 (1,000). The
 tile's 28,257 placed cells and 390 hold buffers meet theirs.

@@ -14,7 +14,7 @@ Release Commit  Run Levels signed off                 Record
 1.1     54c0bb8 16  xte_tile, xte_top, xte_top-resend Runs 15 and 16, release 1.1
 1.2     7a7fb98 18  xte_tile, xte_top                 Runs 17 and 18, release 1.2
 1.3     fe422ee 20  xte_tile, xte_top                 Runs 19 and 20, releases 1.3 and 1.3.1
-1.3.1   8cc007d 20  xte_top-stall (running)           Runs 19 and 20, releases 1.3 and 1.3.1
+1.3.1   8cc007d 20  none yet, sign-off not ended      Runs 19 and 20, releases 1.3 and 1.3.1
 ======= ======= === ================================= ==============================================
 
 The tile gives the same sign-off figures in releases 1.0 to 1.1: setup +49.7 ps at SS, hold

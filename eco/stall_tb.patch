@@ -11,7 +11,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ----------
  
 @@ -103,6 +105,43 @@
-                ``FIGURE snapshot_cycles`` for these two sweeps
+                prints ``FIGURE snapshot_cycles`` for these two sweeps
  ============== ==================================================================================== ============
  
 +The following runs check STATUS[4] (stream_stalled, from release 1.3.1). The sign-off command allows twelve runs, so each of them runs in the entry of an existing run, after it in the same simulation (for example ``+test=regs,stall_address_map``). A run may name several tests separated by commas, each of which starts from both resets with its own watchdog.

@@ -163,7 +163,8 @@ include flow/xte_top/stall.mk
 # every run, and a build must leave the checkout clean.
 RECORD_PICTURES = $(BUILD)/xte_tile/place/xte_tile_place.png $(BUILD)/xte_tile/final/xte_tile.png \
   $(TOP_DIR)/place/xte_top_place.png $(TOP_DIR)/final/xte_top.png \
-  $(BUILD)/xte_tile/final/xte_tile_spares.png $(TOP_DIR)/final/xte_top_spares.png
+  $(BUILD)/xte_tile/final/xte_tile_spares.png $(TOP_DIR)/final/xte_top_spares.png \
+  $(STALL_DIR)/final/xte_top_stall.png
 
 # Pictures of the routed levels with their spare cells marked
 $(BUILD)/xte_tile/final/xte_tile_spares.png: $(BUILD)/xte_tile/final/final.def scripts/spare_picture.py
@@ -171,6 +172,12 @@ $(BUILD)/xte_tile/final/xte_tile_spares.png: $(BUILD)/xte_tile/final/final.def s
 
 $(TOP_DIR)/final/xte_top_spares.png: $(TOP_DIR)/final/final.def $(TOP_TILE_VIEWS)/xte_tile.lef scripts/spare_picture.py
 	python3 scripts/spare_picture.py --def $< --lef $(TOP_TILE_VIEWS)/xte_tile.lef --lef $(TOP_SRAM_LEF) --size 700 --out $@
+
+# The changed top of release 1.3.1: the spares that its ECO used in green, its nets' wires in orange
+$(STALL_DIR)/final/xte_top_stall.png: $(STALL_DIR)/final/final.def $(STALL_DIR)/stall_figures.rpt \
+    $(TOP_TILE_VIEWS)/xte_tile.lef scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $< --lef $(TOP_TILE_VIEWS)/xte_tile.lef --lef $(TOP_SRAM_LEF) --size 700 \
+	  --used $(STALL_DIR)/final/spares_used.txt --report $(STALL_DIR)/stall_figures.rpt --out $@
 
 .PHONY: record-pictures
 record-pictures: $(RECORD_PICTURES)

@@ -43,7 +43,10 @@ Run Level    Commit    Stage reached    Setup WNS  TNS   Hold WNS Overflow DRC  
 19  stall    d403bd9   sign-off (FAIL)  +27.4      0     +7.8     0        n/a   n/a     release_1_3.rst
 20  xte_tile fe422ee   release (PASS)   +30.0      0     +11.0    0        0     3,821   release_1_3.rst
 20  xte_top  fe422ee   release (PASS)   +26.1      0     +13.1    0        0     2,425   release_1_3.rst
-20  stall    8cc007d   sign-off (open)  +26.0      0     +8.5     0        n/a   n/a     release_1_3.rst
+20  stall    8cc007d   sign-off (stop)  +26.0      0     +8.5     0        n/a   n/a     release_1_3.rst
+21  xte_tile 643512e   release (PASS)   +30.0      0     +11.0    0        0     3,821   release_1_3.rst
+21  xte_top  643512e   release (PASS)   +26.1      0     +13.1    0        0     2,425   release_1_3.rst
+21  stall    643512e   sign-off (PASS)  +26.0      0     +8.5     0        0     2,425   release_1_3.rst
 === ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
 
 Run 1 was at TAPS = 12, every later run at TAPS = 11. Run 3 failed only its gate-level runs, which
@@ -133,7 +136,15 @@ commit d403bd9 failed its design check (19 bench runs, where twelve are allowed)
 electrical check (16 pins over the slew limit at SS, on three base QN nets that ran to the kernel
 port's cluster). ``release_1_3.rst`` gives the fixes.
 
-Run 20 is releases 1.3 and 1.3.1: one ``make -j3 signoff`` from a fresh clone of commit fe422ee
-with an empty build folder, then the changed top's sign-off at 8cc007d on the same build, the
-release runs and ``make handoff``. The ``_run20`` files are excerpts of its reports.
+Run 20 is the first build of releases 1.3 and 1.3.1: one ``make -j3 signoff`` from a fresh
+clone of commit fe422ee with an empty build folder, then the changed top's sign-off at 8cc007d on
+the same build, the release runs of the tile and the top and ``make handoff``. The changed top's
+sign-off ("stop") had passed eight checks and failed none when the session's end stopped it. The
+``_run20`` files are excerpts of its reports.
+
+Run 21 is releases 1.3 and 1.3.1 from one commit: ``make -j3 signoff`` from a fresh clone of
+commit 643512e with an empty build folder gave SIGNOFF PASS at xte_tile, xte_top and
+xte_top-stall (row "stall") with ``--record``, the release runs gave SIGNOFF PASS at xte_tile
+and xte_top (xte_top-stall's had not ended when this was written), and ``make handoff`` and ``make integration-test`` passed on the same build. Its final DEFs are
+byte for byte run 20's. The ``_run21`` files are excerpts of its reports.
 

@@ -1,39 +1,47 @@
-Releases 1.3 and 1.3.1 (runs 19 and 20)
-=======================================
+Releases 1.3 and 1.3.1 (runs 19 to 21)
+======================================
 
 Release 1.3 is a full-layer revision of both levels that adds spare-cell clusters and leaves the
 function as it is. Release 1.3.1 is a metal-only ECO on the routed 1.3 top that adds STATUS[4]
-stream_stalled with those spares. Both are built from commit 7192f2e by one ``make -j3 signoff``
-from a fresh clone with an empty build folder (run 20). Run 19 is the working build on which the
-ECO was first signed off, and whose failures changed the commit.
+stream_stalled with those spares. Both are built from commit 643512e by one ``make -j3 signoff``
+from a fresh clone with an empty build folder (run 21). Run 19 is the working build on which the
+ECO was first signed off, and whose failures changed the commit. Run 20 built both releases from
+a fresh clone of fe422ee, but the changed top's sign-off ran at a later commit and did not end.
 
 What was run
 ------------
 
-Run 20 is one build, from a fresh clone of commit fe422ee with an empty build folder:
+Run 21 is one build, from a fresh clone of commit 643512e with an empty build folder:
 
-- ``make -j3 signoff`` (with ``--record``): SIGNOFF PASS xte_tile (27 checks) and SIGNOFF PASS
-  xte_top (29 checks), with the project's checks on the way (floorplan, spares, fanout, SLVT,
-  scan shift, reset X check, flat timing, clock balance). Its xte_top-stall run stopped at once,
-  because the goal did not build the patched copy and its synthesis that sign-off reads. Commit
-  8cc007d adds them to the goal's prerequisites, and ``make -o signoff-tile signoff-stall`` ran
-  on the same build at that commit, which changes no layout input.
-- ``make signoff-release-tile``: SIGNOFF PASS (28 checks), at fe422ee. ``make
-  signoff-release-top``: SIGNOFF PASS (30 checks), at 8cc007d.
-- xte_top-stall's sign-off at 8cc007d had not ended when this record was made: lock, size,
-  structure, design, equiv, frozen, crossings and lvs had passed, and no check had failed. Its
-  release run was not started. Release 1.3.1 is therefore not signed off in run 20.
-- ``make handoff`` (both sets, ``build/handoff`` and ``build/handoff_stall``): every view written
-  and every check passed, with ``scripts/check_spef.py`` of commit 69a7aec, which sets the spare
-  gates' open outputs aside (the first hand-off failed on 619 unannotated drivers at the top).
-  ``make handoff-liberty-selftest``, ``make handoff-sdc-selftest`` and ``make integration-test``
+- ``make -j3 signoff`` (with ``--record``): SIGNOFF PASS xte_tile (27 checks), SIGNOFF PASS
+  xte_top (29 checks) and SIGNOFF PASS xte_top-stall (30 checks), with the project's checks on
+  the way (floorplan, spares, fanout, SLVT, scan shift, reset X check, flat timing, clock balance,
+  at both levels and on the changed top) and the IR share check of both tops.
+- The release runs, by the three goals of ``make signoff-release`` (``signoff-release-tile``,
+  ``-top`` and ``-stall``), each started once its level's recorded run had ended, but
+  xte_top-stall's 8 minutes before its recorded run wrote ``signoff.csv`` (at the end of the
+  run, with four figures that the file lacked; the others unchanged). SIGNOFF PASS xte_tile (28
+  checks) and xte_top (30 checks); xte_top-stall's release run was still running when this record
+  was made.
+- ``make handoff``: every view of both levels (``build/handoff``) and of the tile and the changed
+  top (``build/handoff_stall``) written, and every check passed: Liberty, outline, parasitics and
+  the standalone constraints in both modes at each corner, 16 checks a set.
+- ``make integration-test``, ``make handoff-liberty-selftest`` and ``make handoff-sdc-selftest``
   passed.
-- ``make cell-classes``, ``make power-groups``, ``make stall-figures`` and ``make
-  record-pictures`` for the tables and pictures here.
 
-Between fe422ee and 8cc007d only ``scripts/check_spef.py``, ``flow/xte_top/routed.mk`` and the
-records changed. The ``_run20`` files are excerpts of the sign-off reports
-(``scripts/signoff_excerpt.py``).
+The final DEFs of the tile, the top and the changed top are byte for byte those of run 20, and
+so are the cell class and power group reports and the sign-off figures of the tile and the top.
+The ``_run21`` files are excerpts of the sign-off reports (``scripts/signoff_excerpt.py``), and
+``signoff.csv`` holds the figures that the three recorded runs wrote.
+
+Run 20 was the first build from a fresh clone, at commit fe422ee. It gave SIGNOFF PASS at
+xte_tile and xte_top with ``--record`` and the tile's release run, and ``make handoff`` passed with
+``scripts/check_spef.py`` of commit 69a7aec, which sets the spare gates' open outputs aside (the
+first hand-off failed on 619 unannotated drivers at the top). Its xte_top-stall run stopped at
+once, because the goal did not build the patched copy and its synthesis that sign-off reads;
+commit 8cc007d adds them to the goal's prerequisites. The top's release run passed at 8cc007d on
+the same build, and the changed top's sign-off there passed lock, size, structure, design, equiv,
+frozen, crossings and lvs before the session ended and stopped it.
 
 Run 19 is the working build: sign-off with ``--only`` of the logic, timing, layout and deck groups
 at both levels (all passed) and a full run of xte_top-stall at commit d403bd9, which failed on
@@ -106,6 +114,10 @@ spare_22, by s_axi_rdata[4] mux_0                                the AO22: old b
                                                                  status_stalled
 =========================== ==================================== ===================================
 
+The picture ``xte_top_stall.png`` (``make record-pictures``, from run 21's layout) marks the
+14 spares used in green and the wires of the 12 new and 19 rerouted nets in orange over the
+other spares in red.
+
 That is 2 flops and 12 gates from 5 clusters, against the plan's 6 to 8 gates from 2. The core reset
 is tapped on the repeater net2074 19.4 um from its spare, and the read select on net3202, an HB1
 3.6 um away. The crossing from spare_40_flop_1 to spare_21_flop_0 reads +12.0 ps of hold at FF with
@@ -114,8 +126,8 @@ minimum RC on the global routes, so no spare delay was needed.
 Cells by class
 --------------
 
-``make cell-classes`` on run 20 against run 18 (release 1.2). Spares are counted apart from the
-placed cells and from every class.
+``make cell-classes`` on run 21 (the same counts as run 20) against run 18 (release 1.2). Spares are
+counted apart from the placed cells and from every class.
 
 ======================================= ======== ======== ======== ========
 Class                                   Tile 1.2 Tile 1.3 Top 1.2  Top 1.3
@@ -135,8 +147,11 @@ placed cells                            28,286   28,257   16,674   16,826
 spare cells (clusters)                  none     224 (16) none     812 (58)
 ======================================= ======== ======== ======== ========
 
-The synthesized top counts 8,917 cells in run 20 against 8,944 in run 18 on the same RTL; the
-report does not say which cells differ, and this was not traced. The tile's synthesis is the
+The synthesized top counts 8,917 cells in runs 20 and 21 against 8,944 in run 18 on the same
+RTL, constraints and synthesis script. The top's synthesis also reads the tile's slow Liberty
+view and ``flow/xte_top/settings.tcl`` (its input list in ``build/xte_top/synth/inputs.md5``),
+and both changed in release 1.3: the view comes from the new tile layout, and the settings gained
+the spares' bins. Which of the two moved the mapping was not tried. The tile's synthesis is the
 same (24,133).
 
 Hold buffers by the path that they pad:
@@ -158,8 +173,11 @@ before (release 1.2's record), so no cause is claimed for the fall.
 Timing
 ------
 
-Sign-off of run 20, setup at SS and hold at FF in ps; maximum and minimum RC from the ECO stage
-(the ECO of release 1.3.1 from its own stage, ``flow/xte_top/stall_eco.tcl``).
+Sign-off of run 21 at all three designs (xte_top-stall for release 1.3.1), setup at SS and hold at
+FF in ps; maximum and minimum RC from the ECO stage (for release 1.3.1 its own stage,
+``flow/xte_top/stall_eco.tcl``), flat timing from ``make flat-timing`` and ``make
+stall-flat-timing``, and the handoff paths from ``make top-clock-gap`` and ``make
+stall-clock-gap``, all in run 21.
 
 ===================================== ========= ========= ========= ========= ==============
 Figure                                Tile 1.2  Tile 1.3  Top 1.2   Top 1.3   Top 1.3.1
@@ -206,12 +224,15 @@ pins, as the plan estimated (0.05 mW a tile).
 Targets
 -------
 
-Every target of the specification holds at both levels of release 1.3 in run 20. At the changed
-top the ECO stage's timing, run 19's electrical and slack checks and run 20's checks so far hold,
-but its sign-off did not end in this run. Release 1.2's recovery targets stay missed and stand in
-``signoff/pending`` with run 20's figures: tile power 9.334 mW (8.95), the top's own power
-10.854 mW (9.9), the top's placed cells 16,826 (16,000) and its hold buffers 1,196 (1,000). The
-tile's 28,257 placed cells and 390 hold buffers meet theirs.
+Every target of the specification holds at both levels of release 1.3 and at the changed top of
+release 1.3.1 in run 21: SIGNOFF PASS at xte_tile, xte_top and xte_top-stall in the recorded runs
+and at xte_tile and xte_top in the release runs (xte_top-stall's not ended), the project's checks, every hand-off check, the hand-off's RC corners, flat
+timing, and setup and hold at zero or better in every mode and corner. The changed top added,
+removed, moved and resized no cell (its goals), and its frozen check found the base layers,
+ports, pins, pin order and outline of the rebuilt 1.3 top unchanged. Release 1.2's recovery
+targets stay missed and stand in ``signoff/pending`` with run 21's figures: tile power 9.334 mW
+(8.95), the top's own power 10.854 mW (9.9), the top's placed cells 16,826 (16,000) and its hold
+buffers 1,196 (1,000). The tile's 28,257 placed cells and 390 hold buffers meet theirs.
 
 Left open
 ---------
@@ -222,5 +243,6 @@ Left open
   changed netlist's equivalence with the patched RTL covers the logic itself.
 - The surviving mutants stay: tile 98 and 108 and top 97, for the reasons in the testbench's
   Known weaknesses. No run was added for them.
-- The synthesized top counts 27 fewer cells than run 18 on the same RTL; not traced.
+- The synthesized top counts 27 fewer cells than run 18 on the same RTL, after changes to two of
+  its synthesis inputs (the tile's view and the top's settings); which one moved it was not tried.
 - The stall ECO used 12 gates from 5 clusters, where the plan expected 6 to 8 from 2.

@@ -13,8 +13,8 @@ Release Commit  Run Levels signed off                 Record
 1.0.1   8a0fc04 14  xte_tile, xte_top                 Run 14, release 1.0.1
 1.1     54c0bb8 16  xte_tile, xte_top, xte_top-resend Runs 15 and 16, release 1.1
 1.2     7a7fb98 18  xte_tile, xte_top                 Runs 17 and 18, release 1.2
-1.3     fe422ee 20  xte_tile, xte_top                 Runs 19 and 20, releases 1.3 and 1.3.1
-1.3.1   8cc007d 20  none yet, sign-off not ended      Runs 19 and 20, releases 1.3 and 1.3.1
+1.3     643512e 21  xte_tile, xte_top                 Runs 19 to 21, releases 1.3 and 1.3.1
+1.3.1   643512e 21  xte_top-stall                     Runs 19 to 21, releases 1.3 and 1.3.1
 ======= ======= === ================================= ==============================================
 
 The tile gives the same sign-off figures in releases 1.0 to 1.1: setup +49.7 ps at SS, hold
@@ -157,10 +157,17 @@ order had rewired. ``release_1_2.rst`` gives the cause and the before-and-after 
 Releases 1.3 and 1.3.1
 ----------------------
 
-Release 1.3 is commit fe422ee, recorded as run 20. It is a full-layer revision of both levels that
-adds 16 spare-cell clusters to the tile and 58 to the top, on the scan chains and kept out of
-repair, and leaves the function as it is. Release 1.3.1 is the metal-only ECO that adds STATUS[4]
-stream_stalled to the routed 1.3 top with its spares, signed off as xte_top-stall at commit
-8cc007d on the same build, with no cell added, removed, moved or resized. ``release_1_3.rst`` gives
-the figures against release 1.2 and what stays open.
+Release 1.3 and release 1.3.1 are commit 643512e, recorded as run 21, one build from a fresh
+clone with an empty build folder. Release 1.3 is a full-layer revision of both levels that adds
+16 spare-cell clusters to the tile and 58 to the top, on the scan chains and kept out of repair,
+and leaves the function as it is. Release 1.3.1 is the metal-only ECO that adds STATUS[4]
+stream_stalled to the routed 1.3 top with its spares, signed off as xte_top-stall with no cell
+added, removed, moved or resized and the base layers, ports, pins, pin order and outline frozen.
+All three designs gave SIGNOFF PASS in the recorded run, xte_tile and xte_top with ``--release``
+as well (xte_top-stall's release run had not ended when this was written), every hand-off check
+passed at both levels and on the changed top, and ``make integration-test`` passed.
+``release_1_3.rst`` gives the figures against release 1.2 and what stays open.
 
+Run 20, from a fresh clone of fe422ee, built the same layouts and signed off the tile and the top,
+but the changed top's sign-off ran at a later commit and was stopped before it ended. The four
+recovery targets of release 1.2 stay missed and listed in ``signoff/pending``.

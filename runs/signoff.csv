@@ -43,6 +43,8 @@ xte_top-resend,setup_slack_ns,0.040285
 xte_top-resend,synth_cells,8952
 xte_top-resend,timed_endpoints,17028
 xte_top-resend,wire_length_um,311707
+xte_top-stall,bench_snapshot_cycles,884
+xte_top-stall,bench_stream_cycles,176
 xte_top-stall,cell_area_um2,2425.34
 xte_top-stall,core_area_um2,66441.6
 xte_top-stall,die_area_um2,130119
@@ -51,6 +53,8 @@ xte_top-stall,exceptions,6
 xte_top-stall,hold_slack_ns,0.008478
 xte_top-stall,max_delays_ns,5.8889
 xte_top-stall,period_ns,0.8889
+xte_top-stall,power_mw,107.703
 xte_top-stall,setup_slack_ns,0.026015
+xte_top-stall,synth_cells,8955
 xte_top-stall,timed_endpoints,17280
 xte_top-stall,wire_length_um,320924

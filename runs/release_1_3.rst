@@ -28,6 +28,12 @@ Run 21 is one build, from a fresh clone of commit 643512e with an empty build fo
   the standalone constraints in both modes at each corner, 16 checks a set.
 - ``make integration-test``, ``make handoff-liberty-selftest`` and ``make handoff-sdc-selftest``
   passed.
+- ``make cell-classes``, ``make power-groups`` and ``make stall-figures``, whose reports equal run
+  20's. The spare pictures were drawn again from run 21's layouts with the script of commit
+  506c118, which also draws the placed cells that the DEF marks as from timing repair.
+
+``.ci/run`` on a clean clone of commit 506c118 with an empty HOME passed 9 of 9 steps in 21
+minutes.
 
 The final DEFs of the tile, the top and the changed top are byte for byte those of run 20, and
 so are the cell class and power group reports and the sign-off figures of the tile and the top.
@@ -114,7 +120,8 @@ spare_22, by s_axi_rdata[4] mux_0                                the AO22: old b
                                                                  status_stalled
 =========================== ==================================== ===================================
 
-The picture ``xte_top_stall.png`` (``make record-pictures``, from run 21's layout) marks the
+The picture ``xte_top_stall.png`` (drawn from run 21's layout by ``scripts/spare_picture.py``
+with the arguments of its rule in ``make record-pictures``, at commit 506c118) marks the
 14 spares used in green and the wires of the 12 new and 19 rerouted nets in orange over the
 other spares in red.
 

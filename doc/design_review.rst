@@ -95,7 +95,7 @@ E5   A resend at the start of a pass-1 drain waits    Low      The bound is one 
 Spare cells and the metal-only ECO (releases 1.3 and 1.3.1)
 ------------------------------------------------------------
 
-Findings S1 to S5 are on the plan of the spare cells and of the STATUS[4] change, set against the requirements, the released interface and specification, and the routed top of release 1.2. The cases keep their own numbers in this section. The fixes are in release 1.3 and in the ECO of release 1.3.1. The checks and runs that cover them ran in run 21, one build of commit 643512e, in which xte_tile, xte_top and xte_top-stall gave SIGNOFF PASS in the recorded runs and xte_tile and xte_top in the release runs; the release run of xte_top-stall had not ended when this was written (``runs/release_1_3.rst``).
+Findings S1 to S5 are on the plan of the spare cells and of the STATUS[4] change, set against the requirements, the released interface and specification, and the routed top of release 1.2. The cases keep their own numbers in this section. The fixes are in release 1.3 and in the ECO of release 1.3.1. The checks and runs that cover them ran in run 21, one build of commit 643512e, in which xte_tile, xte_top and xte_top-stall gave SIGNOFF PASS in the recorded runs and xte_tile and xte_top in the release runs; the release run of xte_top-stall had passed 26 checks (every one but mutants, drc, levels and goals) and failed none when the session's landing stopped it (``runs/release_1_3.rst``).
 
 ==== ================================================ ======== ============================================== ==========================================
 Case Failing case                                     Severity Fix                                            Covered by

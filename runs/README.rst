@@ -145,6 +145,6 @@ sign-off ("stop") had passed eight checks and failed none when the session's end
 Run 21 is releases 1.3 and 1.3.1 from one commit: ``make -j3 signoff`` from a fresh clone of
 commit 643512e with an empty build folder gave SIGNOFF PASS at xte_tile, xte_top and
 xte_top-stall (row "stall") with ``--record``, the release runs gave SIGNOFF PASS at xte_tile
-and xte_top (xte_top-stall's had not ended when this was written), and ``make handoff`` and ``make integration-test`` passed on the same build. Its final DEFs are
+and xte_top (xte_top-stall's had passed 26 checks (every one but mutants, drc, levels and goals) and failed none when the session's landing stopped it), and ``make handoff`` and ``make integration-test`` passed on the same build. Its final DEFs are
 byte for byte run 20's. The ``_run21`` files are excerpts of its reports.
 

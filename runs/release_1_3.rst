@@ -21,8 +21,7 @@ Run 21 is one build, from a fresh clone of commit 643512e with an empty build fo
   ``-top`` and ``-stall``), each started once its level's recorded run had ended, but
   xte_top-stall's 8 minutes before its recorded run wrote ``signoff.csv`` (at the end of the
   run, with four figures that the file lacked; the others unchanged). SIGNOFF PASS xte_tile (28
-  checks) and xte_top (30 checks); xte_top-stall's release run was still running when this record
-  was made.
+  checks) and xte_top (30 checks); xte_top-stall's release run had passed 26 checks (every one but mutants, drc, levels and goals) and failed none when the session's landing stopped it; it gives no verdict.
 - ``make handoff``: every view of both levels (``build/handoff``) and of the tile and the changed
   top (``build/handoff_stall``) written, and every check passed: Liberty, outline, parasitics and
   the standalone constraints in both modes at each corner, 16 checks a set.

@@ -164,7 +164,7 @@ and leaves the function as it is. Release 1.3.1 is the metal-only ECO that adds 
 stream_stalled to the routed 1.3 top with its spares, signed off as xte_top-stall with no cell
 added, removed, moved or resized and the base layers, ports, pins, pin order and outline frozen.
 All three designs gave SIGNOFF PASS in the recorded run, xte_tile and xte_top with ``--release``
-as well (xte_top-stall's release run had not ended when this was written), every hand-off check
+as well (xte_top-stall's release run had passed 26 checks (every one but mutants, drc, levels and goals) and failed none when the session's landing stopped it), every hand-off check
 passed at both levels and on the changed top, and ``make integration-test`` passed.
 ``release_1_3.rst`` gives the figures against release 1.2 and what stays open.
 

@@ -39,12 +39,11 @@ set_max_fanout 24 [current_design]
 # Limit slew to half of the library's 320 ps so that no stage loses a large part of the cycle to one slow edge.
 set_max_transition 160 [current_design]
 
-# scan_en stays low in functional operation and high through a shift. Hold it at that value, so that each mode
-# times only its own paths.
+# scan_en stays low in functional operation, so the func mode holds it at 0 and times only its own paths. The shift
+# mode leaves it free, so that it times the shift paths, the capture paths and the paths from scan_en to the scan
+# flops' SE pins and the clock gates' test enables, which scan_en switches between shift and capture.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Drive inputs
@@ -104,6 +103,8 @@ set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
 # Its paths therefore get the top's 60% of the shift period as input delay and five functional cycles (4444 ps, the
 # most that fit in one shift period), so that placement buffers it for the fanout limit instead of for 355 ps.
 # Hold keeps the launch edge. scan_in and the chain paths stay at the functional period, so shift hold is repaired.
+# The multicycle is true because scan_en is held for a whole shift period: the shift mode of sign-off times the
+# same paths at the real 5 ns period with the same input delay and no exception.
 if {$mode eq "flow"} {
   set shift_period 5000.0
   set shift_cycles [expr {int(floor($shift_period / $clk_period))}]

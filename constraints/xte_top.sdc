@@ -53,8 +53,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 # Limit slew to half of the library's 320 ps so that no stage loses a large part of the cycle to one slow edge.
 set_max_transition 160 [current_design]
 
-# scan_mode is static for a whole test session, and scan_en stays low in functional operation and high through a
-# shift. Hold both at those values, so that each mode times only its own paths.
+# scan_mode is static for a whole test session, so each mode holds it at its value. scan_en stays low in functional
+# operation, so the func mode holds it at 0 too. The shift mode leaves scan_en free, so that it times the shift
+# paths, the capture paths and the paths from scan_en to the scan flops' SE pins, the clock gates' test enables and
+# the tiles, which scan_en switches between shift and capture.
 # The flow holds scan_mode low too and leaves only scan_en free. The reset bypass is then out of the repaired
 # paths, which would otherwise time the asynchronous reset pins through the handshake gates to the AXI outputs.
 if {$mode eq "func"} {
@@ -64,7 +66,6 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_mode]
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Drive inputs
@@ -140,8 +141,8 @@ set_output_delay {*}$axi_reference -min 0 [get_ports {scan_out[35]}]
 # clocks. Its paths get the tester's 40% of the shift period and the whole cycles of the capturing clock that fit in
 # 5 ns (4444 ps on clk, 3556 ps on aclk), so that the tree into the tiles is sized for its loads instead of for one
 # functional cycle. Both multicycles count capture cycles, because the aclk flops of chain 35 take scan_en too, and
-# hold stays on the launch edge. The shift mode of sign-off times the same paths at the real 5 ns period without
-# this exception, which bounds them.
+# hold stays on the launch edge. The multicycle is true because scan_en is held for a whole shift period: the shift
+# mode of sign-off times the same paths at the real 5 ns period with the same input delay and no exception.
 if {$mode eq "flow"} {
   set shift_period 5000.0
   set_input_delay {*}$core_reference -max [expr {0.4 * $shift_period}] [get_ports scan_en]

@@ -44,9 +44,9 @@ HANDOFF_MACROS_xte_tile :=
 HANDOFF_MACROS_xte_top := xte_tile
 HANDOFF_SRAM_LIB = $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
 HANDOFF_SRAM_LEF = $(PLATFORM)/lef/fakeram_256x64.lef
-HANDOFF_LIBERTY_CHECK_xte_tile := --clocks clk --constants scan_en
-HANDOFF_LIBERTY_CHECK_xte_top := --clocks "clk aclk" --resets "rst_n aresetn" --constants "scan_en scan_mode" \
-  --estimate
+HANDOFF_LIBERTY_CHECK_xte_tile := --clocks clk --func-constants scan_en
+HANDOFF_LIBERTY_CHECK_xte_top := --clocks "clk aclk" --resets "rst_n aresetn" --constants scan_mode \
+  --func-constants scan_en --estimate
 
 # Liberty check of a level's views: $(call handoff_liberty_check,LEVEL,NAME,VIEWS[,MODES])
 # The check reads the kit's libraries and the level's parasitics to find the ports that end at scan flops.
@@ -336,7 +336,8 @@ handoff-sdc-selftest: $(HANDOFF_SELFTEST_SDC) $(HANDOFF_DIR)/xte_tile/xte_tile.v
 # Self-test of the Liberty check
 # The check must pass the top's views. A copy whose FF shift view moves the hold of a port into a scan flop 0.1 ps
 # past the bound that the check gave it must fail on that arc, and so must a copy that moves the hold of a port
-# into a tile by 0.6 ps. The copies hold only the FF views, so that the check times one corner. The self-test
+# into a tile by 0.6 ps, and so must a copy whose FF func view is the shift view, which times scan_en where func
+# holds it at 0. The copies hold only the FF views, so that the check times one corner. The self-test
 # reads the hand-off as it is and does not build it, as the ECO self-tests read the routed tile.
 LIBERTY_SELFTEST := $(HANDOFF_WORK)/liberty_selftest
 LIBERTY_SELFTEST_VIEWS := $(HANDOFF_DIR)/xte_top
@@ -351,6 +352,8 @@ liberty_selftest_copy = mkdir -p $(LIBERTY_SELFTEST)/$(1) && \
     $(LIBERTY_SELFTEST)/$(1)/xte_top_shift_ff.lib --pin '$(2)' --type hold_rising --by $(3)
 liberty_selftest_case = $(call handoff_liberty_check,xte_top,top,$(LIBERTY_SELFTEST)/$(1),func:ff shift:ff) \
   > $(LIBERTY_SELFTEST)/$(1).log 2>&1
+
+LIBERTY_SELFTEST_FUNC_CONSTANT := scan_en
 
 .PHONY: handoff-liberty-selftest
 handoff-liberty-selftest: scripts/check_liberty.py tests/liberty/move_arc.py
@@ -383,7 +386,19 @@ handoff-liberty-selftest: scripts/check_liberty.py tests/liberty/move_arc.py
 	grep FAIL $(LIBERTY_SELFTEST)/port.log
 	grep -q -F 'FAIL: FF: $(LIBERTY_SELFTEST_PORT) hold_rising from' $(LIBERTY_SELFTEST)/port.log
 	tail -1 $(LIBERTY_SELFTEST)/port.log | grep -q -F 'check_liberty: FAIL (xte_top, 1 problems)'
-	@echo "handoff-liberty-selftest: PASS, the check passed the top's views and failed $(LIBERTY_SELFTEST_SCAN_PORT) 0.1 ps past its bound and $(LIBERTY_SELFTEST_PORT) moved 0.6 ps"
+	@echo "== Liberty check of a func view that times $(LIBERTY_SELFTEST_FUNC_CONSTANT)"
+	mkdir -p $(LIBERTY_SELFTEST)/constant
+	cp $(LIBERTY_SELFTEST_VIEWS)/xte_top_shift_ff.lib $(LIBERTY_SELFTEST)/constant/
+	ln -sfn $(abspath $(call handoff_spef,xte_top,FF)) $(LIBERTY_SELFTEST)/constant/
+	sed 's/xte_top_shift_ff/xte_top_func_ff/' $(LIBERTY_SELFTEST_VIEWS)/xte_top_shift_ff.lib \
+	  > $(LIBERTY_SELFTEST)/constant/xte_top_func_ff.lib
+	grep -q -F 'pin("$(LIBERTY_SELFTEST_FUNC_CONSTANT)")' $(LIBERTY_SELFTEST)/constant/xte_top_func_ff.lib
+	if $(call liberty_selftest_case,constant); then \
+	  cat $(LIBERTY_SELFTEST)/constant.log; echo "handoff-liberty-selftest: FAIL the check passed a func view that times $(LIBERTY_SELFTEST_FUNC_CONSTANT)"; exit 1; fi
+	grep FAIL $(LIBERTY_SELFTEST)/constant.log
+	grep -q -F 'FAIL: xte_top_func_ff: $(LIBERTY_SELFTEST_FUNC_CONSTANT) held by case analysis but timed' $(LIBERTY_SELFTEST)/constant.log
+	tail -1 $(LIBERTY_SELFTEST)/constant.log | grep -q -F 'check_liberty: FAIL (xte_top, 1 problems)'
+	@echo "handoff-liberty-selftest: PASS, the check passed the top's views and failed $(LIBERTY_SELFTEST_SCAN_PORT) 0.1 ps past its bound, $(LIBERTY_SELFTEST_PORT) moved 0.6 ps and a func view that times $(LIBERTY_SELFTEST_FUNC_CONSTANT)"
 
 # Self-test of the outline check
 # A small L block passes, and its copy with one LEF pin and one placed cell moved 0.01 um past the

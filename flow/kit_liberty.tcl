@@ -1,10 +1,10 @@
 # Kit libraries for the open timer
 
 # Find a kit library, with the clock gates' arcs made unconditional in the sequential ones
-# The kit's clock gates pass the clock only while ENA or SE is 1, so with scan_en held at 1 in the shift mode the
-# open timer clocks no register behind a gate. Those registers then go untimed and drop out of the mean arrival that
-# picks each port's reference register, which moved the top's shift-mode reference 2.8 ps from sign-off's. Sign-off
-# times the gates' arcs without the condition, so these sessions read a copy without it, written into folder.
+# The kit's clock gates pass the clock only while ENA or SE is 1, a condition on their clock arcs. Where case
+# analysis holds those pins, the open timer clocks no register behind a gate, and those registers drop out of the mean
+# arrival that picks each port's reference register. Sign-off times the gates' arcs without the condition, so these
+# sessions read a copy without it, written into folder.
 proc kit_library {platform group vt corner folder} {
   set library [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] end]
   if {$group ne "SEQ"} {

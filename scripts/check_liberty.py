@@ -444,6 +444,8 @@ def main():
     parser.add_argument("--clocks", default="clk", help="clock pins, whose own arcs each mode may move")
     parser.add_argument("--resets", default="", help="reset pins that shift mode takes past their synchronizers")
     parser.add_argument("--constants", default="", help="pins that every mode holds by case analysis")
+    parser.add_argument("--func-constants", default="",
+                        help="pins that func holds by case analysis and shift times, such as scan_en")
     parser.add_argument("--tolerance", type=float, default=0.5, help="ps that a mode may move an arc")
     parser.add_argument("--estimate", action="store_true", help="the views must carry the estimate mark")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lib/NLDM"),
@@ -556,9 +558,11 @@ def main():
                      f"than at {faster.upper()}")
 
     # Check that the pins held by case analysis have no arcs
-    constants = options.constants.split()
+    constants = set(options.constants.split())
+    func_constants = set(options.func_constants.split())
     for (mode, corner), found in views.items():
-        held = sorted({pin for pin, related, _ in found if pin in constants or related in constants})
+        mode_constants = constants | func_constants if mode == "func" else constants
+        held = sorted({pin for pin, related, _ in found if pin in mode_constants or related in mode_constants})
         if held:
             fail(f"{options.level}_{mode}_{corner}: {', '.join(held)} held by case analysis but timed")
 
@@ -566,10 +570,11 @@ def main():
     # Shift mode differs from func by its constants and its clock period, which gives no arc of its own. Its
     # scan_mode takes the resets past their synchronizers, so it may add arcs from the reset pins and move the
     # arcs of the pins that those reach. The clock pins' own arcs (period, pulse width, insertion) may move with
-    # the clock gates that scan_en opens. Every other arc keeps its value.
+    # the clock gates that scan_en opens. The pins that only func holds get arcs in shift. Every other arc keeps
+    # its value.
     # The setup and hold arcs of a port that ends at the D pin of a scan flop have a bound of their own in place of
-    # the tolerance. The kit checks D under !SE and without a condition, with different tables, and shift mode's
-    # scan_en at 1 turns the !SE checks off. Such an arc may move by the largest difference between those tables
+    # the tolerance. The kit checks D under !SE and without a condition, with different tables, and only func holds
+    # scan_en at 0, which selects between them. Such an arc may move by the largest difference between those tables
     # at the slews that the flop sees.
     resets = set(options.resets.split())
     clocks = set(options.clocks.split())
@@ -582,7 +587,7 @@ def main():
             fail(f"{corner.upper()}: {key[0]} {key[2]} from {key[1] or key[0]} is in func only")
         added = sorted(set(shift) - set(func))
         for key in added:
-            if key[0] not in resets and key[1] not in resets:
+            if key[0] not in resets and key[1] not in resets and key[0] not in func_constants:
                 fail(f"{corner.upper()}: {key[0]} {key[2]} from {key[1] or key[0]} is in shift only")
         unexplained = len(failures)
         exempt = clocks | resets | {pin for pin, related, _ in added if related in resets}

@@ -71,6 +71,25 @@ format='%-6s %-6s %9s %9s %9s %9s %9s %8s %7s %7s %9s\n'
   echo "Times in ps. Setup is checked at SS and hold at FF. Crossing counts the worst endpoints whose"
   echo "path runs across a tile boundary. Across and inside give the worst slack of a path across a tile"
   echo "boundary and of one inside a tile. Unclocked counts the registers that no clock reaches."
+  for corner in SS FF; do
+    table=$out/${corner}_shift/scan_en.tsv
+    if [[ ! -s $out/${corner}_shift/result.tsv ]]; then
+      continue
+    elif [[ ! -s $table ]]; then
+      echo "scan_en at $corner: FAILED, no paths from scan_en reported"
+      status=1
+      continue
+    fi
+    while IFS=$'\t' read -r _ check edge slack margin end; do
+      if [[ $check == setup ]]; then
+        printf 'scan_en %s at %s: setup slack %.1f to %s, must reach its pin %.1f before the clk edge\n' \
+          "$edge" "$corner" "$slack" "$end" "$margin"
+      else
+        printf 'scan_en %s at %s: hold slack %.1f to %s, may change at its pin %.1f after the clk edge\n' \
+          "$edge" "$corner" "$slack" "$end" "$margin"
+      fi
+    done < "$table"
+  done
   for result in "$out"/*_*/result.tsv; do
     [[ -s $result ]] || continue
     IFS=$'\t' read -r corner mode _ _ _ _ _ _ _ _ _ top_spef tile_spef < "$result"

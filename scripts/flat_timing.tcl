@@ -197,8 +197,8 @@ report_tns -$check -digits 1 > $out/summary.rpt
 report_wns -$check -digits 1 >> $out/summary.rpt
 
 # Count registers that no clock reaches
-# A clock gate whose test enable is held at 1 passes no clock edge here, so in shift mode the registers
-# behind the tiles' gates can drop out of the count of checked endpoints.
+# A clock gate whose enables case analysis holds can pass no clock edge here, so the registers behind it would
+# drop out of the count of checked endpoints.
 set unclocked 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {![get_property [$pin instance] is_macro] && ![sta::is_clock $pin]} {
@@ -265,8 +265,37 @@ foreach kind {across inside} {
   set ${kind}_slack [expr {[llength [set ${kind}_row]] ? [format %.1f [lindex [set ${kind}_row] 0]] : "none"}]
 }
 
+# Find the worst paths from scan_en in shift mode
+# They time the scan_en tree from the pin through the top into every tile. A setup path gives how long before a
+# clk edge at the registers scan_en must reach its pin, a hold path from when after that edge it may change there.
+set scan_en_rows {}
+if {$mode eq "shift"} {
+  progress "searching paths from scan_en"
+  set reference [mean_clock_arrival clk]
+  set period [get_property [get_clocks clk] period]
+  foreach edge {rise fall} {
+    set end [lindex [find_timing_paths -path_delay $check -${edge}_from [get_ports scan_en] -group_path_count 1 \
+      -sort_by_slack] 0]
+    if {$end eq ""} {
+      fail "no $check_name path from scan_en $edge"
+    }
+    set slack [get_property $end slack]
+    set pin_arrival [get_property [lindex [get_property $end points] 0] arrival]
+    if {$check eq "max"} {
+      set margin [expr {$period + $reference - $pin_arrival - $slack}]
+    } else {
+      set margin [expr {$pin_arrival - $slack - $reference}]
+    }
+    lappend scan_en_rows [list $edge $slack $margin [get_full_name [get_property $end endpoint]] [get_property $end endpoint]]
+  }
+}
+
 # Write the worst paths in full
 file delete $out/paths.rpt
+foreach row $scan_en_rows {
+  report_checks -path_delay $check -[lindex $row 0]_from [get_ports scan_en] -to [lindex $row 4] \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $out/paths.rpt
+}
 foreach row [concat [lrange $rows 0 [expr {$paths - 1}]] [list $across_row $inside_row]] {
   if {[llength $row]} {
     report_checks -path_delay $check -to [lindex $row 4] -format full_clock_expanded \
@@ -302,6 +331,23 @@ foreach {label row} [list "Worst across a tile boundary" $across_row "Worst insi
   } else {
     puts "  $label: none found"
   }
+}
+foreach row $scan_en_rows {
+  lassign $row edge slack margin end
+  if {$check eq "max"} {
+    puts [format "  scan_en %s: %.1f %s to %s, so it must reach its pin %.1f %s before the clk edge at the registers" \
+      $edge $slack $unit $end $margin $unit]
+  } else {
+    puts [format "  scan_en %s: %.1f %s to %s, so it may change at its pin from %.1f %s after the clk edge at the registers" \
+      $edge $slack $unit $end $margin $unit]
+  }
+}
+if {[llength $scan_en_rows]} {
+  set channel [open $out/scan_en.tsv w]
+  foreach row $scan_en_rows {
+    puts $channel [join [list $corner $check_name {*}[lrange $row 0 3]] \t]
+  }
+  close $channel
 }
 set channel [open $out/result.tsv w]
 puts $channel [join [list $corner $mode $check_name [format %.1f $wns] [format %.1f $tns] $violations \

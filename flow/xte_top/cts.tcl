@@ -9,8 +9,7 @@ if {[info exists place_max_fanout]} {
 set block [ord::get_db_block]
 
 # Let repair close the ends that it can reach
-# The flow constraints time scan_en into the tiles at the functional period, which no repair
-# meets, so repair must go on past that end.
+# Repair would otherwise stop at a worst end that it cannot improve.
 if {[info procs hook_repair_reach] ne ""} {
   hook_repair_reach
 }

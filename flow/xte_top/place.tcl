@@ -115,8 +115,8 @@ write_def $out_dir/place.def
 write_verilog $out_dir/place.v
 
 # Report the functional mode
-# The flow's constraints leave scan_mode and scan_en free, which times the reset bypass and the
-# scan enable at the core clock's period. The func mode holds both at 0, as sign-off does.
+# The flow's constraints leave scan_en free under its multicycle. The func mode holds it at 0, as
+# sign-off does, so that the report shows the functional paths alone.
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(XTE_SDC)
 puts "place: func mode"

@@ -6,6 +6,7 @@ module xte_control
   input  logic               clk,
   input  logic               rst_n,
   input  logic               start_taken,
+  output logic               start_accepted,
   input  logic               continuous,
   input  logic [SCALE_W-1:0] scale,
   input  logic [MU_W-1:0]    mu,
@@ -35,7 +36,6 @@ module xte_control
   logic       feed_waiting;
   logic [1:0] in_flight;
   logic       pending_valid;
-  logic       start_accepted;
   logic       capture_wanted;
   logic       run_done;
 

@@ -24,6 +24,8 @@ module xte_kernel
   input  logic                   readback_high,
   output logic                   readback_valid,
   output logic [31:0]            readback_data,
+  input  logic                   start_accepted,
+  output logic                   stream_stalled,
   input  logic                   kern_ready,
   output logic                   kern_valid,
   output logic                   kern_last,
@@ -437,6 +439,19 @@ module xte_kernel
   end
 
   assign kern_valid = kern_valid_q & rst_n;
+
+  // Stall flag for STATUS
+  // Set it from the sampling registers rather than from kern_ready, because the pin may drive only the port
+  // register's enable and already ends the top's worst paths. A stall wins over a start on the same edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_stalled <= 1'b0;
+    end else if (valid_seen && !ready_seen) begin
+      stream_stalled <= 1'b1;
+    end else if (start_accepted) begin
+      stream_stalled <= 1'b0;
+    end
+  end
 
   // Read-back response
   always_ff @(posedge clk) begin

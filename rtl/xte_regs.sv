@@ -37,6 +37,7 @@ module xte_regs
   input  logic                   busy,
   input  logic                   set_valid,
   input  logic                   resend_pending,
+  input  logic                   stream_stalled,
   input  logic [7:0]             ignored_starts,
   input  logic [7:0]             dropped_snapshots,
   input  logic [7:0]             sets_completed
@@ -82,6 +83,7 @@ module xte_regs
   logic        status_busy;
   logic        status_set_valid;
   logic        status_resend;
+  logic        status_stalled;
   logic [7:0]  status_ignored;
   logic [7:0]  status_dropped;
   logic [7:0]  status_completed;
@@ -95,6 +97,7 @@ module xte_regs
     status_busy <= busy;
     status_set_valid <= set_valid;
     status_resend <= resend_pending;
+    status_stalled <= stream_stalled;
     status_ignored <= ignored_starts;
     status_dropped <= dropped_snapshots;
     status_completed <= sets_completed;
@@ -119,6 +122,7 @@ module xte_regs
   logic         resend_pulse;
   logic         resend_write;
   logic         resend_refused;
+  logic         write_handshake;
   logic                 continuous_write;
   logic [SCALE_W-1:0]   scale_write;
   logic [MU_W-1:0]      mu_write;
@@ -127,6 +131,10 @@ module xte_regs
   assign start_refused = start_write & core_reset;
   assign resend_write = aw_addr_in[11:2] == KCMD_WORD & w_strb_in[0] & w_data_in[0];
   assign resend_refused = resend_write & core_reset;
+
+  // The write transfers at the edge that ends WRITE_ACCEPT only if the master still drives both valids then. A master
+  // drops them only in reset, so a write without its handshake has no effect and gets no response.
+  assign write_handshake = aw_ready & w_ready & s_axi_awvalid & s_axi_wvalid;
 
   always_ff @(posedge aclk) begin
     if (!axi_rst_n) begin
@@ -153,21 +161,25 @@ module xte_regs
         WRITE_ACCEPT: begin
           aw_ready <= 1'b0;
           w_ready <= 1'b0;
-          s_axi_bresp <= start_refused | resend_refused ? SLVERR : OKAY;
-          write_state <= WRITE_RESPONSE;
-          resend_pulse <= resend_write & ~core_reset;
-          if (aw_addr_in[11:2] == CTRL_WORD && w_strb_in[0] && !start_refused) begin
-            continuous_write <= w_data_in[1];
-            start_pulse <= w_data_in[0];
-          end
-          if (aw_addr_in[11:2] == SCALE_WORD && w_strb_in[0]) begin
-            scale_write[7:0] <= w_data_in[7:0];
-          end
-          if (aw_addr_in[11:2] == SCALE_WORD && w_strb_in[1]) begin
-            scale_write[15:8] <= w_data_in[15:8];
-          end
-          if (aw_addr_in[11:2] == MU_WORD && w_strb_in[0]) begin
-            mu_write <= w_data_in[MU_W-1:0];
+          if (!write_handshake) begin
+            write_state <= WRITE_IDLE;
+          end else begin
+            s_axi_bresp <= start_refused | resend_refused ? SLVERR : OKAY;
+            write_state <= WRITE_RESPONSE;
+            resend_pulse <= resend_write & ~core_reset;
+            if (aw_addr_in[11:2] == CTRL_WORD && w_strb_in[0] && !start_refused) begin
+              continuous_write <= w_data_in[1];
+              start_pulse <= w_data_in[0];
+            end
+            if (aw_addr_in[11:2] == SCALE_WORD && w_strb_in[0]) begin
+              scale_write[7:0] <= w_data_in[7:0];
+            end
+            if (aw_addr_in[11:2] == SCALE_WORD && w_strb_in[1]) begin
+              scale_write[15:8] <= w_data_in[15:8];
+            end
+            if (aw_addr_in[11:2] == MU_WORD && w_strb_in[0]) begin
+              mu_write <= w_data_in[MU_W-1:0];
+            end
           end
         end
         WRITE_RESPONSE: begin
@@ -186,7 +198,7 @@ module xte_regs
   always_ff @(posedge aclk) begin
     if (!axi_rst_n) begin
       b_valid <= 1'b0;
-    end else if (write_state == WRITE_ACCEPT) begin
+    end else if (write_handshake) begin
       b_valid <= 1'b1;
     end else if (s_axi_bready) begin
       b_valid <= 1'b0;
@@ -207,6 +219,7 @@ module xte_regs
 
   read_state_t read_state;
   logic        ar_ready;
+  logic        read_handshake;
   logic        r_valid;
   logic        request_toggle;
   logic        response_seen;
@@ -219,11 +232,14 @@ module xte_regs
 
   assign readback_access = ar_addr_in[11] & ar_addr_in[10:2] < 9'(READBACK_WORDS);
 
+  // As for writes, a read acts only if arvalid is still 1 at the edge that ends READ_ACCEPT
+  assign read_handshake = ar_ready & s_axi_arvalid;
+
   always_comb begin
     case (ar_addr_in[11:2])
       CTRL_WORD: register_data = {30'b0, continuous_write, 1'b0};
-      STATUS_WORD: register_data = {status_completed, status_dropped, status_ignored, 4'b0, status_resend, core_reset,
-                                     status_set_valid, status_busy};
+      STATUS_WORD: register_data = {status_completed, status_dropped, status_ignored, 3'b0, status_stalled,
+                                     status_resend, core_reset, status_set_valid, status_busy};
       SCALE_WORD: register_data = {16'b0, scale_write};
       MU_WORD: register_data = {29'b0, mu_write};
       default: register_data = '0;
@@ -235,7 +251,7 @@ module xte_regs
     respond = 1'b0;
     respond_error = 1'b0;
     respond_data = '0;
-    if (read_state == READ_ACCEPT) begin
+    if (read_handshake) begin
       if (!readback_access) begin
         respond = 1'b1;
         respond_data = register_data;
@@ -271,7 +287,9 @@ module xte_regs
         end
         READ_ACCEPT: begin
           ar_ready <= 1'b0;
-          if (respond) begin
+          if (!read_handshake) begin
+            read_state <= READ_IDLE;
+          end else if (respond) begin
             read_state <= READ_RESPONSE;
           end else begin
             request_toggle <= ~request_toggle;

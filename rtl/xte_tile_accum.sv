@@ -77,7 +77,8 @@ module xte_tile_accum
     end
   end
 
-  // Accumulators change only on an enabled edge
-  update_enabled : assert property (@(posedge clk) $changed(accumulators) |-> $past(accumulate_enable));
+  // Accumulators change only on an edge that their gate passes: one with accumulate_enable, or with scan_en, which
+  // opens every clock gate through its test enable
+  update_enabled : assert property (@(posedge clk) $changed(accumulators) |-> $past(accumulate_enable || scan_en));
 
 endmodule

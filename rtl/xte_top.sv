@@ -67,6 +67,7 @@ module xte_top
   logic                   start_taken;
   logic                   resend_taken;
   logic                   resend_pending;
+  logic                   stream_stalled;
   logic                   continuous;
   logic [SCALE_W-1:0]     scale;
   logic [MU_W-1:0]        mu;
@@ -116,12 +117,14 @@ module xte_top
     .busy              (busy),
     .set_valid         (set_valid),
     .resend_pending    (resend_pending),
+    .stream_stalled    (stream_stalled),
     .ignored_starts    (ignored_starts),
     .dropped_snapshots (dropped_snapshots),
     .sets_completed    (sets_completed)
   );
 
   // Snapshot sequencer
+  logic               start_accepted;
   logic               capture_active;
   logic               capture_done;
   logic               capture_drop;
@@ -140,6 +143,7 @@ module xte_top
     .clk               (clk),
     .rst_n             (core_rst_n),
     .start_taken       (start_taken),
+    .start_accepted    (start_accepted),
     .continuous        (continuous),
     .scale             (scale),
     .mu                (mu),
@@ -383,6 +387,8 @@ module xte_top
     .readback_high    (readback_high),
     .readback_valid   (readback_valid),
     .readback_data    (readback_data),
+    .start_accepted   (start_accepted),
+    .stream_stalled   (stream_stalled),
     .kern_ready       (kern_ready),
     .kern_valid       (kern_valid),
     .kern_last        (kern_last),

@@ -56,14 +56,14 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
-      "+test=stalls",
-      "+test=framing",
-      "+test=extremes",
-      "+test=regs",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=reset_min",
+      "+test=backpressure,stall_set",
+      "+test=stalls,shift_entry",
+      "+test=framing,stall_shared_edge",
+      "+test=extremes,stall_before_start",
+      "+test=regs,stall_address_map",
+      "+test=core_reset,stall_core_reset",
+      "+test=axi_reset,stall_axi_reset,withdrawn_request",
+      "+test=reset_min,stall_clear",
       "+test=handoff",
       "+test=cases",
       "+test=resend"

@@ -156,15 +156,13 @@ include flow/xte_top/top.mk
 
 # Functional ECO of the routed top, from an RTL patch given as ECO_RTL_PATCH
 include flow/xte_top/functional_eco.mk
-include flow/xte_top/stall.mk
 
 # Copy the layout pictures into runs/ for a recorded run
 # The flow draws them under build/ only, because the viewer writes other bytes for the same layout on
 # every run, and a build must leave the checkout clean.
 RECORD_PICTURES = $(BUILD)/xte_tile/place/xte_tile_place.png $(BUILD)/xte_tile/final/xte_tile.png \
   $(TOP_DIR)/place/xte_top_place.png $(TOP_DIR)/final/xte_top.png \
-  $(BUILD)/xte_tile/final/xte_tile_spares.png $(TOP_DIR)/final/xte_top_spares.png \
-  $(STALL_DIR)/final/xte_top_stall.png
+  $(BUILD)/xte_tile/final/xte_tile_spares.png $(TOP_DIR)/final/xte_top_spares.png
 
 # Pictures of the routed levels with their spare cells marked
 $(BUILD)/xte_tile/final/xte_tile_spares.png: $(BUILD)/xte_tile/final/final.def scripts/spare_picture.py
@@ -172,12 +170,6 @@ $(BUILD)/xte_tile/final/xte_tile_spares.png: $(BUILD)/xte_tile/final/final.def s
 
 $(TOP_DIR)/final/xte_top_spares.png: $(TOP_DIR)/final/final.def $(TOP_TILE_VIEWS)/xte_tile.lef scripts/spare_picture.py
 	python3 scripts/spare_picture.py --def $< --lef $(TOP_TILE_VIEWS)/xte_tile.lef --lef $(TOP_SRAM_LEF) --size 700 --out $@
-
-# The changed top of release 1.3.1: the spares that its ECO used in green, its nets' wires in orange
-$(STALL_DIR)/final/xte_top_stall.png: $(STALL_DIR)/final/final.def $(STALL_DIR)/stall_figures.rpt \
-    $(TOP_TILE_VIEWS)/xte_tile.lef scripts/spare_picture.py
-	python3 scripts/spare_picture.py --def $< --lef $(TOP_TILE_VIEWS)/xte_tile.lef --lef $(TOP_SRAM_LEF) --size 700 \
-	  --used $(STALL_DIR)/final/spares_used.txt --report $(STALL_DIR)/stall_figures.rpt --out $@
 
 .PHONY: record-pictures
 record-pictures: $(RECORD_PICTURES)
@@ -474,9 +466,8 @@ signoff_level = signoff run signoff/$(1).toml -j 4 --record $(SIGNOFF_ARGS) 2>&1
   tail -1 $(BUILD)/signoff_$(1).log | grep -q '^SIGNOFF PASS '
 
 .PHONY: signoff signoff-tile
-signoff: signoff-top signoff-stall
+signoff: signoff-top
 	python3 scripts/check_ir_share.py build/signoff/xte_tile/report.json build/signoff/xte_top/report.json
-	python3 scripts/check_ir_share.py build/signoff/xte_tile/report.json build/signoff/xte_top-stall/report.json
 
 signoff-tile: tile-checks tile-scan-shift tile-xcheck
 	$(call signoff_level,xte_tile)
@@ -488,7 +479,7 @@ release_level = signoff run signoff/$(1).toml -j 4 --release --out $(BUILD)/sign
   | tee $(BUILD)/signoff_release_$(1).log; tail -1 $(BUILD)/signoff_release_$(1).log | grep -q '^SIGNOFF PASS '
 
 .PHONY: signoff-release signoff-release-tile
-signoff-release: signoff-release-tile signoff-release-top signoff-release-stall
+signoff-release: signoff-release-tile signoff-release-top
 signoff-release-tile:
 	$(call release_level,xte_tile)
 
@@ -497,9 +488,6 @@ include flow/handoff.mk
 
 # Views, checks, hand-off and sign-off of each routed top
 include flow/xte_top/routed.mk
-
-# make handoff also writes the views of the top with STATUS[4] stream_stalled
-handoff: handoff-stall
 
 # Power of both levels by cell group, from the recorded sign-off runs
 include flow/power_groups.mk

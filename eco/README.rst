@@ -1,11 +1,13 @@
 Seward-XTE stream stall ECO
 ===========================
 
-Release 1.3.1 adds STATUS[4] (stream_stalled), which tells firmware that the subtraction filters have
+Release 1.3.1 added STATUS[4] (stream_stalled), which tells firmware that the subtraction filters have
 held back the kernel stream since the last accepted start (Seward-XTE interface, Kernel stream, Stall
-flag). The change is a metal-only ECO with spare cells on the routed top of release 1.3. The folders
-rtl/, tb/ and doc/ stay those of release 1.3, so that make rebuilds the routed base, and the change is
-kept here.
+flag), as a metal-only ECO with spare cells on the routed top of release 1.3. Release 1.4 is a
+full-layer revision whose rtl/, tb/ and doc/ hold the change, so its build and CI use none of the files
+here. They run at commit 643512e, together with ``flow/xte_top/stall.mk``,
+``flow/xte_top/stall_eco.tcl``, ``signoff/xte_top_stall.toml`` and ``designs/xte_top_stall.json``,
+which the Makefile of that commit includes and which stay in the tree for the record.
 
 =================== ==========================================================================
 File                Contents
@@ -45,7 +47,7 @@ window's bit 4 read as before.
 The ECO stage
 -------------
 
-``make stall-src`` copies rtl/, tb/ and doc/interface.rst to ``build/stall/`` and applies the three
+At commit 643512e, ``make stall-src`` copies rtl/, tb/ and doc/interface.rst to ``build/stall/`` and applies the three
 patches there without fuzz. ``make stall-synth`` synthesizes the patched RTL, which sign-off's
 equivalence check compares with the changed layout. ``make stall-eco`` runs the ECO stage on the routed
 top of release 1.3:

@@ -45,10 +45,6 @@ top_function=$!
 signoff_partial "$out/tile_function" signoff/xte_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/tile_function" &
 tile_function=$!
 
-# Start the bench of the top with STATUS[4] stream_stalled on its patched copy
-make stall-bench > "$out/stall_bench.run" 2>&1 &
-stall_bench=$!
-
 # Check the model and the project's own check scripts
 step model python3 -m pytest -q -p no:cacheprovider model
 step check_scripts bash tests/scripts/run.sh
@@ -77,7 +73,6 @@ wait_step() {
 }
 wait_step top_function $top_function
 wait_step tile_function $tile_function
-wait_step stall_bench $stall_bench
 
 # Report
 if [ $failed -gt 0 ]; then

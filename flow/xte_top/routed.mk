@@ -152,7 +152,3 @@ endef
 
 # The routed top
 $(eval $(call routed_top_rules,$(TOP_DIR),top,top))
-
-# The top with STATUS[4] stream_stalled, release 1.3.1
-# Its checks and sign-off also need the patched copy and its synthesis, which sign-off reads.
-$(eval $(call routed_top_rules,$(STALL_DIR),stall,tile $(STALL_DIR)/final/final.gds $(STALL_SRC)/files.f $(STALL_DIR)/synth/synth.v))

@@ -80,7 +80,7 @@ LEVEL_min.spef                                             minimum
 
 SS is 0.63 V and 100 C, TT 0.70 V and 25 C and FF 0.77 V and 0 C. Time setup at SS with maximum RC and hold at FF with minimum RC. The kit's extraction rules hold one RC corner, so maximum and minimum RC are the nominal extraction with resistance and capacitance scaled by 1.1 and 0.9, a spread that the project assumes and not a corner of the kit. The TT files were written with the nominal extraction itself, which the hand-off includes as ``LEVEL_nominal.spef``.
 
-The timing models and the standalone constraints come in pairs, one per mode and corner. Each was written in a session with only its corner loaded, at the RC corner of its row in the table, and a timing model goes with the constraints of the same name (``LEVEL_shift_ff.lib`` with ``LEVEL_shift_ff.sdc``). Each timing model was written from its constraints without the driving cells, so no driver is counted into its arcs. The func models hold scan_en (and at xte_top also scan_mode) at 0, and the shift models hold them at 1, so those pins have no arcs. In the xte_top shift models, scan_mode takes rst_n and aresetn past their synchronizers, which adds arcs from the resets to the handshake outputs.
+The timing models and the standalone constraints come in pairs, one per mode and corner. Each was written in a session with only its corner loaded, at the RC corner of its row in the table, and a timing model goes with the constraints of the same name (``LEVEL_shift_ff.lib`` with ``LEVEL_shift_ff.sdc``). Each timing model was written from its constraints without the driving cells, so no driver is counted into its arcs. The func models hold scan_en (and at xte_top also scan_mode) at 0, so those pins have no arcs there. The xte_top shift models hold scan_mode at 1 and time scan_en, which has setup and hold arcs in the shift models of both levels. In the xte_top shift models, scan_mode takes rst_n and aresetn past their synchronizers, which adds arcs from the resets to the handshake outputs.
 
 The standalone constraints need no environment variable and source no file. Each was written by the timer from the project's constraints in its mode, after the clock references were resolved on the routed netlist and the parasitics of its corner. The project's constraints take as the reference of the port budgets the register nearest the clock's mean arrival, and that register differs between corners, so each file names the register of its own corner and holds only there. Use the file of the corner that you time. Each exception keeps its reason as a comment above it. Times are in ps and capacitances in fF, so read a cell library in ps first.
 

@@ -100,6 +100,29 @@ A set is KERNEL_WORDS = 16 x TAPS = 176 words, streamed as words 0 to 175 in ord
 
 A word is transferred at a clk edge where kern_valid and kern_ready are both 1. Once kern_valid is 1, it stays 1 and kern_data and kern_last stay unchanged until the word is transferred, unless a core reset intervenes. The block may leave gaps between words (kern_valid at 0), for example for one cycle when an AXI read-back takes the kernel SRAM's read port. Word 0 of a set is offered only after that set's swap, and the next set's swap waits until this set's kern_last has been transferred, so a slow kern_ready stalls the block and nothing is lost.
 
+Stall flag
+~~~~~~~~~~
+
+From release 1.3.1 STATUS[4] (stream_stalled) tells you whether the subtraction filters have held back the kernel stream since the last accepted start. A stall is a clk edge at which kern_valid is 1 and kern_ready is 0. The flag is set from the kernel port's own registers, which sample kern_valid and kern_ready at every clk edge, and not from the kern_ready pin, because kern_ready may drive only the enable of the port's output register. It is therefore set at the clk edge after the stall. A start that the block accepts clears it at the clk edge at which the start arrives on the clk side (the edge at which STATUS.busy is set), and a core reset clears it.
+
+========================================================= ==========================================================
+Event                                                     STATUS[4]
+========================================================= ==========================================================
+stall at clk edge E                                       1 from edge E + 1
+start accepted at edge T, no stall at edge T - 1          0 from edge T, whatever stalls came earlier
+start accepted at edge T, stall at edge T - 1             1 after edge T. The set wins over the clear at that edge,
+                                                          so the stall shows after the start
+start written while busy (ignored)                        unchanged
+core reset (rst_n) alone                                  0 from the edge at which the reset takes effect, and 0
+                                                          while the core stays in reset
+AXI reset (aresetn) alone                                 unchanged, and read as before once aresetn is released
+both resets                                               0
+========================================================= ==========================================================
+
+The flag reads with the lag of every STATUS field (Registers, Latencies), so a stall at clk edge E is seen by a read whose address handshake is at edge E + 4 or later.
+
+The flag is read only at the STATUS address. At every other address bit 4 keeps its own meaning, so bit 4 of SCALE is a bit of the scale factor, bit 4 of a read-back word is a coefficient bit, and bit 4 reads 0 at CTRL, MU, KCMD and every unmapped address.
+
 Computation
 -----------
 
@@ -126,8 +149,8 @@ Address    Name         Access   Reset      Fields
 ========== ============ ======== ========== ===============================================================
 0x000      CTRL         RW       0x0        [0] start, [1] continuous
 0x004      STATUS       RO       0x0        [0] busy, [1] set_valid, [2] core_reset, [3] resend_pending (from
-                                            release 1.1), [15:8] ignored starts, [23:16] dropped snapshots,
-                                            [31:24] sets completed
+                                            release 1.1), [4] stream_stalled (from release 1.3.1), [15:8]
+                                            ignored starts, [23:16] dropped snapshots, [31:24] sets completed
 0x008      SCALE        RW       0x0000     [15:0] unsigned scale factor
 0x00C      MU           RW       0x0        [2:0] mu
 0x010      KCMD         WO       0x0        [0] resend (from release 1.1), reads 0
@@ -141,70 +164,95 @@ Bits not listed read 0 and ignore writes. Other addresses read 0 with OKAY, and 
 Field              Behaviour
 ================== =====================================================================================
 CTRL.start         writing 1 (with wstrb[0] set) starts a run when the block is idle, reads 0
-CTRL.continuous    1 runs snapshot after snapshot, 0 runs one snapshot, taken from the same write as start
+CTRL.continuous    1 lets a run go on from snapshot to snapshot and 0 ends it after the running snapshot, at
+                   the edges given under Runs
 KCMD.resend        writing 1 (with wstrb[0] set) asks for one more stream of the current set, reads 0
                    (from release 1.1)
-STATUS.busy        1 from an accepted start until the run's last set has swapped, or until a drop ends a
-                   one-shot run
+STATUS.busy        1 from an accepted start until the run starts no further capture and every set of it has
+                   swapped. It clears at the clk edge after the last of these, so a STATUS read can show the
+                   last swap counted while busy is still 1
 STATUS.set_valid   1 when a set is current (after the first swap since core reset)
 STATUS.core_reset  1 while the core is in reset
 STATUS[3]          resend_pending, 1 from the clk edge at which a resend request arrives until word 0 of the
                    stream that serves it is offered (from release 1.1)
+STATUS[4]          stream_stalled, 1 once the subtraction filters have held back a kernel word since the last
+                   accepted start or core reset (from release 1.3.1, Kernel stream, Stall flag)
 STATUS[15:8]       starts written while busy, saturating at 255
 STATUS[23:16]      dropped snapshots, saturating at 255
 STATUS[31:24]      swaps, wrapping at 256
 ================== =====================================================================================
 
-The three counters live on the clk side and clear on a core reset. A start written during a core reset is answered with SLVERR and is not counted.
+The three counters live on the clk side and clear on a core reset.
 
 In release 1.0 and 1.0.1 the address 0x010 is unmapped, so a write to it is ignored, STATUS[3] reads 0, and both answer OKAY.
+
+Up to release 1.3 STATUS[4] reads 0.
 
 AXI4-Lite channels
 ~~~~~~~~~~~~~~~~~~
 
 Write channel: the slave waits for both s_axi_awvalid and s_axi_wvalid, raises s_axi_awready and s_axi_wready together for one aclk cycle, then holds s_axi_bvalid until s_axi_bready. Read channel: the slave raises s_axi_arready for one cycle when idle, then holds s_axi_rvalid with s_axi_rdata until s_axi_rready. The two channels are independent, and their order is free.
 
+Latencies
+~~~~~~~~~
+
+Every aclk edge coincides with a clk edge, and the figures below count clk edges from the aclk edge named. A channel is idle from the aclk edge after its previous response handshake.
+
+================================================ ===================================================================
+From                                             To
+================================================ ===================================================================
+first aclk edge E at which the idle channel sees awready and wready (arready) are 1 from edge E + 2 for one aclk
+both awvalid and wvalid (arvalid) at 1           cycle, so the address handshake falls at edge E + 4
+write handshake at edge H                        bvalid is 1 from edge H
+read handshake at edge A, answered by the        rvalid is 1 from edge A
+register file (not a read-back)
+write handshake at edge H                        CTRL.continuous, SCALE and MU are on the clk side from edge H + 1.
+                                                 A CTRL.start or KCMD.resend arrives at edge H + 2, the next aclk
+                                                 edge, at which an accepted start sets STATUS.busy and a request
+                                                 sets STATUS.resend_pending
+STATUS read handshake at edge A                  every STATUS field reads as it stood after clk edge A - 3
+================================================ ===================================================================
+
 Read-back
 ~~~~~~~~~
 
-Word x of the window (address 0x800 + 4x) is half x % 2 of kernel word x / 2, that is bits ``[32(x%2)+31 : 32(x%2)]``. The set covers x = 0 to 32 x TAPS - 1, which is 352 words at 0x800 to 0xD7C at TAPS = 11, and x >= 352 reads 0. A read-back before any set exists since core reset returns 0 with OKAY.
+Word x of the window (address 0x800 + 4x) is half x % 2 of kernel word x / 2, that is bits ``[32(x%2)+31 : 32(x%2)]``. The set covers x = 0 to 32 x TAPS - 1, which is 352 words at 0x800 to 0xD7C at TAPS = 11. Only the set's words go to the core, and the register file answers x >= 352 (0xD80 to 0xFFF) with 0 and OKAY, also during a core reset. A read-back before any set exists since core reset returns 0 with OKAY.
 
-A read-back waits for the current kernel SRAM's read port. The updater goes first, so a read-back can wait up to about 91 clk cycles during a drain, and the stream pauses one cycle for it.
+A read-back waits for the current kernel SRAM's read port, where the updater goes first and the stream pauses one cycle for it. With the port free, rvalid rises 8 clk edges after the address handshake. The longest wait is one whole drain, in which the updater reads one word per cycle for 8 x TAPS cycles, so rvalid comes at most 8 + 8 x TAPS = 96 clk edges (48 aclk cycles) after the handshake.
 
-While the core is in reset (STATUS.core_reset = 1) every read of the window gets SLVERR with rdata 0, and a read-back that is outstanding when the core reset is seen also gets SLVERR with rdata 0.
+While the core is in reset (STATUS.core_reset = 1) every read of the set's words (x < 32 x TAPS) gets SLVERR with rdata 0, and a read-back that is outstanding when the core reset is seen also gets SLVERR with rdata 0.
 
 Runs
 ----
 
-A start with CTRL.continuous = 0 runs one snapshot and produces one set. A start with CTRL.continuous = 1 starts the next capture each time pass 2 has read its last word and the pending copy is free. Writing CTRL.continuous = 0 lets the running snapshot finish and starts no new capture. A start while busy is ignored and counted.
+An accepted start begins a run with one capture. A run goes on to a next capture only if CTRL.continuous is 1 from the clk edge at which pass 2 reads its last word until that capture starts, whatever the start write held. That capture starts once the pending copy is free. With CTRL.continuous at 0 a run therefore produces one set, and writing 0 during a run lets the running snapshot finish and starts no new capture. A start while busy is ignored and counted.
 
 SCALE and MU are sampled into a pending copy when a capture starts. The pending copy becomes active when that snapshot's first drain begins, and the scalers and the updater use only the active copy, so every set is built with one SCALE and one MU. A new capture waits until the pending copy has become active or has been released by a drop.
 
 Kernel resend
 ~~~~~~~~~~~~~
 
-From release 1.1, writing 1 to KCMD.resend (with wstrb[0] set) asks for one more stream of the current set, for example after the subtraction filters have lost their kernel. CTRL is not touched by the write, so a continuous run goes on. The request crosses to the clk side by the same register handoff that carries CTRL.start, and every rule below counts from the clk edge at which it arrives there. STATUS.resend_pending is 1 from that edge until word 0 of the stream that serves the request is offered. Since the request arrives at the edge at which a start written in the same aclk cycle would, and both bits return through the status crossing registers, a STATUS read whose address handshake comes a given number of clk cycles after the KCMD write's handshake shows resend_pending set exactly when a read at that distance after a start to an idle block shows busy set, provided the request is still pending at the read.
+From release 1.1, writing 1 to KCMD.resend (with wstrb[0] set) asks for one more stream of the current set, for example after the subtraction filters have lost their kernel. CTRL is not touched by the write, so a continuous run goes on. The request crosses to the clk side by the same register handoff that carries CTRL.start, and every rule below counts from the clk edge at which it arrives there. STATUS.resend_pending is 1 from that edge until word 0 of the stream that serves the request is offered.
 
 =============================================== ====================================================================
 Situation when the request arrives              Outcome
 =============================================== ====================================================================
 no current set (STATUS.set_valid = 0)           dropped, answered OKAY, nothing is counted
-no stream in progress, and no snapshot between  the current set is streamed again. Word 0 is offered after at most
-the first feeder read of its second pass and    one drain and one read-back, about 92 clk cycles, because the
-its swap                                        updater and a waiting read-back keep their priority on the kernel
-                                                SRAM's read port. No drain runs at such a time, so only a waiting
-                                                read-back can delay word 0, which came at most 7 clk cycles
-                                                after the request in the testbench's resend run
+no stream in progress, and no snapshot between  the current set is streamed again. Word 0 is offered at the fifth
+the first feeder read of its second pass and    clk edge after the request arrives, or at the sixth if a waiting
+its swap                                        read-back takes the read port first. No drain runs at such a time
 a stream in progress                            the request waits, and the current set is streamed again once the
-                                                running stream has transferred kern_last
+                                                running stream has transferred kern_last. Word 0 is offered at
+                                                the sixth clk edge after that transfer, or at the seventh behind a
+                                                read-back
 a snapshot between the first feeder read of its the request waits, and the stream of that snapshot's new set after
 second pass and its swap                        its swap serves it, also during that snapshot's drains
 a request already pending                       the two merge into one stream
 =============================================== ====================================================================
 
-A resend stream is exactly the current set, 176 words with kern_last on word 175, as after a swap, and it leaves the set unchanged, so the next update still takes it as h. Because a resend stream starts only before the second pass of a snapshot, it has transferred its last word by about cycle 870 of the snapshot with kern_ready at 1, and the snapshot still ends within 1,000 cycles.
+A resend stream is exactly the current set, 176 words with kern_last on word 175, as after a swap, and it leaves the set unchanged, so the next update still takes it as h. Because a resend stream starts only before the second pass of a snapshot, it has transferred its last word by clk edge 786 after the snapshot's first beat with kern_ready at 1, including the pauses for the snapshot's first drain. Each read-back during the stream can delay that by one cycle, and the snapshot still ends within 1,000 cycles.
 
-During a core reset a write of KCMD.resend is answered with SLVERR and does nothing, as a start is. A core reset abandons a resend stream as it abandons any stream, and clears a pending request. An AXI reset alone leaves a request that has reached the clk side in place.
+A core reset abandons a resend stream as it abandons any stream, and clears a pending request. An AXI reset alone leaves a request that has reached the clk side in place.
 
 Resets
 ------
@@ -225,8 +273,8 @@ kernel stream        kern_valid falls and the set is abandoned without kern_last
 kernel set           set_valid clears, so the next update takes h = 0 and read-back returns 0 until the
                      next swap.
 run                  busy and the counters clear, and a continuous run ends.
-AXI4-Lite            The slave keeps answering. Window reads and start writes get SLVERR, and the other
-                     registers answer normally.
+AXI4-Lite            The slave keeps answering. Reads of the set's words and start and resend writes get
+                     SLVERR, and every other access is answered normally.
 start detector       It resets to the taken state, so a start pulse that straddles the release is not
                      taken.
 ==================== ==================================================================================
@@ -234,7 +282,9 @@ start detector       It resets to the taken state, so a start pulse that straddl
 ==================== ==================================================================================
 Transfer             Outcome of an AXI reset (aresetn)
 ==================== ==================================================================================
-write or read        It is abandoned without a response, and the slave returns to idle.
+write or read        A write whose address and data handshake is done acts, a start or resend included, and
+                     only its response is lost, as is a read's. A request without a handshake has no
+                     effect. The slave returns to idle.
 registers            CTRL, SCALE and MU return to 0. The running snapshot finishes with the SCALE and MU
                      it sampled, and a continuous run ends after it.
 read-back            The clk side's request and response are cleared, so no stale answer reaches a later
@@ -255,15 +305,19 @@ read-back and the stream on one kernel SRAM               the read-back goes fir
 swap during a read-back                                   the read returns half of one whole 64-bit word, of either
                                                           the old or the new set (the choice is free), and two reads
                                                           of the two halves can come from different sets
-start while busy                                          ignored with OKAY, counted in STATUS[15:8]
+start while busy                                          ignored with OKAY, counted in STATUS[15:8], its
+                                                          CTRL.continuous bit is written
 start during a core reset                                 SLVERR, nothing changes, not counted
 start written as the core reset is asserted               OKAY and lost, or SLVERR (the order is free)
+start written as the core reset is released               SLVERR and not taken, or OKAY and taken (the order is
+                                                          free)
 SCALE or MU written mid-snapshot                          the running set keeps its active copy, and the value is
                                                           taken by the next capture that starts after the write
 SCALE or MU written on the edge at which a capture starts the capture samples the old or the new value (order free)
 read and write channels busy together                     each is handled on its own, in free order
 write and read of one register together                   the read returns the old or the new value (order free)
-write of CTRL.start and read of STATUS together           busy may or may not be 1 yet (order free)
+write of CTRL.start and read of STATUS together           busy reads 1 only if the read's address handshake is 6
+                                                          clk edges or more after the write's
 dropped snapshot                                          its pending copy is released, no set, counted as dropped
 read-back outstanding when the core reset is seen         SLVERR with rdata 0
 read-back outstanding at an AXI reset                     abandoned, the clk side is cleared

@@ -3262,18 +3262,9 @@ module xte_tb;
   always @(posedge aclk)
     aclk_rises++;
 
-  task automatic shift_during(string where, int delay, int shift_cycles);
-    int first;
+  // Shift for a number of cycles, then leave the scan state through both resets
+  task automatic shift_and_leave(int shift_cycles);
     realtime shift_start;
-    set_params($urandom_range(16'hFFFF, 16'h1000), $urandom_range(7));
-    snap_refill = 1;
-    kern_mode = 0;
-    first = captures_started;
-    start_run(1);
-    wait_captures(first + 2, 4000);
-    wait_cycles(delay);
-    $display("shift_entry: scan_mode and scan_en raised %0d clk cycles after the first beat of a capture (%s)",
-             delay, where);
     snap_refill = 0;
     beat_queue.delete();
     last_queue.delete();
@@ -3300,10 +3291,44 @@ module xte_tb;
     @(negedge clk);
     scan_mode = 1'b0;
 
-    // Leave the scan state through both resets
+    // Release the kernel port and reset
+    kern_mode = 0;
     reset_both();
     one_shot_good();
     check_status_idle(0);
+  endtask
+
+  task automatic shift_during(string where, int delay, int shift_cycles);
+    int first;
+    set_params($urandom_range(16'hFFFF, 16'h1000), $urandom_range(7));
+    snap_refill = 1;
+    kern_mode = 0;
+    first = captures_started;
+    start_run(1);
+    wait_captures(first + 2, 4000);
+    wait_cycles(delay);
+    $display("shift_entry: scan_mode and scan_en raised %0d clk cycles after the first beat of a capture (%s)",
+             delay, where);
+    shift_and_leave(shift_cycles);
+  endtask
+
+  // Shift entered while kern_ready holds the first set back
+  // With word 0 of the first set held, the feeder stops ahead of the third snapshot's flush beat from about 2,337
+  // cycles after the first beat and waits for the hold bank. The residual registers keep the last beat, so the
+  // tiles see a non-zero partial sum with accumulate_enable at 0, and only scan_en opens the accumulator gate.
+  // accumulate_enable stays 0 and the partial sum non-zero through the wait, so one entry well inside it is enough.
+  task automatic shift_held(int delay, int shift_cycles);
+    int first;
+    set_params($urandom_range(16'hFFFF, 16'h1000), $urandom_range(7));
+    snap_refill = 1;
+    kern_mode = 3;
+    first = captures_started;
+    start_run(1);
+    wait_captures(first + 1, 4000);
+    wait_cycles(delay);
+    $display("shift_entry: kern_ready held at 0, scan_mode and scan_en raised %0d clk cycles after the first beat",
+             delay);
+    shift_and_leave(shift_cycles);
   endtask
 
   task automatic test_shift_entry();
@@ -3314,6 +3339,7 @@ module xte_tb;
     shift_during("capture", 20, 40);
     shift_during("pass 1", BEATS + 2 + LEAD_IN + 20, 40);
     shift_during("pass 2", PASS2_FIRST_READ + 20, 40);
+    shift_held(2600, 40);
   endtask
 
   // Run one test by name

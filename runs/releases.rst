@@ -15,6 +15,7 @@ Release Commit  Run Levels signed off                 Record
 1.2     7a7fb98 18  xte_tile, xte_top                 Runs 17 and 18, release 1.2
 1.3     643512e 21  xte_tile, xte_top                 Runs 19 to 21, releases 1.3 and 1.3.1
 1.3.1   643512e 21  xte_top-stall                     Runs 19 to 21, releases 1.3 and 1.3.1
+1.4     bc459c2 22  xte_tile, xte_top (not ended) Run 22, release 1.4
 ======= ======= === ================================= ==============================================
 
 The tile gives the same sign-off figures in releases 1.0 to 1.1: setup +49.7 ps at SS, hold
@@ -171,3 +172,13 @@ passed at both levels and on the changed top, and ``make integration-test`` pass
 Run 20, from a fresh clone of fe422ee, built the same layouts and signed off the tile and the top,
 but the changed top's sign-off ran at a later commit and was stopped before it ended. The four
 recovery targets of release 1.2 stay missed and listed in ``signoff/pending``.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit bc459c2, recorded as run 22, one build from a fresh clone with an empty build
+folder. It is a full-layer revision of both levels that folds STATUS[4] stream_stalled into the RTL
+and repairs three faults of releases 1.3 and 1.3.1: a write or read withdrawn by aresetn before
+its handshake still acted, the tile's update_enabled assertion did not allow scan_en, and no
+sign-off mode timed scan_en's paths. At xte_tile the recorded sign-off had not ended at landing. 15 checks had passed (lock, placement, size, structure, design, grid, lvs, equiv, crossings, routing, parasitics, electrical, slack, corners, rtl) and none had failed. At xte_top the recorded sign-off had not ended at landing. 7 checks had passed (lock, size, structure, design, equiv, placement, lvs) and none had failed. The release is therefore not signed off. Every hand-off check and the integration test passed on the same build. ``release_1_4.rst`` gives the faults, the
+figures against release 1.3 and what stays open.

@@ -47,7 +47,7 @@ Run Level    Commit    Stage reached    Setup WNS  TNS   Hold WNS Overflow DRC  
 21  xte_tile 643512e   release (PASS)   +30.0      0     +11.0    0        0     3,821   release_1_3.rst
 21  xte_top  643512e   release (PASS)   +26.1      0     +13.1    0        0     2,425   release_1_3.rst
 21  stall    643512e   sign-off (PASS)  +26.0      0     +8.5     0        0     2,425   release_1_3.rst
-22  xte_tile bc459c2   sign-off (stop)  +30.0      0     +11.0    0        0     3,821   release_1_4.rst
+22  xte_tile bc459c2   sign-off (PASS)  +30.0      0     +11.0    0        0     3,821   release_1_4.rst
 22  xte_top  bc459c2   sign-off (stop)  +45.7      0     +9.7     0        0     2,465   release_1_4.rst
 === ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
 
@@ -153,4 +153,4 @@ byte for byte run 20's. The ``_run21`` files are excerpts of its reports.
 Run 22 is release 1.4: ``make -j2 signoff`` from a fresh clone of commit bc459c2 with an empty
 build folder, with the top's recorded sign-off started by hand beside the tile's (same command,
 its own output folder), then ``make handoff`` and ``make integration-test`` on the same build.
-At xte_tile the recorded sign-off had not ended at landing. 15 checks had passed (lock, placement, size, structure, design, grid, lvs, equiv, crossings, routing, parasitics, electrical, slack, corners, rtl) and none had failed. At xte_top the recorded sign-off had not ended at landing. 7 checks had passed (lock, size, structure, design, equiv, placement, lvs) and none had failed. Every hand-off check and the integration test passed. No release run was started. The ``_run22`` files are excerpts of its reports.
+At xte_tile the recorded sign-off gave SIGNOFF PASS. At xte_top the recorded sign-off had not ended at landing. 15 checks had passed (lock, size, structure, design, equiv, placement, lvs, crossings, rtl, grid, power, electrical, parasitics, slack, corners) and none had failed. Every hand-off check and the integration test passed. No release run was started. The ``_run22`` files are excerpts of its reports.

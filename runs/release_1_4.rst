@@ -56,11 +56,11 @@ What was run
 Run 22 is one build, from a fresh clone of commit bc459c2 with an empty build folder:
 
 - ``make -j2 signoff`` (with ``--record``) built both levels from RTL and ran the project's checks on the way: floorplan, spares, fanout,
-  SLVT, scan shift, reset X check, flat timing and clock balance. At xte_tile the recorded sign-off had not ended at landing. 15 checks had passed (lock, placement, size, structure, design, grid, lvs, equiv, crossings, routing, parasitics, electrical, slack, corners, rtl) and none had failed.
+  SLVT, scan shift, reset X check, flat timing and clock balance. At xte_tile the recorded sign-off gave SIGNOFF PASS.
 - The top's recorded sign-off was started by hand beside the tile's, with the same command and
   ``--out build/signoff_top22/xte_top``, because each level's run spent most of its time compiling
   the bench (one compile of the testbench's process takes about 25 minutes). The make's own top
-  run starts only after the tile's and is not the recorded one. At xte_top the recorded sign-off had not ended at landing. 7 checks had passed (lock, size, structure, design, equiv, placement, lvs) and none had failed.
+  run starts only after the tile's and is not the recorded one. At xte_top the recorded sign-off had not ended at landing. 15 checks had passed (lock, size, structure, design, equiv, placement, lvs, crossings, rtl, grid, power, electrical, parasitics, slack, corners) and none had failed.
 - ``make handoff``: every view of both levels written, and all 16 checks passed (Liberty,
   outline, parasitics, and the standalone constraints in both modes at each corner).
   ``make integration-test``, ``make handoff-liberty-selftest`` (with its new case, a func view
@@ -104,6 +104,11 @@ the top is scan_en into a tile's accumulate gate (u_tile_5, SE of a clock gate),
 flat timing. scan_en must reach its pin 1,011 ps before a shift edge (rising) and 989 ps before
 the capture pulse (falling), measured from the clk edge at the registers, and it may change from
 that edge on (hold slack 50.1 ps at FF). The integration notes' Scan section gives these figures.
+
+The tile's recorded run shows the change of constraints: its worst shift path is now scan_en
+into u_accum.neighbor[2].u_accumulate_gate (SE of the clock gate) at +1,468.9 ps, and
+``signoff.csv`` records one exception where it had two and 22,606 timed endpoints where it had
+18,096. The top's rows in ``signoff.csv`` stay release 1.3's until its recorded run ends.
 
 The tile's figures equal release 1.3's, since its RTL changed only in an assertion and its ECO
 stage found nothing to repair in the new shift mode. Its DEF was not compared with run 21's,

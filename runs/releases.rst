@@ -180,5 +180,5 @@ Release 1.4 is commit bc459c2, recorded as run 22, one build from a fresh clone 
 folder. It is a full-layer revision of both levels that folds STATUS[4] stream_stalled into the RTL
 and repairs three faults of releases 1.3 and 1.3.1: a write or read withdrawn by aresetn before
 its handshake still acted, the tile's update_enabled assertion did not allow scan_en, and no
-sign-off mode timed scan_en's paths. At xte_tile the recorded sign-off had not ended at landing. 15 checks had passed (lock, placement, size, structure, design, grid, lvs, equiv, crossings, routing, parasitics, electrical, slack, corners, rtl) and none had failed. At xte_top the recorded sign-off had not ended at landing. 7 checks had passed (lock, size, structure, design, equiv, placement, lvs) and none had failed. The release is therefore not signed off. Every hand-off check and the integration test passed on the same build. ``release_1_4.rst`` gives the faults, the
+sign-off mode timed scan_en's paths. At xte_tile the recorded sign-off gave SIGNOFF PASS. At xte_top the recorded sign-off had not ended at landing. 15 checks had passed (lock, size, structure, design, equiv, placement, lvs, crossings, rtl, grid, power, electrical, parasitics, slack, corners) and none had failed. The release is therefore not signed off. Every hand-off check and the integration test passed on the same build. ``release_1_4.rst`` gives the faults, the
 figures against release 1.3 and what stays open.

@@ -5,13 +5,13 @@ xte_tile,cell_area_um2,3820.78
 xte_tile,core_area_um2,5871.54
 xte_tile,die_area_um2,6207.23
 xte_tile,excepted_endpoints,0
-xte_tile,exceptions,2
+xte_tile,exceptions,1
 xte_tile,hold_slack_ns,0.010994
 xte_tile,period_ns,0.8889
 xte_tile,power_mw,9.33395
 xte_tile,setup_slack_ns,0.030037
 xte_tile,synth_cells,24133
-xte_tile,timed_endpoints,18096
+xte_tile,timed_endpoints,22606
 xte_tile,wire_length_um,144557
 xte_top,bench_snapshot_cycles,884
 xte_top,bench_stream_cycles,176

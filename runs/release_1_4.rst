@@ -67,6 +67,9 @@ Run 22 is one build, from a fresh clone of commit bc459c2 with an empty build fo
   that times scan_en) and ``make handoff-sdc-selftest`` passed.
 - ``make record-pictures`` drew the pictures in ``runs/``.
 
+``.ci/run`` on a clean clone of bc459c2 with an empty HOME passed 8 of 8 steps in 91 minutes,
+where it took about 20 before the testbench grew (README, Open).
+
 The release runs (``--release``) were not started, because the recorded runs had not ended in
 time for them to end before the session's landing.
 

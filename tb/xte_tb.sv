@@ -788,10 +788,18 @@ module xte_tb;
   endtask
 
   // Serialize each channel between processes
+  // Each transfer runs in a fork of its own, so that the simulator compiles it apart from the caller's process
+  // instead of copying it into one function with every call site. The simulator starts the branch at once and resumes
+  // the caller as soon as it ends, so no edge or ordering moves. The first aclk step is taken ahead of the fork, so
+  // that the branch starts at a falling clk edge, clear of every rising edge, even where a fork starts later in the
+  // time step.
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response);
     write_lock.get(1);
-    axi_write_once(address, data, strobe, response);
+    axi_step();
+    fork
+      axi_write_once(address, data, strobe, response);
+    join
     write_lock.put(1);
     if (response === DECERR)
       fail($sformatf("write to %h answered DECERR", address));
@@ -800,7 +808,10 @@ module xte_tb;
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
                           output longint address_cycle);
     read_lock.get(1);
-    axi_read_once(address, data, response, address_cycle);
+    axi_step();
+    fork
+      axi_read_once(address, data, response, address_cycle);
+    join
     read_lock.put(1);
     if (response === DECERR)
       fail($sformatf("read of %h answered DECERR", address));
@@ -819,7 +830,6 @@ module xte_tb;
     longint handshake;
     int wait_count;
 
-    axi_step();
     response = ABORTED;
     if (!aresetn)
       return;
@@ -929,7 +939,6 @@ module xte_tb;
     logic [1:0] response_seen;
     int wait_count;
 
-    axi_step();
     response = ABORTED;
     data = '0;
     address_cycle = cycle;
@@ -3343,29 +3352,31 @@ module xte_tb;
   endtask
 
   // Run one test by name
+  // Each test runs in a fork of its own, like the AXI transfers, so that no process compiles to one very large
+  // function. With every test in one process the C++ compile took about 27 minutes.
   task automatic run_test(input string name);
     case (name)
-      "workload": test_workload();
-      "backpressure": test_backpressure();
-      "stalls": test_stalls();
-      "framing": test_framing();
-      "extremes": test_extremes();
-      "regs": test_regs();
-      "core_reset": test_core_reset();
-      "axi_reset": test_axi_reset();
-      "reset_min": test_reset_min();
-      "handoff": test_handoff();
-      "cases": test_cases();
-      "resend": test_resend();
-      "stall_set": test_stall_set();
-      "stall_clear": test_stall_clear();
-      "stall_shared_edge": test_stall_shared_edge();
-      "stall_before_start": test_stall_before_start();
-      "stall_core_reset": test_stall_core_reset();
-      "stall_axi_reset": test_stall_axi_reset();
-      "stall_address_map": test_stall_address_map();
-      "withdrawn_request": test_withdrawn_request();
-      "shift_entry": test_shift_entry();
+      "workload": fork test_workload(); join
+      "backpressure": fork test_backpressure(); join
+      "stalls": fork test_stalls(); join
+      "framing": fork test_framing(); join
+      "extremes": fork test_extremes(); join
+      "regs": fork test_regs(); join
+      "core_reset": fork test_core_reset(); join
+      "axi_reset": fork test_axi_reset(); join
+      "reset_min": fork test_reset_min(); join
+      "handoff": fork test_handoff(); join
+      "cases": fork test_cases(); join
+      "resend": fork test_resend(); join
+      "stall_set": fork test_stall_set(); join
+      "stall_clear": fork test_stall_clear(); join
+      "stall_shared_edge": fork test_stall_shared_edge(); join
+      "stall_before_start": fork test_stall_before_start(); join
+      "stall_core_reset": fork test_stall_core_reset(); join
+      "stall_axi_reset": fork test_stall_axi_reset(); join
+      "stall_address_map": fork test_stall_address_map(); join
+      "withdrawn_request": fork test_withdrawn_request(); join
+      "shift_entry": fork test_shift_entry(); join
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -165,10 +165,16 @@ module xte_tile
   assign scan_out = '0;
 
   // Check that a beat captured at R+3 opens the accumulator clock at R+6 and at no other edge
-  update_at_r6 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accumulate_enable == $past(valid_in, 2));
+  // A shift edge loads the tile's registers, and at the top's gate level its inputs, with scan data, so each
+  // check below skips the edges whose pipeline saw one (four edges for the drain, DRAIN_LATENCY).
+  update_at_r6 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !$past(scan_en, 1) && !$past(scan_en, 2) |-> accumulate_enable == $past(valid_in, 2));
 
-  drain_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) drain_valid == $past(request_in, DRAIN_LATENCY));
+  drain_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !$past(scan_en, 1) && !$past(scan_en, 2) && !$past(scan_en, 3) && !$past(scan_en, 4)
+      |-> drain_valid == $past(request_in, DRAIN_LATENCY));
 
-  drain_index_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request_in |-> int'(index_in) < TILE_WORDS);
+  drain_index_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    request_in && !$past(scan_en) |-> int'(index_in) < TILE_WORDS);
 
 endmodule

@@ -1140,7 +1140,7 @@ module xte_tb;
     axi_low_edges <= aresetn ? 0 : ((axi_low_edges < 3) ? axi_low_edges + 1 : 3);
 
   always @(posedge aclk)
-    if (!aresetn || axi_low_edges > 0) begin
+    if (!aresetn || axi_low_edges > 0 || scan_mode) begin
       writes_open <= 0;
       reads_open <= 0;
     end else begin
@@ -1157,7 +1157,8 @@ module xte_tb;
   core_reset_quiet: assert property (@(posedge clk) (!rst_n && core_low_edges >= 2) |-> (!snap_ready && !kern_valid))
     else fail($sformatf("snap_ready %b kern_valid %b while rst_n is low", snap_ready, kern_valid));
 
-  axi_reset_quiet: assert property (@(posedge aclk) (!aresetn && axi_low_edges >= 2)
+  axi_reset_quiet: assert property (@(posedge aclk) disable iff (scan_mode)
+                                    (!aresetn && axi_low_edges >= 2)
                                     |-> !(s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
     else fail("AXI handshake output high while aresetn is low");
 
@@ -1169,29 +1170,29 @@ module xte_tb;
                               (kern_valid && !kern_ready) |=> (kern_valid && $stable(kern_data) && $stable(kern_last)))
     else fail("kern_valid dropped or kern_data changed before kern_ready");
 
-  write_ready_pair: assert property (@(posedge aclk) disable iff (!aresetn)
+  write_ready_pair: assert property (@(posedge aclk) disable iff (!aresetn || scan_mode)
                                      (s_axi_awready || s_axi_wready)
                                      |-> (s_axi_awready && s_axi_wready && s_axi_awvalid && s_axi_wvalid))
     else fail("awready and wready not raised together for a complete write");
 
-  write_response_hold: assert property (@(posedge aclk) disable iff (!aresetn)
+  write_response_hold: assert property (@(posedge aclk) disable iff (!aresetn || scan_mode)
                                         (s_axi_bvalid && !s_axi_bready) |=> (s_axi_bvalid && $stable(s_axi_bresp)))
     else fail("bvalid dropped or bresp changed before bready");
 
-  read_data_hold: assert property (@(posedge aclk) disable iff (!aresetn)
+  read_data_hold: assert property (@(posedge aclk) disable iff (!aresetn || scan_mode)
                                    (s_axi_rvalid && !s_axi_rready)
                                    |=> (s_axi_rvalid && $stable(s_axi_rdata) && $stable(s_axi_rresp)))
     else fail("rvalid dropped or rdata changed before rready");
 
-  write_response_owed: assert property (@(posedge aclk) disable iff (!aresetn || axi_low_edges > 0)
+  write_response_owed: assert property (@(posedge aclk) disable iff (!aresetn || axi_low_edges > 0 || scan_mode)
                                         s_axi_bvalid |-> (writes_open > 0))
     else fail("bvalid without an outstanding write");
 
-  read_data_owed: assert property (@(posedge aclk) disable iff (!aresetn || axi_low_edges > 0)
+  read_data_owed: assert property (@(posedge aclk) disable iff (!aresetn || axi_low_edges > 0 || scan_mode)
                                    s_axi_rvalid |-> (reads_open > 0))
     else fail("rvalid without an outstanding read");
 
-  read_address_idle: assert property (@(posedge aclk) disable iff (!aresetn)
+  read_address_idle: assert property (@(posedge aclk) disable iff (!aresetn || scan_mode)
                                       s_axi_arready |-> (s_axi_arvalid && reads_open == 0))
     else fail("arready with a read outstanding or no read address");
 
@@ -3294,6 +3295,12 @@ module xte_tb;
         || $realtime - shift_start > shift_cycles * 5.01)
       fail($sformatf("shift clocks wrong: %0d aclk edges in %0d clk cycles of %.3f ns", aclk_rises, shift_cycles,
                      ($realtime - shift_start) / shift_cycles));
+
+    // Leave shift through both resets
+    // Lower the resets while scan_en still holds the chains, so that the first edge with scan_en at 0 loads the
+    // reset values instead of running the design from the shifted state with the resets high.
+    rst_n = 1'b0;
+    aresetn = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
     shift_clock_mode(0);

@@ -58,7 +58,7 @@ The block has 36 scan chains. Chains 0 to 31 run through the eight tiles (chains
 
 To shift, hold scan_mode and scan_en at 1 and rst_n and aresetn at 1, and drive clk and aclk in phase at 200 MHz (5 ns). scan_en opens every clock gate through its test enable, and scan_mode takes each reset pin past its synchronizer. To capture, pulse the clocks once with scan_en at 0 and scan_mode still at 1. Outside test, tie scan_mode and scan_en to 0.
 
-scan_en reaches every scan flop, every clock gate and the eight tiles through a buffer tree, so it must settle at its pin well before the next clock edge. Measured from the clk edge at the registers (the reference of the port budgets), a fall of scan_en must reach the pin at least 989 ps before the capture pulse, and a rise at least 1,011 ps before the next shift edge. It may change at the pin from the clk edge on. These figures are flat timing's at SS and FF in shift mode on the routed layout of run 22. It times the paths with the tester's 40% of the 5 ns period (2,000 ps) as input delay and leaves 1,953 ps of setup slack and 50 ps of hold slack, and the shift mode of sign-off times the same paths. The scan flops have only an inverted output, so a chain inverts at each flop, and scan_out shows the inverted pattern after an odd number of flops.
+scan_en reaches every scan flop, every clock gate and the eight tiles through a buffer tree, so it must settle at its pin well before the next clock edge. Measured from the clk edge at the registers (the reference of the port budgets), a fall of scan_en must reach the pin at least 989 ps before the capture pulse, and a rise at least 1,011 ps before the next shift edge. It may change at the pin from the clk edge on. These figures are flat timing's at SS and FF in shift mode on the routed layout of run 24 (release 1.4). It times the paths with the tester's 40% of the 5 ns period (2,000 ps) as input delay and leaves 1,953 ps of setup slack and 50 ps of hold slack, and the shift mode of sign-off times the same paths. The scan flops have only an inverted output, so a chain inverts at each flop, and scan_out shows the inverted pattern after an odd number of flops.
 
 Hand-off views
 --------------

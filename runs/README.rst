@@ -49,6 +49,10 @@ Run Level    Commit    Stage reached    Setup WNS  TNS   Hold WNS Overflow DRC  
 21  stall    643512e   sign-off (PASS)  +26.0      0     +8.5     0        0     2,425   release_1_3.rst
 22  xte_tile bc459c2   sign-off (PASS)  +30.0      0     +11.0    0        0     3,821   release_1_4.rst
 22  xte_top  bc459c2   sign-off (stop)  +45.7      0     +9.7     0        0     2,465   release_1_4.rst
+23  xte_tile 658c714   sign-off (PASS)  +30.0      0     +11.0    0        0     3,821   release_1_4.rst
+23  xte_top  658c714   sign-off (FAIL)  +45.7      0     +9.7     0        0     2,465   release_1_4.rst
+24  xte_tile 0dba161   release (PASS)   +30.0      0     +11.0    0        0     3,821   release_1_4.rst
+24  xte_top  0dba161   release (PASS)   +45.7      0     +9.7     0        0     2,465   release_1_4.rst
 === ======== ========= ================ ========== ===== ======== ======== ===== ======= ========================
 
 Run 1 was at TAPS = 12, every later run at TAPS = 11. Run 3 failed only its gate-level runs, which
@@ -150,7 +154,24 @@ xte_top-stall (row "stall") with ``--record``, the release runs gave SIGNOFF PAS
 and xte_top (xte_top-stall's had passed 26 checks (every one but mutants, drc, levels and goals) and failed none when the session's landing stopped it), and ``make handoff`` and ``make integration-test`` passed on the same build. Its final DEFs are
 byte for byte run 20's. The ``_run21`` files are excerpts of its reports.
 
-Run 22 is release 1.4: ``make -j2 signoff`` from a fresh clone of commit bc459c2 with an empty
+Run 22 is the first build of release 1.4: ``make -j2 signoff`` from a fresh clone of commit bc459c2 with an empty
 build folder, with the top's recorded sign-off started by hand beside the tile's (same command,
 its own output folder), then ``make handoff`` and ``make integration-test`` on the same build.
 At xte_tile the recorded sign-off gave SIGNOFF PASS. At xte_top the recorded sign-off had not ended at landing. 15 checks had passed (lock, size, structure, design, equiv, placement, lvs, crossings, rtl, grid, power, electrical, parasitics, slack, corners) and none had failed. Every hand-off check and the integration test passed. No release run was started. The ``_run22`` files are excerpts of its reports.
+
+Run 23 is the layouts of run 22 signed off again at commit 658c714, whose testbench compiles in
+under a minute: ``make signoff-tile`` from a fresh clone of commit e3a1378, brought to 658c714
+before its sign-off, with an empty build folder, and the top's recorded sign-off by hand beside
+the tile's. Its final DEFs are byte for byte run 22's. xte_tile gave SIGNOFF PASS (27 checks) in
+32 minutes. xte_top gave SIGNOFF FAIL: its gate-level runs of stalls,shift_entry failed with every
+seed, and its levels check found no tile run that had judged the tile's GDS, because the tile's
+run was still going. ``make handoff`` and its self-tests and the integration test passed on the
+same build.
+
+Run 24 is release 1.4: a fresh clone at commit 4cae3ab with an empty build folder, which built both
+levels and ran the project's checks (``make tile-checks`` to ``top-clock-gap``), brought to commit
+0dba161 (a testbench change only) before ``make signoff-tile``, then the top's recorded sign-off
+after the tile's had passed, the release runs, ``make handoff`` and ``make integration-test``, all
+on that build. Its final DEFs are byte for byte runs 22 and 23's. Both levels gave SIGNOFF PASS in
+the recorded runs (27 and 29 checks) and the release runs (28 and 30), and every hand-off check, its
+self-tests and the integration test passed. The ``_run24`` files are excerpts of its reports.

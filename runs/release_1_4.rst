@@ -1,11 +1,13 @@
-Release 1.4 (run 22)
-====================
+Release 1.4 (runs 22 to 24)
+===========================
 
 Release 1.4 is a full-layer revision of both levels. It folds STATUS[4] stream_stalled, which
 release 1.3.1 added to the routed top by a metal-only ECO, into rtl/, tb/ and doc/, and repairs
-three faults found against releases 1.3 and 1.3.1. Both levels are laid out again from RTL and
-built from commit bc459c2 by one ``make -j2 signoff`` from a fresh clone with an empty build
-folder (run 22).
+three faults found against releases 1.3 and 1.3.1. Both levels are laid out again from RTL. The
+release is commit 0dba161, built and signed off by run 24 from a fresh clone with an empty build
+folder. Run 22 built the same layouts from commit bc459c2, and run 23 signed them off at commit
+658c714, where the top's gate-level runs found that the testbench and three tile assertions did
+not allow for scan shift at the gate level.
 
 Faults and repairs
 ------------------
@@ -39,8 +41,8 @@ at 0 while the kernel port holds a set back, so commit 2412983 adds an entry the
 
     %Error: xte_tile_accum.sv:81: Assertion failed in xte_tb.dut.u_tile_0.u_accum.update_enabled
 
-and on the repaired RTL it passes. That commit changes only the testbench, and run 22 did not
-include it.
+and on the repaired RTL it passes. That commit changes only the testbench. Run 22 did not include
+it, and runs 23 and 24 do.
 
 No sign-off mode timed scan_en's paths: both levels' constraints held scan_en at 1 in shift mode by
 case analysis, against the comment that claimed shift mode bounded the flow mode's multicycles.
@@ -50,40 +52,92 @@ from scan_en to the scan flops' SE pins, the clock gates' test enables and the t
 shift views carry scan_en's arcs, and the Liberty check takes scan_en as a pin that func alone
 holds, with a self-test case that it fails.
 
+Shift at the top's gate level
+-----------------------------
+
+Run 23's top sign-off failed its gate-level runs of stalls,shift_entry with every seed, at the
+first shift edges::
+
+    BENCH FAIL stalls,shift_entry, cycle 5937: arready with a read outstanding or no read address
+    %Error: xte_tile.sv:170: Assertion failed in xte_tb.dut.u_u_tile_1.drain_latency
+
+These runs take the routed top's netlist with the tiles as RTL. In shift every register of the
+top loads scan data, so the AXI4-Lite outputs and every tile input carry arbitrary values. The
+testbench held its AXI4-Lite checks only by aresetn, where it held its kernel-port checks by
+scan_mode too, and it left shift by lowering scan_en and scan_mode with both resets at 1, so the
+next edges ran the top from the shifted state. Three tile assertions (update_at_r6, drain_latency
+and drain_index_range) took the tile's inputs as the top drives them in functional mode. Commit
+4cae3ab makes each of them skip the edges whose pipeline saw a shift edge. Commit 0dba161 holds
+the testbench's AXI4-Lite checks in scan mode and leaves shift by lowering both resets with
+scan_en, so that the first edge with scan_en at 0 loads the reset values. On the gate-level top
+stalls,shift_entry then passes with seeds 1, 2 and 3 and with every register started at 1, and
+run 24's gate-level runs passed at both levels. The
+RTL runs print the same logs as before, except that in stalls,shift_entry each tile's reset now
+falls at the first edge after the pins, which lowers the simulator's reset-high time of each tile
+by 30.7 ns. On the RTL before the repairs the run still stops on update_enabled. Assertions are
+not synthesized, so the netlists and layouts are run 22's byte for byte.
+
+The same run's levels check failed because the top's sign-off was started beside the tile's, and
+the levels check found no tile run that had judged the tile's GDS. Run 24 starts the top's
+sign-off after the tile's has passed.
+
+Testbench compile time
+----------------------
+
+The simulator copies every task into its caller, so with the stall runs and the new runs folded
+in, the testbench's one test process became a single function of 238,620 lines of C++ that took
+about 27 minutes to compile, five times or more a sign-off run. Commit 658c714 runs each test and
+each AXI4-Lite transfer in a fork of its own, which the simulator compiles as a function of its
+own and runs in the caller's time step, so no edge moves. Every run's log stayed the same.
+
+=========================================== ================ ================
+Figure                                      Before           After
+=========================================== ================ ================
+C++ compile of the testbench, 4 jobs, -O1   1,651 s          43 s
+largest testbench function, lines of C++    238,620          12,418
+xte_tile recorded sign-off                  3 h 28 min       37 min
+``.ci/run`` on a clean clone, empty HOME    91 min           11 min
+=========================================== ================ ================
+
+The compile figures are the testbench of commits 2412983 and 658c714, built with the sign-off's
+options, the sign-off times are runs 22 and 24, and the CI times are clean clones of bc459c2 and
+0dba161.
+
 What was run
 ------------
 
-Run 22 is one build, from a fresh clone of commit bc459c2 with an empty build folder:
+Run 24 is one build from a fresh clone with an empty build folder. The clone was made at commit
+4cae3ab and brought to commit 0dba161, which changes only the testbench, before the sign-off:
 
-- ``make -j2 signoff`` (with ``--record``) built both levels from RTL and ran the project's checks on the way: floorplan, spares, fanout,
-  SLVT, scan shift, reset X check, flat timing and clock balance. At xte_tile the recorded sign-off gave SIGNOFF PASS.
-- The top's recorded sign-off was started by hand beside the tile's, with the same command and
-  ``--out build/signoff_top22/xte_top``, because each level's run spent most of its time compiling
-  the bench (one compile of the testbench's process takes about 25 minutes). The make's own top
-  run starts only after the tile's and is not the recorded one. At xte_top the recorded sign-off had not ended at landing. 15 checks had passed (lock, size, structure, design, equiv, placement, lvs, crossings, rtl, grid, power, electrical, parasitics, slack, corners) and none had failed.
-- ``make handoff``: every view of both levels written, and all 16 checks passed (Liberty,
-  outline, parasitics, and the standalone constraints in both modes at each corner).
-  ``make integration-test``, ``make handoff-liberty-selftest`` (with its new case, a func view
-  that times scan_en) and ``make handoff-sdc-selftest`` passed.
-- ``make record-pictures`` drew the pictures in ``runs/``.
+- ``make -j3 tile-checks tile-scan-shift tile-xcheck top-checks top-scan-shift top-xcheck
+  flat-timing top-clock-gap`` built both levels from RTL and ran the project's checks: floorplan,
+  spares, fanout, SLVT, scan shift, reset X check, flat timing and clock balance. All passed.
+- ``make signoff-tile`` (with ``--record``): SIGNOFF PASS xte_tile, 27 checks, in 37 minutes.
+- The top's recorded sign-off, the same command, started when the tile's had passed: SIGNOFF PASS
+  xte_top, 29 checks, in 48 minutes, and the IR share check of both levels passed (0.815% against
+  3.0%).
+- The release runs, ``make signoff-release-tile`` and ``make signoff-release-top``: SIGNOFF PASS
+  xte_tile (28 checks) and SIGNOFF PASS xte_top (30 checks).
+- ``make handoff``: every view of both levels written, and all 16 checks passed (Liberty, outline,
+  parasitics, and the standalone constraints in both modes at each corner). ``make
+  integration-test``, ``make handoff-liberty-selftest`` and ``make handoff-sdc-selftest`` passed.
+- ``make cell-classes`` and ``make record-pictures`` counted the placed cells and drew the pictures
+  in ``runs/``.
 
-``.ci/run`` on a clean clone of bc459c2 with an empty HOME passed 8 of 8 steps in 91 minutes,
-where it took about 20 before the testbench grew (README, Open).
+``.ci/run`` on a clean clone of 0dba161 with an empty HOME passed 8 of 8 steps in 650 s.
 
-The release runs (``--release``) were not started, because the recorded runs had not ended in
-time for them to end before the session's landing.
-
-The final DEFs of both levels are byte for byte those of the session's working build, on which
-the trial sign-off runs with ``--only`` of the timing, logic and layout groups (and lvs) passed at
-both levels, and on which ``make cell-classes`` was run. The ``_run22``
-files are excerpts of the sign-off reports (``scripts/signoff_excerpt.py``) where a run ended.
+Run 23 signed off the same layouts at commit 658c714 (xte_tile PASS, xte_top FAIL, above), and
+``make handoff``, its self-tests and the integration test passed on that build. Run 22 built
+them from commit bc459c2, where xte_tile's sign-off passed and the top's had not ended. The final
+DEFs of runs 22, 23 and 24 are byte for byte the same. The ``_run24`` files are excerpts of the
+sign-off reports (``scripts/signoff_excerpt.py``).
 
 Timing
 ------
 
-Setup at SS and hold at FF in ps, from the trial sign-off runs on the working build, whose final
-DEFs are byte for byte run 22's, maximum and minimum RC from the ECO stage, flat timing from
-``make flat-timing`` and the handoff paths from ``make top-clock-gap``, all on run 22's layouts.
+Setup at SS and hold at FF in ps, from run 24's recorded sign-off, maximum and minimum RC from the
+ECO stage, flat timing from ``make flat-timing`` and the handoff paths from ``make top-clock-gap``,
+and the cell counts from ``make cell-classes``, all on run 24's layouts.
 
 ===================================== ========= ========= ========= =========
 Figure                                Tile 1.3  Tile 1.4  Top 1.3   Top 1.4
@@ -111,20 +165,23 @@ that edge on (hold slack 50.1 ps at FF). The integration notes' Scan section giv
 The tile's recorded run shows the change of constraints: its worst shift path is now scan_en
 into u_accum.neighbor[2].u_accumulate_gate (SE of the clock gate) at +1,468.9 ps, and
 ``signoff.csv`` records one exception where it had two and 22,606 timed endpoints where it had
-18,096. The top's rows in ``signoff.csv`` stay release 1.3's until its recorded run ends.
+18,096.
 
-The tile's figures equal release 1.3's, since its RTL changed only in an assertion and its ECO
-stage found nothing to repair in the new shift mode. Its DEF was not compared with run 21's,
-whose build folder is gone. The top's RTL gained the
-stall flag and the handshake checks (55 more synthesized cells), so its layout is new, with three
-more spare clusters (61, 854 spare cells) from the same binning. Its worst func setup improved
-from +26.1 to +45.7 ps and its hold buffers rose from 1,196 to 1,625 (895 on paths from input
-ports); these counts have swung by hundreds between builds before, so no cause is claimed.
+The top's recorded run reads a static drop of 0.74% and 107.7 mW on the workload, because its
+power and drop now count each tile at the 9.334 mW of the tile's own run. Run 22's trial, without a
+tile run beside it, read 0.57% and 33.06 mW. The top's own cells draw 10.855 mW in both.
+
+The tile's figures equal release 1.3's, since its RTL changed only in assertions and its ECO stage
+found nothing to repair in the new shift mode. Its DEF was not compared with run 21's, whose build
+folder is gone. The top's RTL gained the stall flag and the handshake checks (55 more synthesized
+cells), so its layout is new, with three more spare clusters (61, 854 spare cells) from the same
+binning. Its worst func setup improved from +26.1 to +45.7 ps and its hold buffers rose from 1,196
+to 1,625 (895 on paths from input ports); these counts have swung by hundreds between builds before,
+so no cause is claimed.
 
 Left open
 ---------
 
-- shift_entry's held entry (commit 2412983) is not in run 22, and no port shows that it reaches
-  the feeder's wait (Seward-XTE testbench, Known weaknesses).
+- No port shows that shift_entry's held entry reaches the feeder's wait, and the AXI4-Lite checks
+  stand aside while scan_mode is 1 (Seward-XTE testbench, Known weaknesses).
 - Release 1.2's recovery targets stay missed (``signoff/pending``).
-- The release runs were not run.

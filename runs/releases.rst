@@ -15,7 +15,7 @@ Release Commit  Run Levels signed off                 Record
 1.2     7a7fb98 18  xte_tile, xte_top                 Runs 17 and 18, release 1.2
 1.3     643512e 21  xte_tile, xte_top                 Runs 19 to 21, releases 1.3 and 1.3.1
 1.3.1   643512e 21  xte_top-stall                     Runs 19 to 21, releases 1.3 and 1.3.1
-1.4     bc459c2 22  xte_tile, xte_top (not ended) Run 22, release 1.4
+1.4     0dba161 24  xte_tile, xte_top                 Runs 22 to 24, release 1.4
 ======= ======= === ================================= ==============================================
 
 The tile gives the same sign-off figures in releases 1.0 to 1.1: setup +49.7 ps at SS, hold
@@ -176,9 +176,12 @@ recovery targets of release 1.2 stay missed and listed in ``signoff/pending``.
 Release 1.4
 -----------
 
-Release 1.4 is commit bc459c2, recorded as run 22, one build from a fresh clone with an empty build
+Release 1.4 is commit 0dba161, recorded as run 24, one build from a fresh clone with an empty build
 folder. It is a full-layer revision of both levels that folds STATUS[4] stream_stalled into the RTL
-and repairs three faults of releases 1.3 and 1.3.1: a write or read withdrawn by aresetn before
-its handshake still acted, the tile's update_enabled assertion did not allow scan_en, and no
-sign-off mode timed scan_en's paths. At xte_tile the recorded sign-off gave SIGNOFF PASS. At xte_top the recorded sign-off had not ended at landing. 15 checks had passed (lock, size, structure, design, equiv, placement, lvs, crossings, rtl, grid, power, electrical, parasitics, slack, corners) and none had failed. The release is therefore not signed off. Every hand-off check and the integration test passed on the same build. ``release_1_4.rst`` gives the faults, the
-figures against release 1.3 and what stays open.
+and repairs three faults of releases 1.3 and 1.3.1: a write or read withdrawn by aresetn before its
+handshake still acted, the tile's update_enabled assertion did not allow scan_en, and no sign-off
+mode timed scan_en's paths. Run 23's top sign-off then found that the testbench and three more tile
+assertions did not allow for shift at the top's gate level, which commits 4cae3ab and 0dba161
+repair. The testbench now compiles in under a minute (commit 658c714). Both levels gave SIGNOFF PASS
+in run 24's recorded and release runs. ``release_1_4.rst`` gives the faults, the figures against
+release 1.3 and what stays open.

@@ -15,19 +15,19 @@ xte_tile,timed_endpoints,22606
 xte_tile,wire_length_um,144557
 xte_top,bench_snapshot_cycles,884
 xte_top,bench_stream_cycles,176
-xte_top,cell_area_um2,2425.34
+xte_top,cell_area_um2,2465.06
 xte_top,core_area_um2,66441.6
 xte_top,die_area_um2,130119
-xte_top,excepted_endpoints,766
-xte_top,exceptions,6
-xte_top,hold_slack_ns,0.013149
+xte_top,excepted_endpoints,768
+xte_top,exceptions,5
+xte_top,hold_slack_ns,0.009701
 xte_top,max_delays_ns,5.8889
 xte_top,period_ns,0.8889
-xte_top,power_mw,107.702
-xte_top,setup_slack_ns,0.026107
-xte_top,synth_cells,8917
-xte_top,timed_endpoints,17276
-xte_top,wire_length_um,320437
+xte_top,power_mw,107.731
+xte_top,setup_slack_ns,0.045742
+xte_top,synth_cells,8972
+xte_top,timed_endpoints,20783
+xte_top,wire_length_um,330264
 xte_top-resend,bench_snapshot_cycles,884
 xte_top-resend,bench_stream_cycles,176
 xte_top-resend,cell_area_um2,2555.64

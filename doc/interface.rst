@@ -44,7 +44,7 @@ scan_in        in    36    clk       chain inputs, chain 35 on aclk
 scan_out       out   36    clk       chain outputs
 ============== ===== ===== ========= ==================================================================
 
-Every port that switches is registered next to its pin. kern_ready, s_axi_bready and s_axi_rready may also drive the enable of their channel's output register directly. In the RTL scan_out is tied to 0 and scan_in is not read, because the chains are stitched in the layout. Chains 4t to 4t+3 run through u_tile_t, and chains 32 to 35 through the top.
+In functional mode every port that switches is registered next to its pin, with these exceptions. kern_ready, s_axi_bready and s_axi_rready also drive the enable of their channel's output register. snap_valid and snap_last also drive the logic in front of snap_ready's register, and snap_valid the clock gate of the snapshot input register. s_axi_awvalid, s_axi_wvalid and s_axi_arvalid also enter the register file's handshake logic, which acts on a transfer only if they are 1 at its handshake edge. In the RTL scan_out is tied to 0 and scan_in is not read, because the chains are stitched in the layout. Chains 4t to 4t+3 run through u_tile_t, and chains 32 to 35 through the top.
 
 Snapshot bus
 ------------

@@ -179,6 +179,35 @@ binning. Its worst func setup improved from +26.1 to +45.7 ps and its hold buffe
 to 1,625 (895 on paths from input ports); these counts have swung by hundreds between builds before,
 so no cause is claimed.
 
+Port rule in the documents
+--------------------------
+
+The interface and the specification said that every switching port is registered next to its
+pin and that only kern_ready, s_axi_bready and s_axi_rready also drive logic, the enable of their
+channel's output register. Release 1.4 made s_axi_awvalid, s_axi_wvalid and s_axi_arvalid drive
+the register file's handshake logic, and snap_valid and snap_last already drove the logic in front
+of snap_ready's register, snap_valid also the snapshot input register's clock gate. Both documents
+now name these exceptions in the one sentence. The change is to documents only, so no run was made
+for it. The figures below come from a walk of run 24's routed top netlist from each input pin to
+the first register or clock gate, with buffers and inverters not counted. The walk is not part of
+the flow and is not kept.
+
+=================================== =========== =========
+Input                               Logic cells Registers
+=================================== =========== =========
+s_axi_awvalid, s_axi_wvalid (each)  35          27
+s_axi_arvalid                       98          49
+kern_ready                          73          67
+snap_last                           4           2
+snap_valid                          2           2 and the input clock gate
+s_axi_bready, s_axi_rready (each)   1           1
+=================================== =========== =========
+
+The walk held neither scan_mode nor scan_en at 0, so it also found rst_n, aresetn and scan_mode
+reaching logic through the scan-mode reset bypass, and scan_en reaching every SE pin through a
+buffer tree. The sentence is therefore stated for functional mode. The other data, address and
+strobe inputs reach only their registers.
+
 Left open
 ---------
 
